@@ -1,0 +1,135 @@
+==========================
+Massicot-PDU design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
+Findings R1 to R13 come from that review.
+The plan as fixed was reviewed again, which gave S1 to S5.
+All findings were taken, and their fixes stand in the Massicot-PDU specification, interface and floorplan.
+
+Tests are named by their testbench run (``test=NAME``).
+The partition model comparison is ``tests/quad_model_check.py``, and the protocol models run with ``make model``.
+None of these runs exists yet.
+The top testbench, the partition model comparison, the protocol models, the floorplan check, the layouts and sign-off timing have still to run, and each row stays open until its run passes.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The cancel stage could not see round t - 1 and could not judge a time-like pair at W = 2.
+       With site a firing in rounds 9 and 10 and its diagonal neighbour b in round 10, round 9 had left the window when round 10 was decided, so (a, 10) and (b, 10) were cancelled although (a, 10) had a second neighbour event.
+     - serious
+     - The retired round's raw events are kept and the incoming round is read, so rounds t - 1 to t + W are visible at all W, and W sets the time guard.
+     - ``test=cancel`` with this pattern against the reference model, and ``tests/quad_model_check.py`` at W = 2, 4 and 5
+   * - R2
+     - The merge compared 4-bit tags by size.
+       At the wrap from 15 to 0, the north events of round 0 passed the south events of round 15, and the tracker's row map mixed the two rounds.
+     - serious
+     - A stream that has passed its last mark waits for the other three, and (y, x) is compared only within one round.
+     - ``test=workload``, which wraps the tags many times, and ``test=wrap``, with the south half late at the wrap
+   * - R3
+     - With one data qubit per correction record, 200 residual events as 100 pairs two steps apart gave 200 records against 110 cycles on the east and south ports and 128 slot entries.
+       A full slot held back the job-done beats, so the round was never released and the design deadlocked.
+     - serious
+     - Correction records are row masks, a slot holds the round's XOR bitmap of 92 words and cannot overflow, and a round-end record closes each round on south.
+     - ``make model`` (deadlock freedom), ``test=workload`` at 200 events, and ``test=dense`` with 100 pairs two steps apart
+   * - R4
+     - A core reset after beat 4 left the source presenting beat 5 first, which shifted all later frames by 256 positions.
+       The first frame after the reset was XORed with zero and flooded events, and a late return for a tag 0 job from before the reset was taken into the new round.
+     - serious
+     - After a reset or a faulty frame the distributor drops beats up to the next ``n_syn_last`` and counts framing errors.
+       The first whole frame only loads the previous syndrome, window rounds carry valid bits, and a generation on jobs and returns drops stale returns (4 bits since S4).
+     - ``test=core_reset``, with resets mid-frame and mid-job and a late return from before the reset, and ``test=errors``, with a misplaced ``n_syn_last``
+   * - R5
+     - A cluster across a bin edge went out as separate escalated jobs.
+       One data error between (11, 4) in bin 1 and (12, 5) in bin 2 gave two one-event jobs, each matched to a boundary, which turns one physical error into a logical error.
+       About 9% of single errors lie on a seam.
+     - serious
+     - All crossing bin-rounds of a round form one escalated job, with the bin given in each beat.
+     - ``test=seams``, with one error on the NW/NE seam and one on the north/south seam, each giving one escalated job with both events
+   * - R6
+     - A residual time-like pair inside one bin went out as contained jobs of two rounds and was decoded apart.
+     - moderate
+     - The tracker keeps the previous round's map and marks a bin-round with a time link as crossing.
+       The decoder contract lets a correction that depends on a later round come with that round's job.
+     - ``test=seams``, with a residual time-like pair
+   * - R7
+     - The SRAMs and partitions block met1 to met4 and met5 runs east to west, so about 600 north-south nets (outputs of the north pair, rows of the south pair, ports of bins 0 to 3) had no route, and the area budget had no channels.
+     - serious
+     - North-south nets run in channels sized from their net count, the area budget became about 6.3 mm2, and the event and correction pins moved to the south end of the R0 west edge.
+     - the floorplan check script's channel figures and the first top placement and global route with its congestion map
+   * - R8
+     - With the die set by the macros, top utilization over all free area was about 20%, so 55% could not be the starting point.
+     - serious
+     - Top utilization is measured over the placeable area, and routing-only channels are placement blockages.
+     - the floorplan check script's utilization figure at each placement, and the first top placement
+   * - R9
+     - A bin has one write port, and events for one bin that cross a word boundary in one cycle needed two writes.
+       NW with 110 events and SW with 90 took 120 cycles against 110.
+     - serious
+     - A write-combining register per bin takes up to four events a cycle with one write.
+     - the ``test=workload`` figure and ``test=dense``, with a dense quadrant
+   * - R10
+     - Counted from the clock pin, the east outputs (2.9 ns inside after uncertainty) lost about 0.9 ns to a 2.8 ns insertion delay.
+     - moderate
+     - Port budgets count from the mean clock arrival at the port registers, the port registers stay within the skew limit, and the integration notes list the insertion delay.
+     - sign-off timing (port budgets and port-register skew)
+   * - R11
+     - With four slots a round had to be released within 440 cycles of leaving the window, which gives the decoder about 2 us for a round trip, and the plan did not say so.
+     - moderate
+     - The decoder contract states the 2 us (220 cycles) latency for the sustained rate.
+       S1 later found four slots too few for it.
+     - ``test=workload`` at the stated decoder latency and ``test=slow_decoder``, which stalls north without loss
+   * - R12
+     - The typical-only SRAM view with a 10% derate understates ss, where the kit's cells are about 2.1 times slower than at tt.
+     - moderate
+     - SRAM paths are kept short enough to pass at twice the typical macro delay, and figures that rest on the view are marked as estimates.
+     - the SRAM read-path slack at twice the typical delay in the timing run record
+   * - R13
+     - A round with no events left no trace on any port, so neither the testbench nor the Pauli frame unit could tell a released round from a stuck one.
+     - moderate
+     - Each released round ends with a round-end record on south.
+     - all testbench runs check one round-end record per round, empty rounds included
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Four reorder slots could not sustain 110 cycles per round at the allowed 2 us decoder round trip.
+       With 100 events in NW and 100 in SE in each round, a round took 109 cycles to emit, 52 job beats, 220 cycles to its last answer and up to 93 cycles to release, 474 cycles against the 440 of four slots.
+     - serious
+     - Five slots of 92 words, allocated modulo 5 in round order, with a 16-entry tag-to-slot table, which give 550 cycles.
+     - ``test=dense`` with this pattern and the decoder at 2 us, measuring ``FIGURE round_cycles``, ``test=workload``, and ``make model``
+   * - S2
+     - A correction deferred to a later job was never returned when the later rounds were empty, because an empty round sent no job.
+     - serious
+     - Each round sends an escalated job, one beat with count 0 when nothing crosses.
+       Empty contained bin-rounds still send nothing.
+     - ``test=workload``, whose decoder model defers corrections and which ends on empty rounds, and ``make model``
+   * - S3
+     - A returned correction carries two round tags, the return's [47:44] and the record's [31:28], and the plan did not say which selects the slot, so a deferred correction could land in the wrong round.
+     - moderate
+     - The return's tag [47:44] alone selects the round, its slot and the tag that is released, and the record's [31:28] and [27:26] are ignored.
+     - ``test=workload``, whose deferred corrections keep their original round in [31:28], and ``test=errors``, with unrelated record tags
+   * - S4
+     - Two core resets brought a 1-bit generation back to its old value, so a stale answer was accepted into a new round.
+     - serious
+     - A 4-bit generation (job [35:32], return [37:34]), and the decoder contract requires a job to be answered or discarded before 16 further core resets.
+     - ``test=generations``, with returns from before 1, 2 and 15 core resets all counted as stale
+   * - S5
+     - The rule enables had no port into the partition, whose pins are frozen before the hook change.
+     - serious
+     - The partition input ``rule_enable[2:0]`` (space, time, and hook reserved), sampled at the window shift.
+     - ``test=cancel`` with each rule combination set through CONTROL, ``tests/quad_model_check.py`` with the enables, and ``test=ring``

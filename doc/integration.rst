@@ -1,0 +1,276 @@
+==============================
+Massicot-PDU integration notes
+==============================
+
+Massicot-PDU is delivered as one hardened block, ``pdu_top``, in sky130hd at 110 MHz.
+It contains four placements of one hardened partition, ``pdu_quad``, and ten ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros.
+Its ports and registers are given in the Massicot-PDU interface, its function and budgets in the Massicot-PDU specification, and its outline, pins and power grid in the Massicot-PDU floorplan.
+
+
+Partition placements
+====================
+
+The four partitions are the same netlist and layout, told apart only by the tie on their ``quadrant`` input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - quadrant
+     - orientation
+     - outer edges of the block
+   * - ``u_quad_nw``
+     - 2'd0
+     - R0
+     - north, west
+   * - ``u_quad_ne``
+     - 2'd1
+     - MY
+     - north, east
+   * - ``u_quad_sw``
+     - 2'd2
+     - MX
+     - south, west
+   * - ``u_quad_se``
+     - 2'd3
+     - R180
+     - south, east
+
+The partition's pins sit on its R0 north and west edges, which lie on outer edges of the 2 x 2 block in all four placements, so no pin faces another partition.
+The channels between partitions are at most 25 um wide.
+The partition routes on met1 to met4 and carries its power straps and pins on met4.
+The top routes on met1 to met5, so top wires cross a partition or an SRAM only on met5, which runs east to west.
+
+
+Port budgets
+============
+
+Each port budget counts from the mean clock arrival at the registers on that port's paths, so the clock insertion delay is not part of it.
+The registers on the port paths of one interface must stay within the skew limit of sign-off around that mean.
+The budgets of ``pdu_top`` are given in the Massicot-PDU specification, Port timing.
+
+The partition's budgets give each path between a top flop and a partition flop its share of the 8.79 ns that remain of the core period after 0.3 ns of uncertainty.
+The delay outside is the time that the top takes from its flop to the partition pin, or from the pin to its flop.
+One set holds in all four placements, because the top places its port flops next to the pins of each partition and the budgets do not depend on the path of the clock.
+
+.. list-table:: Port budgets of pdu_quad
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - mode
+     - delay outside
+     - left inside
+   * - ``syn_valid``, ``syn_last``, ``syn_tag``, ``syn_data``
+     - in
+     - func
+     - 3.0 ns
+     - 5.79 ns
+   * - ``syn_ready``
+     - out
+     - func
+     - 4.5 ns
+     - 4.29 ns
+   * - ``evt_valid``, ``evt_keep``, ``evt_data``, ``evt_last``
+     - out
+     - func
+     - 3.0 ns
+     - 5.79 ns
+   * - ``evt_ready``
+     - in
+     - func
+     - 3.0 ns
+     - 5.79 ns
+   * - ``cor_valid``, ``cor_keep``, ``cor_data``, ``cor_last``
+     - out
+     - func
+     - 3.0 ns
+     - 5.79 ns
+   * - ``cor_ready``
+     - in
+     - func
+     - 3.0 ns
+     - 5.79 ns
+   * - ``core_rst_n``, ``quadrant``, ``rule_enable``
+     - in
+     - func
+     - 3.0 ns
+     - 5.79 ns
+   * - ``scan_en``, ``scan_mode``, ``scan_in`` / ``scan_out``
+     - in / out
+     - func
+     - 3.0 ns
+     - 5.79 ns
+   * - all
+     - in and out
+     - shift
+     - 12.0 ns
+     - 27.7 ns
+
+The least delay outside is 0 ns on all partition ports.
+The partition's timing views are written without input drivers, because the top's nets drive its pins.
+
+The top's clock tree is balanced to the partition's insertion delay at its ``core_clk`` pin, so the partition registers and the top registers share one mean arrival.
+Flat timing across both levels, with the extracted parasitics of each, checks the budgets together.
+The insertion delays are listed under Measured figures.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - to provide
+   * - ``core_clk``
+     - 110 MHz in ``func`` and 25 MHz in ``shift``
+   * - ``ring_clk``
+     - 20 MHz in ``func`` and 25 MHz in ``shift``, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - active low, asserted at any time, held low for at least two ``core_clk`` cycles with the clock running
+   * - ``ring_rst_n``
+     - active low, asserted at any time, held low for at least two ``ring_clk`` cycles with the clock running
+   * - ``scan_mode``, ``scan_en``
+     - 0 in ``func``
+
+Each reset may be given alone, and is synchronized inside to its clock.
+The core takes a CONTROL value other than the default only while ``ring_clk`` runs.
+Neither clock is divided or generated inside the block.
+
+
+Scan
+====
+
+Chains are stitched by location after the first global placement, so the scan ports of the RTL are tied.
+``scan_mode`` is held at 1 for the whole test, ``scan_en`` is 1 to shift and 0 to capture, and both clocks run at 25 MHz.
+``scan_en`` is buffered inside each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - chains
+   * - [3:0]
+     - ``u_quad_nw``, its ``scan_in[3:0]`` / ``scan_out[3:0]``
+   * - [7:4]
+     - ``u_quad_ne``
+   * - [11:8]
+     - ``u_quad_sw``
+   * - [15:12]
+     - ``u_quad_se``
+   * - [19:16]
+     - the top's core-domain chains
+   * - [20]
+     - the top's ring-domain chain
+
+No chain crosses a clock domain or ends on the first stage of a synchronizer.
+The SRAMs are not scanned.
+The chain lengths are listed under Measured figures.
+
+
+Supply and IR drop
+==================
+
+Static IR drop is limited to 3% per rail, and the drops of the two levels add.
+The limit is shared as 1.0% inside the partition, counted from its met4 pins, and 2.0% at the top, counted from the die edge.
+The top's supply pins are the ends of its met5 straps on the west and east edges.
+Each SRAM is taken at 5 mW, and the cells at the activity of the testbench workload.
+
+
+SRAM timing view
+================
+
+The SRAM macro has one Liberty view, at the typical corner (tt, 1.8 V, 25 C).
+Sign-off derates instances that have only a typical view by 10%, which understates the ss corner, where the kit's cells are about 2.1 times slower than at tt.
+The design therefore keeps all SRAM paths short enough to pass with twice the typical macro delay.
+
+These figures rest on the typical view and are estimates:
+
+* setup and hold at the macro pins at ss and ff, and the read path from the falling edge to the catching flop,
+* the pin slew limit of 0.04 ns, which is listed for each macro pin in the sign-off configuration and held at all corners,
+* the 5 mW per macro in the IR-drop analysis.
+
+The SRAM read-path slack at twice the typical delay is recorded with each timing run.
+
+
+Hand-off views
+==============
+
+The Makefile builds the views of both levels from their routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - ``pdu_quad``
+     - ``pdu_top``
+   * - GDS
+     - yes
+     - yes, partitions and SRAMs merged
+   * - LEF
+     - yes
+     - yes
+   * - Liberty
+     - slow and fast corners
+     - slow and fast corners
+   * - netlist
+     - routed, with scan
+     - routed, with scan
+   * - SPEF
+     - slow and fast corners
+     - slow and fast corners
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The Liberty views of the partition are written from its constraints without input drivers, one corner per session.
+
+
+Measured figures
+================
+
+No layout run exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target or estimate
+     - measured
+   * - cells per partition
+     - about 21,000 (estimate)
+     - not yet measured
+   * - cells at the top
+     - about 20,000 (estimate)
+     - not yet measured
+   * - outline area
+     - at most 7 mm2, about 6.3 mm2 estimated
+     - not yet measured
+   * - ``core_clk`` insertion delay at the partition registers
+     -
+     - not yet measured
+   * - ``core_clk`` insertion delay at the top port registers
+     -
+     - not yet measured
+   * - ``ring_clk`` insertion delay
+     -
+     - not yet measured
+   * - port-register skew per interface
+     - the sign-off limit
+     - not yet measured
+   * - setup and hold slack, both modes
+     - 0 ns or more
+     - not yet measured
+   * - static IR drop, partition and top
+     - 1.0% and 2.0%
+     - not yet measured
+   * - scan chain lengths
+     -
+     - not yet measured
+   * - cycles per round (``FIGURE round_cycles``)
+     - at most 110
+     - not yet measured
+   * - isolated event latency
+     - at most 11 cycles, 9 by design
+     - not yet measured

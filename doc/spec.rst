@@ -1,0 +1,707 @@
+==========================
+Massicot-PDU specification
+==========================
+
+Massicot-PDU predecodes one distance-23 rotated surface-code patch and sends what it cannot resolve to a global decoder.
+A round of 528 stabilizer measurements arrives on the north port every 1 us, which is 110 cycles of the 110 MHz core clock.
+Four copies of one hardened partition, ``pdu_quad``, each cover a quadrant of the patch.
+They form detection events, hold them in a window of W rounds and cancel isolated pairs.
+The top level, ``pdu_top``, merges the residual events into eight bin SRAMs and sends them to the global decoder on the east port as jobs.
+It collects the local corrections of the partitions and the corrections returned by the decoder, and releases them on the south port in round order.
+A register ring on the west port, on a separate 20 MHz clock, sets the cancel rules and reads the status counters.
+
+The ports, records and registers are specified in the Massicot-PDU interface, and the physical hand-off in the Massicot-PDU integration notes.
+
+
+Data flow
+=========
+
+A round passes through the design in this order.
+
+#. The distributor collects the nine north beats of a frame, gives the round a 4-bit tag and sends each partition the 13 rows of its window.
+#. Each partition forms the detection events of the round and keeps them in its window.
+   When W later rounds have arrived, it decides the round and emits its residual events and its local corrections.
+#. The merge network merges the four event streams of the round in raster order.
+   The bin writers store each event as one byte in the SRAM of its bin, and the cluster tracker marks each bin-round (the events of one round in one bin) as contained or crossing.
+#. The dispatcher sends each non-empty contained bin-round as a contained job and then the escalated job of the round.
+#. The reorder XORs the local and returned corrections into the reorder slot of the round.
+   Once the partitions, the jobs and the answers of the round are complete, it sends the round's corrections and a round-end record on the south port.
+
+The partitions need no exchange with each other.
+A pair of events across a quadrant edge is never cancelled, so both sides emit their event as residual and the global decoder sees both.
+
+
+Site grid and quadrants
+=======================
+
+The stabilizers sit on a 24 x 24 grid of positions, with x from 0 (west) to 23 and y from 0 (north) to 23.
+The position index is p = 24y + x.
+The basis of a position is (x + y) mod 2, so the two bases alternate like a checkerboard and diagonal neighbours (x +/- 1, y +/- 1) share a basis.
+
+528 positions hold a stabilizer:
+
+* all positions with 1 <= x <= 22 and 1 <= y <= 22 (484),
+* on the rows y = 0 and y = 23, those of basis 1 with 1 <= x <= 22 (22),
+* on the columns x = 0 and x = 23, those of basis 0 with 1 <= y <= 22 (22).
+
+The other 48 positions, the four corners among them, carry 0.
+
+The data qubits form a 23 x 23 grid.
+Data qubit (i, j), in column i and row j, lies between the positions (i, j), (i + 1, j), (i, j + 1) and (i + 1, j + 1).
+A flip of one data qubit fires two diagonal neighbours a and b in the same round, and the pair is explained by data qubit (min(xa, xb), min(ya, yb)) in the basis of the two sites.
+A measurement error fires one site in two consecutive rounds.
+
+Quadrant q has a south bit s = q[1] and an east bit e = q[0].
+It owns the 12 x 12 positions with 12e <= x <= 12e + 11 and 12s <= y <= 12s + 11.
+Its window is 13 x 13 positions with the origin x0 = 11e, y0 = 11s, which adds one halo column and one halo row across its inner edges, corner included.
+
+.. list-table:: Quadrants
+   :header-rows: 1
+
+   * - quadrant
+     - q
+     - instance
+     - owned x
+     - owned y
+     - window x
+     - window y
+     - halo column c
+     - halo row r
+   * - NW
+     - 0
+     - ``u_quad_nw``
+     - 0 to 11
+     - 0 to 11
+     - 0 to 12
+     - 0 to 12
+     - 12
+     - 12
+   * - NE
+     - 1
+     - ``u_quad_ne``
+     - 12 to 23
+     - 0 to 11
+     - 11 to 23
+     - 0 to 12
+     - 0
+     - 12
+   * - SW
+     - 2
+     - ``u_quad_sw``
+     - 0 to 11
+     - 12 to 23
+     - 0 to 12
+     - 11 to 23
+     - 12
+     - 0
+   * - SE
+     - 3
+     - ``u_quad_se``
+     - 12 to 23
+     - 12 to 23
+     - 11 to 23
+     - 11 to 23
+     - 0
+     - 0
+
+Window row r is global y = y0 + r, and bit c of a row is global x = x0 + c.
+
+
+Rounds and tags
+===============
+
+A frame is one round of 576 position bits.
+The first whole frame after a core reset is the reference frame.
+The partitions only load it as the previous syndrome, and it gets no tag, no reorder slot and no release.
+Each later whole frame is a real round.
+The first real round after a core reset has tag 0, and the tag is the count of real rounds mod 16.
+A frame that the distributor drops for a framing fault is not a round and uses no tag.
+
+A round keeps its tag from the distributor to its round-end record on the south port.
+Each round holds a reorder slot from shortly before it leaves the window until its release.
+The design keeps rounds in order everywhere, so rounds are decided, merged, dispatched and released in the order in which they arrived.
+
+
+Partition
+=========
+
+The four partitions are one netlist.
+The input ``quadrant``, tied at the top, selects the halo row and column and offsets the coordinates in the records, so records carry global coordinates.
+
+.. list-table:: Partition stages
+   :header-rows: 1
+
+   * - stage
+     - function
+   * - row input
+     - takes the 13 rows of a round with its tag and forms the detection events of all 169 window sites (syndrome XOR previous syndrome)
+   * - window
+     - holds W rounds of raw events and live bits, each round with its valid bit and tag, and the raw events of the round that retired last
+   * - cancel
+     - decides the oldest window round at the shift that brings a new round in
+   * - emit
+     - a double buffer from which the residual events and the local corrections of the decided round leave on their ports
+
+Row input and window
+--------------------
+
+A row is taken in each cycle in which ``syn_valid`` and ``syn_ready`` are high, and ``syn_last`` marks row 12.
+When all 13 rows of a round are in, the window shifts if the emit buffer has a free half.
+Otherwise ``syn_ready`` stays low after row 12 until the shift has taken place.
+
+The round that comes in first after a core reset only loads the previous syndrome and does not shift the window.
+At each later round the incoming events enter the window with their valid bit set and all their live bits set, the oldest round is decided, and its raw events become the retired round.
+After a reset all window rounds and the retired round are invalid, and an invalid round has no events.
+A decided round whose valid bit is clear emits nothing on either port.
+
+A round is decided only when W later rounds have come in.
+The design has no flush, so when the syndrome stream stops, the last W rounds stay in the windows.
+
+Cancel rule
+-----------
+
+At the shift that brings round t + W in, round t is decided.
+The rule sees these rounds, which are called visible:
+
+* round t - 1, the raw events of the retired round,
+* rounds t to t + W - 1, the window,
+* round t + W, the incoming round.
+
+N[s] is site s with its four diagonal neighbours.
+Positions outside the window or outside the patch have no events.
+Isolation is judged on raw events, including halo sites and events that were already cancelled, so the decision of one partition does not depend on those of its neighbours.
+
+A space-like pair is two live events (a, t) and (b, t) on owned sites, b a diagonal neighbour of a.
+It is cancelled when the space rule is enabled and the only raw events on N[a] and N[b] in all visible rounds are (a, t) and (b, t).
+Its local correction is one flip of data qubit (min(xa, xb), min(ya, yb)) in the basis of a.
+
+A time-like pair is a live event (a, t) and the event (a, t + 1), a owned.
+It is cancelled when the time rule is enabled and the only raw events on N[a] in all visible rounds are (a, t) and (a, t + 1).
+Cancelling clears the live bit of (a, t + 1), so that event is not emitted, and needs no correction.
+
+A pair with a halo site is not cancelled.
+The two conditions exclude each other and an event is in at most one cancelled pair, so the order in which pairs are examined does not matter.
+The residual events of round t are its live events on owned sites that are not cancelled at this shift.
+
+The rule enables come from the input ``rule_enable[2:0]``: bit 0 enables the space rule, bit 1 the time rule, and bit 2 is reserved for the hook rule and has no effect.
+They are sampled at the shift, so round t is decided with the values in force when round t + W came in.
+
+.. list-table:: Cancel rule at each W
+   :header-rows: 1
+
+   * - W
+     - round t is decided when round ... comes in
+     - visible rounds
+     - rounds after t that guard a space-like pair
+     - rounds after t + 1 that guard a time-like pair
+   * - 2
+     - t + 2
+     - t - 1 to t + 2
+     - t + 1, t + 2
+     - t + 2
+   * - 3
+     - t + 3
+     - t - 1 to t + 3
+     - t + 1 to t + 3
+     - t + 2, t + 3
+   * - 4
+     - t + 4
+     - t - 1 to t + 4
+     - t + 1 to t + 4
+     - t + 2 to t + 4
+   * - 5
+     - t + 5
+     - t - 1 to t + 5
+     - t + 1 to t + 5
+     - t + 2 to t + 5
+
+Round t - 1 guards both kinds of pair at all W.
+For example, when site a fires in rounds 9 and 10 and its diagonal neighbour b in round 10, the pair (a, 10), (b, 10) is kept, because (a, 9) lies on N[a] in round t - 1.
+
+Emit
+----
+
+The residual events of the decided round leave in global raster order (y, then x) on the two-lane event port, lane 0 holding the lower key.
+The local corrections leave as one correction record per data row and basis with any flip, in order of data row and then basis 0 before basis 1.
+Both ports mark the last beat of the round, and an empty round sends one beat that holds no record and carries the last mark.
+
+Local flips of quadrant e fall only in data columns 0 to 10 (e = 0) or 12 to 22 (e = 1), and in data rows 0 to 10 (s = 0) or 12 to 22 (s = 1).
+Each local record uses half e.
+Data row 11 and data column 11 are only reached by returned corrections.
+
+
+Top units
+=========
+
+.. list-table:: Units of pdu_top
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - distributor
+     - north port, framing, reference frame, tags, slot allocation, rows to the four partitions
+   * - merge network
+     - one input buffer per partition, merge of the four event streams in raster order within a round, up to four events a cycle
+   * - bin writers
+     - eight, one per bin, each with a lane-to-bin transport register and a write-combining register
+   * - cluster tracker
+     - marks bin-rounds contained or crossing and writes the round's descriptors to the queue SRAM
+   * - dispatcher
+     - reads descriptors and bin bytes into a prefetch buffer and sends the jobs on the east port
+   * - reorder
+     - matches returns to jobs, XORs local and returned corrections into the slot of their round and releases rounds on the south port
+   * - ring node
+     - west register ring, the ring registers and the crossings to the core
+   * - status
+     - the generation, the error flags and the counters of the core domain
+
+Distributor
+-----------
+
+The distributor checks the framing of the north beats as given in the Massicot-PDU interface, North port.
+It sends the 13 rows of a frame to all four partitions in step, one row a cycle, with ``syn_last`` on row 12 and the tag of the round on ``syn_tag``.
+A round starts only in a cycle in which all four ``syn_ready`` are high, and the partitions then keep ``syn_ready`` high up to row 12.
+The cycle in which the first row of a real round is taken is the round boundary, at which the core applies new control values.
+
+Real round n pushes round n - W out of the windows once its rows are all in.
+Before the first row of round n (n >= W) is sent, the distributor must get a reorder slot for tag (n - W) mod 16 from the reorder.
+The north port stalls while no slot is free.
+
+Merge network
+-------------
+
+The merge takes the events of the four streams in (y, x) order, up to four a cycle, packed from lane 0 in raster order.
+No two streams hold the same site, because each site has one owner.
+A stream that has passed its last mark is held until all four have passed theirs, and that cycle closes the round.
+Tags are therefore not compared by size, and no event of one round passes an event of another.
+
+Bins and bin writers
+--------------------
+
+Bin b = 4s + floor(x / 6), with s = 1 for y >= 12, covers 6 x 12 positions, so bins 0 to 3 lie in the north half and 4 to 7 in the south.
+An event is stored as one byte, its site index in the bin (y mod 12) * 6 + (x mod 6).
+Each bin SRAM is a circular buffer of 2048 bytes, written with the byte mask.
+The write-combining register writes each byte in the cycle after it arrives and holds bytes that cross into the next word for the next cycle, so a bin takes up to four events a cycle with one write a cycle.
+A bin's bytes follow one another with no gap, also from one round to the next.
+
+Cluster tracker
+---------------
+
+The tracker watches the merged stream with a two-row map of the current round and a full map of the previous real round.
+A bin-round is crossing when one of its events has a diagonal neighbour event of the same round in another bin, or an event of the previous real round on the same site or a diagonal neighbour, in any bin.
+After a core reset there is no previous round.
+When escalate-all is set, all non-empty bin-rounds are crossing, and the tracker takes the value in force when the round closes.
+The other bin-rounds are contained.
+
+The queue SRAM is a ring of 64 rounds of 8 words.
+The k-th round closed since reset (k mod 64) uses words 8k to 8k + 7, and word b holds the descriptor of bin b.
+All eight are written for each round.
+The tracker reports the round closed after its descriptors are in the queue SRAM and all of its bin writes have reached the bin SRAMs.
+
+.. list-table:: Bin descriptor (queue SRAM word)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:28]
+     - tag
+   * - [27]
+     - crossing
+   * - [26:24]
+     - bin
+   * - [23:13]
+     - start byte address in the bin
+   * - [12:6]
+     - event count, 0 to 72
+   * - [5:0]
+     - 0
+
+Dispatcher
+----------
+
+The dispatcher takes rounds in the order they closed.
+For each round it sends the contained jobs bin by bin, from bin 0 up, and then the escalated job.
+A contained job carries the events of one bin-round, four to a beat.
+The escalated job carries the events of all crossing bin-rounds of the round, bin by bin, and with no crossing bin-round it is one beat with no event.
+An empty contained bin-round sends nothing.
+The beats are given in the Massicot-PDU interface, Job beat.
+
+The dispatcher reads bin and queue words ahead into a prefetch buffer, so ``e_job_ready`` only chooses between holding the output register and loading it from a staged flop.
+It tells the reorder which jobs of a round it has opened and when the last job of a round has been sent.
+
+Reorder
+-------
+
+The reorder SRAM holds five slots of 92 words, in words 0 to 459.
+A slot holds the correction bitmap of one round, word basis * 46 + data row * 2 + half, and bit i of a word is data column 12 * half + i.
+Slots are given out by a modulo-5 counter in round order, and a 16-entry table holds the slot of each live tag.
+
+Local records from the four partitions and returned records share one write port and are taken one a cycle.
+A record is XORed into its word by a read-modify-write pipeline, with a bypass for a word that is still in the pipeline.
+A dirty bit per word, held in flops, makes the first write of a word plain and lets the release read only dirty words.
+The order in which records reach a word does not matter, because XOR commutes.
+
+A round is released, in round order, once all four partitions have sent its correction last mark, all its jobs have been sent and all have been answered.
+Its non-zero words leave on the south port in word order as correction records, followed by one round-end record, and then its slot and tag are free.
+A word that the XORs have brought back to zero is not sent.
+
+Returns are matched and checked as given in the Massicot-PDU interface, Decoder contract.
+
+Ring node and status
+--------------------
+
+The ring node sits on ``ring_clk``.
+It holds the ID and CONTROL registers, forwards flits that are not for it, and reads the core registers through a handshake crossing.
+CONTROL reaches the core through a second handshake crossing, and the core applies it at the next round boundary.
+The status unit holds the 4-bit generation, the sticky error flags and the counters, all in the core domain.
+
+
+Records
+=======
+
+The records on the partition ports and on the south port are 32 bits, with the round tag in bits [31:28] and the kind in bits [27:26].
+The kinds are event (00), local correction (01), returned correction (10, ignored where it comes in) and round-end (11, on the south port only).
+Event records carry the basis and the global coordinates of one event, and correction records carry a 12-bit flip mask for one basis, data row and half.
+The east port uses 48-bit job beats and return beats.
+All formats are bit tables in the Massicot-PDU interface, Records and beats.
+
+
+Budgets
+=======
+
+Throughput
+----------
+
+The design must take one round every 110 cycles, sustained, with up to 200 residual events a round.
+The table counts the need of the worst round against 110 cycles for each resource.
+
+.. list-table:: Throughput per round at 200 residual events
+   :header-rows: 1
+
+   * - resource
+     - need
+     - capacity
+   * - north port
+     - 9 beats
+     - 110
+   * - partition rows
+     - 13 rows and one cycle to see all four ready
+     - 110
+   * - partition event ports and merge
+     - north half and then south half, max(NW, NE) / 2 + max(SW, SE) / 2 cycles, at most 100
+     - 110
+   * - bin write port
+     - at most one write a cycle while the merge runs
+     - 110
+   * - bin read port
+     - at most 18 words for one bin
+     - 110
+   * - east jobs
+     - at most 57 beats
+     - 110
+   * - reorder write port
+     - one write per arriving record
+     - 110
+   * - reorder read port
+     - one read per record that is not the first to its word, plus one per dirty word at release, at most one per record
+     - 110
+   * - south port
+     - at most 92 records and 1 round-end record
+     - 110
+
+A bin has at most 69 present sites (bins 1, 2, 5 and 6), and 69 bytes from any start byte span at most 18 words.
+The job beats of a round are at most the sum over bins of ceil(n / 4), which is at most (200 + 8 * 3) / 4 = 56 for 200 events, plus the one empty escalated beat when nothing crosses.
+A partition emits at most 22 local records a round (11 data rows and two bases), so the four emit at most 88.
+Local and returned records together must stay at or below 110 a round for the sustained rate.
+A larger number slows the round without loss, because the reorder then holds ``cor_ready`` or ``e_cor_ready`` low and the windows and the north port wait.
+
+The testbench workload measures the sustained rate and prints it as ``FIGURE round_cycles N``, which is the sign-off figure ``bench_round_cycles`` with its limit of 110.
+
+Reorder slots
+-------------
+
+A round takes its slot before the rows of round t + W are sent and gives it back after its round-end record.
+At one round per 110 cycles the slot is wanted again five rounds later, so a round must be released within 5 x 110 = 550 cycles of taking its slot.
+
+.. list-table:: Slot time of the worst round
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - rows of round t + W, up to the window shift
+     - 13
+   * - emit and merge of 200 events, up to the last bin write (100 cycles and the 9 of the latency below)
+     - 109
+   * - jobs
+     - 57
+   * - decoder, from the last job beat to the last job-done return
+     - 220
+   * - release of 92 words and the round-end record
+     - 93
+   * - total
+     - 492
+
+The 58 cycles left cover the round close, the prefetch of the dispatcher and the reorder pipeline.
+With four slots the limit would be 440 cycles, short of the 492 above, so the reorder has five.
+The 220 cycles are the decoder latency stated in the Massicot-PDU interface, Decoder contract.
+A slower decoder stalls the north port and loses nothing.
+
+Tags
+----
+
+At most W rounds sit in the windows, one is being received and five hold reorder slots.
+At most W + 1 + 5 rounds hold a tag at once, which at W = 5 is 11 of the 16 tags.
+A tag therefore names one round at a time, so the tag-to-slot table and the job match by tag are unambiguous.
+
+Storage
+-------
+
+.. list-table:: Memory need against capacity
+   :header-rows: 1
+
+   * - memory
+     - held
+     - worst need
+     - capacity
+   * - bin SRAM
+     - bytes of rounds between merge and dispatch
+     - 5 rounds of at most 69 bytes
+     - 2048 bytes
+   * - queue SRAM
+     - descriptors of closed rounds not yet dispatched
+     - 5 rounds
+     - 64 rounds
+   * - reorder SRAM
+     - one bitmap of 92 words per slot
+     - 460 words
+     - 512 words
+
+A round with bytes in the bins or descriptors in the queue has left the window and holds a slot, so at most five such rounds exist.
+No memory can overflow, and none checks for it.
+
+Latency of an isolated residual event
+-------------------------------------
+
+Without contention, an isolated residual event must be written to its bin SRAM at most 11 cycles after its round leaves the window.
+The round leaves the window at the clock edge of the shift, and the event is written at the edge of SRAM port 0 that stores its byte.
+
+.. list-table:: Latency of an isolated residual event
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - window exit to emit buffer
+     - 1
+   * - row and column pick in the emitter
+     - 2
+   * - partition output register
+     - 1
+   * - top input register (channel crossing)
+     - 1
+   * - merge eligibility and lane assignment
+     - 2
+   * - lane-to-bin transport register
+     - 1
+   * - bin write (write-combining register, SRAM edge)
+     - 1
+   * - total
+     - 9
+
+This leaves two cycles spare.
+The last marks of the empty streams reach the merge in the same cycle as the event, so the round barrier adds nothing.
+A project script measures the latency on the RTL.
+
+Port timing
+-----------
+
+The port budgets count from the mean clock arrival at the port registers, so the clock insertion delay is not part of them.
+The port registers of each interface must lie within the skew limit of sign-off around their mean.
+Each output of ``pdu_top`` is driven by a flop, and each input lands in a flop near its edge.
+
+.. list-table:: Port budgets of pdu_top
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - mode
+     - delay outside, in and out
+     - left inside after 0.3 ns uncertainty
+   * - ``n_*``
+     - ``core_clk``
+     - func
+     - 4.0 ns
+     - 4.79 ns
+   * - ``e_*``
+     - ``core_clk``
+     - func
+     - 5.9 ns
+     - 2.89 ns
+   * - ``s_*``
+     - ``core_clk``
+     - func
+     - 4.5 ns
+     - 4.29 ns
+   * - ``w_*``
+     - ``ring_clk``
+     - func
+     - 20.0 ns
+     - 29.7 ns
+   * - ``scan_*``
+     - ``core_clk``
+     - func
+     - 4.5 ns
+     - 4.29 ns
+   * - all
+     - both
+     - shift
+     - 10.0 ns
+     - 29.7 ns
+
+The least input and output delay is 0 ns on all ports.
+The east budget is the tightest, because ``e_job_ready`` comes combinationally from an arbiter across the die.
+Inside, ``e_job_ready`` only drives the hold-or-load select of the job output register, and no path joins it with SRAM read data, which arrives half a cycle late.
+``e_cor_ready`` and ``s_cor_valid`` come from flops with skid buffers behind them.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - func
+     - 9.09 ns (110 MHz)
+     - 0.3 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - func
+     - 50 ns (20 MHz)
+     - 0.3 ns
+     - 0.05 ns
+   * - ``core_clk``, ``ring_clk``
+     - shift
+     - 40 ns (25 MHz)
+     - 0.3 ns
+     - 0.05 ns
+
+Timing is met for setup at ss, 1.60 V, 100 C with 5% on-chip variation, and for hold at ss and ff, in both modes, per partition and flat across both levels with extracted parasitics.
+
+The two clocks are asynchronous.
+Each crossing is a handshake whose request and acknowledge pass through two-flop synchronizers (``pdu_sync2``), with the data held stable while a request is open.
+The crossings are CONTROL from the ring to the core, the core register read (request to the core, data and acknowledge back), and the presence of the core, which tells the ring node whether the core is in reset.
+Each is bounded by set_max_delay of at most 9.0 ns without clock latency, with set_false_path -hold.
+
+Clock gates (``pdu_clock_gate``, the sky130 ``sdlclkp``) gate the window, the emit buffers, the frame register, the FIFOs and the tables.
+Their test enable is ``scan_mode``.
+The top's clock tree is balanced to the insertion delay of the partitions at their clock pins, and the SRAM clock pins hang on the register tree.
+
+
+Resets
+======
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low.
+Each is synchronized in its domain by ``pdu_reset_sync``, with asynchronous assertion and release at the second clock edge after the input rises.
+The partitions get the synchronized core reset from the top.
+``scan_mode`` holds both resets inactive.
+
+A core reset alone clears the core domain.
+The rounds in flight, the partitions' windows, the merge, the bin pointers, the outstanding jobs, the reorder slots and dirty bits, the error flags and the counters are all lost.
+The SRAM contents are not cleared, and none is read before it is written again.
+When the reset ends the generation is incremented, the distributor drops beats up to the next frame end, the next whole frame is the reference frame and the tags start again from 0.
+The core's copy of CONTROL starts at its default (space and time rules on, escalate-all off) and then takes the value that the ring holds, sent again over the crossing.
+The generation register has no reset, so its value at power-up is arbitrary and a four-state simulation shows it as unknown.
+The ring domain goes on working during a core reset and answers accesses to core registers as given in the Massicot-PDU interface, Register ring.
+
+A ring reset alone returns the ring registers to their defaults and loses the flits held in the node, with no response for them.
+The core domain goes on working, receives the default CONTROL over the crossing and takes it at its next round boundary.
+The core never takes a mix of old and new CONTROL bits.
+
+No port accepts a transfer while the logic behind it is in reset.
+During a core reset ``n_syn_ready``, ``e_cor_ready``, ``e_job_valid`` and ``s_cor_valid`` are low.
+During a ring reset ``w_rin_ready`` and ``w_rout_valid`` are low.
+Inside, the partition holds ``syn_ready``, ``evt_valid`` and ``cor_valid`` low while its reset is asserted.
+The behaviour at each port around a reset is given in the Massicot-PDU interface, Reset behaviour at the ports.
+
+
+Modes and test
+==============
+
+The design has two modes, ``func`` and ``shift``.
+In ``func`` ``scan_mode`` and ``scan_en`` are low.
+In ``shift`` ``scan_mode`` is high, which holds both resets inactive and opens all clock gates, and ``scan_en`` high selects the scan path of the muxed scan flops.
+Both clocks run at 25 MHz in ``shift``, and capture uses the same clocks with ``scan_en`` low.
+
+The design has full scan.
+The flow swaps in the scan flops after the floorplan and stitches the chains by location after the first global placement, so the scan ports of the RTL are tied (``scan_out`` is 0).
+There are 21 chains, 4 in each partition, 4 in the core domain of the top and 1 in the ring domain.
+No chain crosses a clock domain or ends on the first stage of a synchronizer.
+The SRAMs are not scanned.
+The chain order on ``scan_in`` and ``scan_out`` is given in the Massicot-PDU integration notes, Scan.
+
+
+Memories
+========
+
+All ten memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.1 x 416.54 um, 0.285 mm2), each behind the wrapper ``pdu_sram_512x32``.
+Port 0 only writes, with its pins on the bottom and left edges, and port 1 only reads, with its pins on the top and right edges.
+Read data is valid after the falling edge and is caught by a flop at the macro pins on the next rising edge.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - instance
+     - use
+     - written by
+     - read by
+   * - ``u_bin0`` to ``u_bin7``
+     - circular byte buffer of one bin
+     - bin writer
+     - dispatcher
+   * - ``u_queue``
+     - 64 rounds of 8 bin descriptors
+     - cluster tracker
+     - dispatcher
+   * - ``u_reorder``
+     - 5 slots of 92 correction words
+     - reorder pipeline
+     - reorder pipeline and release
+
+The macro does not define its read data when both ports address one word in the same cycle.
+In the reorder such a read can only be for a word that is still in the pipeline, whose data comes from the bypass, so the read data is not used.
+The queue cannot meet it, because a round's descriptors are written before the round is reported closed and are reused only 64 rounds later.
+A bin word can hold the last bytes of one bin-round and the first bytes of the next, so the dispatcher's read of the earlier round can meet a masked write of the later one.
+The bytes that the read uses are outside the write mask.
+This rests on the macro keeping the unmasked bytes of a word readable while another byte of it is written, which its behavioural model does and its timing view does not state.
+
+The SRAM timing view is typical only.
+SRAM paths are kept short enough to pass with twice the typical macro delay, and figures that rest on this view are marked as estimates.
+Each macro is taken at 5 mW for IR drop.
+
+
+Sizing parameter W
+==================
+
+W is the number of rounds in the partition's window, a parameter of ``pdu_quad`` with the default 4 and the range 2 to 5.
+The partition is hardened at its default and ``pdu_top`` instantiates it without an override, so the top must be built with the same W for its slot allocation.
+
+W sets the time guard of the cancel rule (see the table in Cancel rule) and the delay of a round from its arrival to its decision, W rounds.
+It changes neither the throughput nor the isolated-event latency, because the window shifts once per round whatever its depth.
+The window storage and the isolation logic grow with W, and at W = 2 the whole design is expected to be about a third smaller than at W = 4.
+The tag bound W + 1 + 5 < 16 holds over the whole range.
+
+
+Floorplan
+=========
+
+The floorplan, the macro and pin placement, the power grid and the clock structure are derived in the Massicot-PDU floorplan.
+The partitions form a 2 x 2 block below a north strip that holds the distributor and the north pins, placed NW R0, NE MY, SW MX and SE R180.
+The merge network, the bin writers and the tracker sit in a strip south of the block with the SRAMs around it, their write ports facing it.
+The dispatcher, the queue SRAM and the east pins sit on the east side, the reorder and the south pins on the south side, and the ring node and the west pins on the west edge.
+The outline is a rectangle with an aspect ratio from 1:1 to 1.4:1 within 7 mm2.
+The partitions route on met1 to met4 and the top on met1 to met5, and the channels between partitions are at most 25 um wide.
