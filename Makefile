@@ -1,0 +1,98 @@
+BUILD ?= build
+NUM_THREADS ?= 8
+ABSTRACT_SOURCE ?= 5_2_route
+ECO_PATCH ?= eco/$*_patch.tcl
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+SIGNOFF_SDC_DIR ?= /opt/signoff
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_VIEW = $(BUILD)/views/$(notdir $(SRAM_LIB))
+SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF_VIEW = $(BUILD)/views/$(notdir $(SRAM_LEF))
+
+LEVELS = pdu_quad pdu_top
+RTL_pdu_quad = $(sort $(wildcard rtl/common/*.sv rtl/quad/*.sv))
+RTL_pdu_top = $(sort $(wildcard rtl/common/*.sv rtl/quad/*.sv rtl/top/*.sv))
+BLACKBOXES_pdu_top = pdu_quad
+EQUIV_CLOCKS_pdu_quad = 'core_clk'
+VIEWS_pdu_top = $(BUILD)/pdu_quad/pdu_quad_slow.lib
+PARTITION_VIEWS = $(BUILD)/pdu_quad/pdu_quad.lef $(BUILD)/pdu_quad/pdu_quad_slow.lib \
+	$(BUILD)/pdu_quad/pdu_quad_typical.lib $(BUILD)/pdu_quad/pdu_quad_fast.lib
+BLOCK_VIEWS_pdu_top = $(PARTITION_VIEWS) $(SRAM_VIEW) $(SRAM_LEF_VIEW)
+
+.DEFAULT_GOAL := help
+.SECONDEXPANSION:
+.SECONDARY:
+.PHONY: help FORCE
+
+help:
+	@echo "make LEVEL-STAGE, with LEVEL in $(LEVELS)"
+	@echo "  stages: synth floorplan place cts grt route eco abstract equiv floorplan-check"
+	@echo "  BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)"
+
+# stages by level
+%-synth: $(BUILD)/%/1_synth.v ;
+%-floorplan: $(BUILD)/%/2_floorplan.odb ;
+%-place: $(BUILD)/%/3_place.odb ;
+%-cts: $(BUILD)/%/4_cts.odb ;
+%-grt: $(BUILD)/%/5_1_grt.odb ;
+%-route: $(BUILD)/%/5_2_route.odb ;
+%-eco: $(BUILD)/%/6_eco.odb ;
+%-abstract: $(BUILD)/%/abstract.done ;
+%-equiv: $(BUILD)/%/equiv.done ;
+
+%-floorplan-check: $(BUILD)/%/3_place.odb
+	python3 scripts/check_floorplan.py $* --def $(BUILD)/$*/3_place.def
+
+# A stage is redone when the content of its inputs changes: each stamp holds their
+# checksums and is rewritten only when one of them differs.
+define checksum
+@mkdir -p $(@D)
+@sha256sum $(filter-out FORCE,$^) > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON = flow/lib/database.tcl flow/$$*/setup.tcl constraints/$$*_func.sdc $$(BLOCK_VIEWS_$$*)
+
+$(BUILD)/%/synth.sum: $$(RTL_$$*) $$(VIEWS_$$*) $(SRAM_VIEW) constraints/$$*_func.sdc tools/synth.tcl FORCE
+	$(checksum)
+$(BUILD)/%/2_floorplan.sum: $(BUILD)/%/1_synth.v $(FLOW_COMMON) flow/$$*/floorplan.tcl \
+		flow/lib/scan.tcl flow/lib/scan_swap.tcl FORCE
+	$(checksum)
+$(BUILD)/%/3_place.sum: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/lib/place.tcl \
+		flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/reports.tcl FORCE
+	$(checksum)
+$(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/lib/cts.tcl flow/$$*/clock.tcl \
+		flow/lib/reports.tcl FORCE
+	$(checksum)
+$(BUILD)/%/5_1_grt.sum: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/lib/global_route.tcl \
+		flow/lib/reports.tcl FORCE
+	$(checksum)
+$(BUILD)/%/5_2_route.sum: $(BUILD)/%/5_1_grt.odb $(FLOW_COMMON) flow/lib/detail_route.tcl \
+		flow/lib/reports.tcl FORCE
+	$(checksum)
+$(BUILD)/%/6_eco.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/$$*/eco.tcl $$(ECO_PATCH) \
+		flow/lib/reports.tcl FORCE
+	$(checksum)
+$(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/lib/abstract.tcl FORCE
+	$(checksum)
+
+# the partition's views, as the top reads them
+$(PARTITION_VIEWS): $(BUILD)/pdu_quad/abstract.done ;
+
+# No cell meets the SRAM's own pin slew limit of 0.04 ns, which stops repair at the
+# slow corner: the flow reads a copy without it, and the constraints set their own.
+$(SRAM_VIEW): $(SRAM_LIB)
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The SRAM's LEF has no antenna values, so nets into it could break the rule in the GDS
+# while the router's own check passes: the copy gives each input pin a gate area.
+$(SRAM_LEF_VIEW): $(SRAM_LEF)
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+FORCE:
+
+include tools/tools.mk

@@ -1,0 +1,15 @@
+source flow/lib/database.tcl
+set corner $::env(CORNER)
+set source $::env(ABSTRACT_SOURCE)
+load_stage $source 1
+if {$source eq "5_2_route"} {
+    extract_corners $source
+} else {
+    estimate_parasitics -placement
+}
+
+# timing view of this corner, and the outline with pins and obstructions once
+write_timing_model -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $results/$design.lef
+}

@@ -1,0 +1,56 @@
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set_thread_count $::env(NUM_THREADS)
+source flow/$::env(DESIGN_NAME)/setup.tcl
+
+proc read_libraries {} {
+    global tech_lef cell_lefs corner_libs corners dont_use loaded_corners
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+
+    # a session that writes one view of the block loads that corner alone
+    set loaded_corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $corners}]
+    define_corners {*}$loaded_corners
+    foreach corner $loaded_corners {
+        foreach lib [dict get $corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    set_dont_use $dont_use
+}
+
+proc read_constraints {} {
+    global sdc_file platform
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+}
+
+proc load_stage {stage {tree_built 0}} {
+    global results routing_layers clock_layers
+    read_libraries
+    read_db $results/$stage.odb
+    set_routing_layers -signal $routing_layers -clock $clock_layers
+    set ::clock_tree_built $tree_built
+    read_constraints
+}
+
+proc save_stage {stage} {
+    global results
+    write_db $results/$stage.odb
+    write_def $results/$stage.def
+    write_verilog $results/$stage.v
+}
+
+# routed wires: slow corners take the maximum RC rules, fast ones the minimum
+proc extract_corners {stage} {
+    global results rc_rules loaded_corners
+    foreach corner $loaded_corners {
+        extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+        write_spef $results/$stage.$corner.spef
+    }
+    foreach corner $loaded_corners {
+        read_spef -corner $corner $results/$stage.$corner.spef
+    }
+}

@@ -1,0 +1,27 @@
+source flow/lib/database.tcl
+source flow/lib/reports.tcl
+load_stage 4_cts 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# lower layers carry the cells' own pins, so they get less capacity
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+
+# repair against routed wires, rerouting what it changes
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion.rpt
+
+# antennas
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_placement
+
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+save_stage 5_1_grt

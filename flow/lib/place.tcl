@@ -1,0 +1,23 @@
+source flow/lib/database.tcl
+source flow/lib/reports.tcl
+load_stage 2_floorplan
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# a first placement orders the scan chains
+global_placement -density $place_density
+source flow/lib/scan_stitch.tcl
+
+# placement with the chains, timing driven
+global_placement -density $place_density -timing_driven -incremental
+
+# every switching port gets its own buffer
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+report_stage 3_place
+save_stage 3_place

@@ -1,0 +1,111 @@
+set design pdu_top
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set build [expr {[info exists ::env(RESULTS_DIR)] ? [file dirname $::env(RESULTS_DIR)] : "build"}]
+
+# libraries and views
+# The SRAM's views are run-time copies: its LEF with an antenna gate area on each
+# input, and its typical Liberty without the 0.04 ns pin slew limit.
+set sram sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lib $build/views/${sram}_TT_1p8V_25C.lib
+set block_views {pdu_quad}
+set tech_lef $platform/lef/sky130_fd_sc_hd.tlef
+set cell_lefs [list $platform/lef/sky130_fd_sc_hd_merged.lef $build/views/$sram.lef $build/pdu_quad/pdu_quad.lef]
+set corner_libs [dict create \
+    slow [list $cell_lib/sky130_fd_sc_hd__ss_100C_1v60.lib $sram_lib $build/pdu_quad/pdu_quad_slow.lib] \
+    typical [list $cell_lib/sky130_fd_sc_hd__tt_025C_1v80.lib $sram_lib $build/pdu_quad/pdu_quad_typical.lib] \
+    fast [list $cell_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $sram_lib $build/pdu_quad/pdu_quad_fast.lib]]
+set corners {slow fast}
+set rc_rules [dict create \
+    slow $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+    typical $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+    fast $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set sdc_file constraints/pdu_top_func.sdc
+set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2}
+
+# floorplan
+set site unithd
+set routing_layers met1-met5
+set clock_layers met3-met5
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set max_utilization 0.70
+
+# outline, in um: each strip and channel is sized in the floorplan document
+set die_margin {20.24 10.88}
+set partition_channel 20.24
+set west_channel 193.2
+set east_channel 193.2
+set north_strip 65.28
+set merge_strip 81.6
+set read_strip 48.96
+set south_strip 48.96
+set macro_halo 5.0
+
+# Each SRAM has a slot and an orientation. Its read port (top and right edges at R0)
+# faces a strip where the read data is caught, and its write port the merge strip or
+# the channel that feeds it.
+set sram_slots [dict create \
+    u_bin0 {west_upper MY} \
+    u_bin1 {west_lower R180} \
+    u_bin2 {east_upper R0} \
+    u_bin3 {east_lower MX} \
+    u_bin4 {upper_west MX} \
+    u_bin5 {upper_middle MX} \
+    u_queue {upper_east MX} \
+    u_bin6 {lower_west R0} \
+    u_bin7 {lower_middle R0} \
+    u_reorder {lower_east R0}]
+set partition_orientations [dict create u_quad_nw R0 u_quad_ne MY u_quad_sw MX u_quad_se R180]
+set macro_orientations {
+    u_quad_nw R0 u_quad_ne MY u_quad_sw MX u_quad_se R180
+    u_bin0* MY u_bin1* R180 u_bin2* R0 u_bin3* MX u_bin4* MX u_bin5* MX u_queue* MX
+    u_bin6* R0 u_bin7* R0 u_reorder* R0
+}
+
+# pins, each group at its place on its side
+set pin_sides [dict create \
+    north {
+        {n_syn_valid n_syn_last n_syn_ready n_syn_data[*]}
+        {core_clk core_rst_n scan_en scan_mode scan_in[*] scan_out[*]}
+    } \
+    east {
+        {e_job_valid e_job_ready e_job_data[*]}
+        {e_cor_valid e_cor_ready e_cor_data[*]}
+    } \
+    south {
+        {s_cor_valid s_cor_ready s_cor_data[*]}
+    } \
+    west {
+        {ring_clk ring_rst_n w_rin_valid w_rin_ready w_rin_data[*] w_rout_valid w_rout_ready w_rout_data[*]}
+    }]
+
+# power grid
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 55.2
+set met5_strap_width 3.2
+set met5_strap_pitch 54.4
+
+# scan: chains 16 to 19 hold the core domain's own flops and chain 20 the ring domain's
+set scan_chains {core_clk {16 17 18 19} ring_clk {20}}
+set scan_enable scan_en
+set scan_band 20.0
+set scan_exclude {}
+
+# placement
+set place_density 0.62
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+
+# repair
+set setup_margin 0.05
+set hold_margin 0.1
+
+# routing
+set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
