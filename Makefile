@@ -95,4 +95,12 @@ $(SRAM_LEF_VIEW): $(SRAM_LEF)
 
 FORCE:
 
+# project checks
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
 include tools/tools.mk

@@ -1,5 +1,5 @@
 module pdu_quad #(
-    parameter int W = 4
+    parameter int W = 5
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,

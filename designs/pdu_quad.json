@@ -1,0 +1,84 @@
+{
+  "top": "pdu_quad",
+  "files": [
+    "rtl/common/pdu_clock_gate.sv",
+    "rtl/quad/pdu_cancel.sv",
+    "rtl/quad/pdu_correction_emitter.sv",
+    "rtl/quad/pdu_emit_buffer.sv",
+    "rtl/quad/pdu_event_emitter.sv",
+    "rtl/quad/pdu_output_queue.sv",
+    "rtl/quad/pdu_quad.sv",
+    "rtl/quad/pdu_row_input.sv",
+    "rtl/quad/pdu_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 9.09,
+      "target_ns": 9.09
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pdu_tb",
+    "files": [
+      "rtl/common/pdu_reset_sync.sv",
+      "rtl/common/pdu_sram_512x32.sv",
+      "rtl/common/pdu_sync2.sv",
+      "rtl/top/pdu_bin_writer.sv",
+      "rtl/top/pdu_control_core.sv",
+      "rtl/top/pdu_distributor.sv",
+      "rtl/top/pdu_merge.sv",
+      "rtl/top/pdu_merge_stream.sv",
+      "rtl/top/pdu_ring_node.sv",
+      "rtl/top/pdu_status_counters.sv",
+      "rtl/top/pdu_top.sv",
+      "rtl/top/pdu_tracker.sv",
+      "rtl/top/pdu_tracker_map.sv",
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/pdu_tb_pkg.sv",
+      "tb/pdu_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=errors",
+      "+test=cancel",
+      "+test=wrap",
+      "+test=dense",
+      "+test=seams",
+      "+test=slow_decoder",
+      "+test=generations"
+    ],
+    "instance": "dut.u_quad_nw"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pdu_model.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pdu_quad_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_round_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

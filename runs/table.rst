@@ -1,0 +1,14 @@
+=========
+Run table
+=========
+
+One row per run that reached a stage at full size.
+Setup slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner (ff, 1.95 V, -40 C).
+Area is the standard-cell area without taps, fill or macros.
+
+================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================
+run               level     stage    WNS (ns)    TNS (ns)  hold (ns) overflow  DRC        area (um2)  commit
+================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================
+quad-w4-first     pdu_quad  place    -0.137      -0.31     +0.055    n/a       n/a        118,830     6b18969
+quad-w4-first     pdu_quad  route    +0.827      0         +0.095    0         0          n/a         6b18969
+================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================

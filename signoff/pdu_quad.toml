@@ -1,0 +1,45 @@
+include = "signoff/pdu_quad.limits.toml"
+design = "designs/pdu_quad.json"
+
+[files]
+synth = "build/pdu_quad/1_synth.v"
+def = "build/pdu_quad/5_2_route.def"
+gds = "build/pdu_quad/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pdu_quad_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pdu_quad_shift.sdc"]
+
+# partition port budgets, from the mean clock arrival; they hold in all four placements
+[[timing.port]]
+name = "syn_ready"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in muxed scan flops after the floorplan and stitches the chains after the first global placement"
