@@ -1,6 +1,7 @@
 {
   "top": "pdu_quad",
   "files": [
+    "rtl/common/pdu_params_pkg.sv",
     "rtl/common/pdu_clock_gate.sv",
     "rtl/quad/pdu_cancel.sv",
     "rtl/quad/pdu_correction_emitter.sv",

@@ -1,6 +1,7 @@
 {
   "top": "pdu_top",
   "files": [
+    "rtl/common/pdu_params_pkg.sv",
     "rtl/common/pdu_clock_gate.sv",
     "rtl/common/pdu_reset_sync.sv",
     "rtl/common/pdu_sram_512x32.sv",

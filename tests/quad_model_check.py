@@ -330,6 +330,7 @@ def build(width, folder, jobs):
         "-j", str(jobs), "--Mdir", str(objects), "-o", "quad_model_tb",
         "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
         "-y", str(ROOT / "rtl" / "common"),
+        str(ROOT / "rtl" / "common" / "pdu_params_pkg.sv"),
         str(ROOT / "tests" / "quad_model_tb.sv"),
     ] + [str(s) for s in sources] + [str(KIT_MODELS / "primitives.v"), str(KIT_MODELS / "sky130_fd_sc_hd.v")]
     log = folder / "build.log"

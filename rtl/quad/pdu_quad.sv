@@ -1,5 +1,5 @@
 module pdu_quad #(
-    parameter int W = 5
+    parameter int W = pdu_params_pkg::WINDOW_ROUNDS
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
