@@ -36,6 +36,8 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.sum
 	@$(call layout,$*,grt,flow/lib/global_route.tcl)
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.sum
 	@$(call layout,$*,route,flow/lib/detail_route.tcl)
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
+	@$(call layout,$*,final,flow/lib/finish.tcl)
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/6_eco.sum
 	@$(call layout,$*,eco,flow/$*/eco.tcl)
 
