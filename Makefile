@@ -1,6 +1,6 @@
 BUILD ?= build
 NUM_THREADS ?= 8
-ABSTRACT_SOURCE ?= 5_2_route
+ABSTRACT_SOURCE ?= 6_final
 ECO_PATCH ?= eco/$*_patch.tcl
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -10,6 +10,9 @@ SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyt
 SRAM_VIEW = $(BUILD)/views/$(notdir $(SRAM_LIB))
 SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 SRAM_LEF_VIEW = $(BUILD)/views/$(notdir $(SRAM_LEF))
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 LEVELS = pdu_quad pdu_top
 RTL_pdu_quad = $(sort $(wildcard rtl/common/*.sv rtl/quad/*.sv))
@@ -28,7 +31,7 @@ BLOCK_VIEWS_pdu_top = $(PARTITION_VIEWS) $(SRAM_VIEW) $(SRAM_LEF_VIEW)
 
 help:
 	@echo "make LEVEL-STAGE, with LEVEL in $(LEVELS)"
-	@echo "  stages: synth floorplan place cts grt route eco abstract equiv floorplan-check"
+	@echo "  stages: synth floorplan place cts grt route final gds eco abstract equiv floorplan-check"
 	@echo "  BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)"
 
 # stages by level
@@ -38,6 +41,8 @@ help:
 %-cts: $(BUILD)/%/4_cts.odb ;
 %-grt: $(BUILD)/%/5_1_grt.odb ;
 %-route: $(BUILD)/%/5_2_route.odb ;
+%-final: $(BUILD)/%/6_final.odb ;
+%-gds: $(BUILD)/%/6_final.gds ;
 %-eco: $(BUILD)/%/6_eco.odb ;
 %-abstract: $(BUILD)/%/abstract.done ;
 %-equiv: $(BUILD)/%/equiv.done ;
@@ -72,11 +77,25 @@ $(BUILD)/%/5_1_grt.sum: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/lib/global_rout
 $(BUILD)/%/5_2_route.sum: $(BUILD)/%/5_1_grt.odb $(FLOW_COMMON) flow/lib/detail_route.tcl \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/finish.tcl \
+		flow/lib/reports.tcl FORCE
+	$(checksum)
+$(BUILD)/%/gds.sum: $(BUILD)/%/6_final.def scripts/gds_merge.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE
+	$(checksum)
 $(BUILD)/%/6_eco.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/$$*/eco.tcl $$(ECO_PATCH) \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/lib/abstract.tcl FORCE
 	$(checksum)
+
+# GDS from the final DEF, with the kit's cell layouts
+GDS_LEFS_pdu_quad = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+GDS_CELLS_pdu_quad = $(CELL_GDS)
+
+$(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
+$(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sum
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/$*/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
+		$(addprefix --lef ,$(GDS_LEFS_$*)) $(addprefix --gds ,$(GDS_CELLS_$*)) --output $@
 
 # the partition's views, as the top reads them
 $(PARTITION_VIEWS): $(BUILD)/pdu_quad/abstract.done ;

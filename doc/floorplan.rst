@@ -22,14 +22,14 @@ die edge, where the pins sit.
 =====================================  ===================
 Quantity                               Value
 =====================================  ===================
-cells after synthesis                  8,292 (2,668 flip-flops)
-cell area after synthesis              102,138 um2
-cell area with scan flops              118,830 um2
-core (width x height)                  445.28 x 446.08 um
-core area                              198,631 um2
+cells after synthesis                  8,645 (2,842 flip-flops)
+cell area after synthesis              107,195 um2
+cell area with scan flops              124,976 um2
+core (width x height)                  457.24 x 456.96 um
+core area                              208,940 um2
 starting utilization                   59.8%
-die (width x height)                   454.48 x 456.96 um
-die area                               0.208 mm2
+die (width x height)                   466.44 x 467.84 um
+die area                               0.218 mm2
 =====================================  ===================
 
 The rounding keeps every signal track on the top's grid in all four orientations. A
@@ -38,8 +38,8 @@ the grid only if the die width W is a multiple of 0.92 um, and a mirror about th
 axis needs the die height to be a multiple of the met3 pitch (0.68 um), which a whole
 number of rows is.
 
-Taps, port buffers, the clock tree and hold repair raise the utilization to 64.6%
-after placement and 67.4% after routing, taps included. The floorplan check fails a
+Taps, port buffers, the clock tree and hold repair raise the utilization to 64.4%
+after placement and 67.3% after routing, taps included. The floorplan check fails a
 placed partition above 70%.
 
 Placements and pin plan
@@ -82,7 +82,7 @@ Pins                                               Count  Edge (R0)       Positi
 ``evt_last``, ``evt_valid``, ``evt_ready``
 ``syn_ready``, ``syn_valid``, ``syn_last``,        20     west            y 252.62 to 291.38
 ``syn_tag[0..3]``, ``syn_data[0..12]``
-``core_clk``, ``core_rst_n``, ``quadrant[0..1]``,  9      north           x 205.39 to 227.47
+``core_clk``, ``core_rst_n``, ``quadrant[0..1]``,  9      north           x 211.37 to 233.45
 ``rule_enable[0..2]``, ``scan_en``, ``scan_mode``
 ``scan_in[i]``, ``scan_out[i]``                    8      north           above chain i
 =================================================  =====  ==============  ================
@@ -136,11 +136,40 @@ core height and are the partition's power pins, so the top joins them from met5 
 vias wherever its own straps cross. The straps take about 6% of the met4 tracks.
 
 Static IR drop is shared as 1.0% of the supply in the partition and 2.0% at the top.
-At an estimated 25 mW per partition (22.6 mW at a toggle rate of 0.1 with routed
-parasitics, typical corner) the current density is about 0.07 uA/um2. Each met1 rail
-then carries about 0.19 uA per um of length, and at 0.26 ohm/um the drop midway
-between two straps of one net is below 0.1 mV. With the via stack at each crossing the
-drop inside the partition stays under 0.1 mV, well within its 18 mV share.
+At an estimated 25 mW per partition (18.6 mW at an input toggle rate of 0.1 with
+routed parasitics, typical corner) the current density is about 0.07 uA/um2. Each
+met1 rail then carries about 0.19 uA per um of length, and at 0.26 ohm/um the drop
+midway between two straps of one net is below 0.1 mV. A static analysis of the routed
+partition at 18.6 mW, fed over the full length of the straps, gives a worst drop of
+0.40 mV on VDD and 0.21 mV on VSS, well within its 18 mV share. This is an estimate
+without the testbench's activity. The top feeds the straps only where its met5 straps
+cross them, so its own analysis decides the drop across both levels.
+
+Finishing and views
+-------------------
+
+After detailed routing, the filler cells are tied to the supplies, the wiring, the
+antenna rules and the router's design rules are checked once more, and the final
+database, DEF and netlist are written before any extraction. No metal fill is drawn in
+the partition. Sign-off reads no fill and runs no density rule at this level, and the
+partition's layout is placed inside the top, where fill is added over the whole die
+if the density rules call for it.
+
+The GDS is streamed from the final DEF with the PDK's cell layouts. The DEF's pin
+shapes arrive on the pin purpose (datatype 16) alone, so they are drawn on the drawing
+purpose (datatype 20) as well, because the top's wires end on the partition's pins and
+would otherwise meet no metal there.
+
+The kit's ``npc.2`` spacing rule breaks where ``conb_1`` or ``and2_0`` abuts some other
+cells, and every such pair in the library holds one of these two. Both cells therefore
+keep a free site on either side at every legalization.
+
+The top reads the partition through an abstract LEF, in which met1 to met4 are blocked
+over the whole outline apart from the pins, and one Liberty view per corner. Each view
+is written from the final database with its own extraction, in a session that loads
+that corner alone. With both corners loaded, the fast view's clock-to-output came
+out up to 0.6 ns longer, which would hide hold misses at the top. The views carry no
+input drivers, because the top's own nets drive the pins.
 
 Top arrangement
 ---------------

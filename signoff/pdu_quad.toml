@@ -1,10 +1,14 @@
 include = "signoff/pdu_quad.limits.toml"
 design = "designs/pdu_quad.json"
 
+# the build folder, as make's BUILD (signoff run ... -D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/pdu_quad/1_synth.v"
-def = "build/pdu_quad/5_2_route.def"
-gds = "build/pdu_quad/6_final.gds"
+synth = "$build/pdu_quad/1_synth.v"
+def = "$build/pdu_quad/6_final.def"
+gds = "$build/pdu_quad/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -37,6 +41,11 @@ input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
+
+[[allow]]
+what = "unread_input"
+names = ["rule_enable[2]"]
+reason = "the hook rule's enable is reserved and has no effect until the hook change (Massicot-PDU specification, Cancel rule)"
 
 [[inserted]]
 hold = { scan_en = 0 }

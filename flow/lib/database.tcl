@@ -3,6 +3,11 @@ set reports $::env(REPORTS_DIR)
 set_thread_count $::env(NUM_THREADS)
 source flow/$::env(DESIGN_NAME)/setup.tcl
 
+# The kit's npc.2 spacing breaks where conb_1 or and2_0 abuts certain cells, and every
+# such pair in the library holds one of the two. Both get a free site on either side
+# before each legalization.
+set npc_padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 proc read_libraries {} {
     global tech_lef cell_lefs corner_libs corners dont_use loaded_corners
     read_lef $tech_lef

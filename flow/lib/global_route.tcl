@@ -1,7 +1,7 @@
 source flow/lib/database.tcl
 source flow/lib/reports.tcl
 load_stage 4_cts 1
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 # lower layers carry the cells' own pins, so they get less capacity
 foreach {layer adjustment} $layer_adjustments {

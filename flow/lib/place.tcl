@@ -2,8 +2,7 @@ source flow/lib/database.tcl
 source flow/lib/reports.tcl
 load_stage 2_floorplan
 
-# conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 # a first placement orders the scan chains
 global_placement -density $place_density

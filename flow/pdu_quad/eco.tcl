@@ -25,6 +25,8 @@ global_route -start_incremental
 # the patch edits the netlist by name
 source $::env(ECO_PATCH)
 
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+
 # Unchanged cells are locked while the patch is legalized, so that only new and
 # resized cells move.
 set locked {}
