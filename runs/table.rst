@@ -11,4 +11,5 @@ run               level     stage    WNS (ns)    TNS (ns)  hold (ns) overflow  D
 ================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================
 quad-w4-first     pdu_quad  place    -0.137      -0.31     +0.055    n/a       n/a        118,830     6b18969
 quad-w4-first     pdu_quad  route    +0.827      0         +0.095    0         0          n/a         6b18969
+quad-w5-final     pdu_quad  final    +0.882      0         +0.101    0         0          137,056     2862211
 ================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================
