@@ -1,0 +1,261 @@
+Protocol models
+===============
+
+The round-tag protocol and the reorder's read-modify-write pipeline were model-checked before
+their RTL was written. Both models are written in Murphi and checked with Rumur, an explicit-state
+model checker that turns a model into a C verifier. They sit in ``model/`` and run outside CI with
+``make model``. A run fails on a failed assertion, on a deadlock, and on a cover that is never
+reached, so a model that stops exercising one of its cases also fails.
+
+Each model is built at the smallest size at which requests still collide, with every idle field
+undefined so that equivalent states are stored once. Each rule in the counterexample table below
+is guarded by a constant in its model. ``make -C model counterexamples`` turns these off one at a
+time and requires an error trace from every run.
+
+Round-tag protocol
+------------------
+
+``model/protocol.m`` holds the messages between the distributor, the partitions' correction ports,
+the tracker, the dispatcher, the decoder and the reorder. Each handshake is one atomic step, and
+any enabled step may come next. A round takes the next reorder slot when it leaves the window, and
+its tag is written into the tag-to-slot table. Each partition then sends corrections and one
+round-last beat for it, in round order. The tracker closes the round, and the dispatcher sends one
+contained job for every non-empty bin and then the escalated job, each of one or two beats. The
+decoder holds the jobs it has accepted and answers them late and in any order, with any number of
+records and one job-done return, which may come before the last beat of the job. It may also send
+returns that name no outstanding job. The reorder releases the oldest round once every partition
+has marked its end, its jobs have all been sent and each of them has been answered.
+
+A core reset can occur in any state. It clears the block and increments the generation, while the
+decoder keeps every job it holds, including one whose last beat never came.
+
+=========================  ======  ======
+item                       model   design
+=========================  ======  ======
+reorder slots              2       5
+round tags                 3       16
+generations                2       16
+partitions                 2       4
+bins                       2       8
+jobs held by the decoder   3       any
+=========================  ======  ======
+
+As in the design, the tag range is not a multiple of the slot count, so a slot cannot be derived
+from a tag and the table is exercised. The model numbers rounds since reset modulo 6, twice the tag
+range, and carries that number with every job and return as a ghost field, so a tag that aliases
+another round is detected.
+
+The model checks the following:
+
+* Ownership. Every local correction and every matched return lands in the slot of its own round.
+  A tag is never allocated while it is live, and no job is opened twice.
+* Drops. A return of a job sent before the last core reset is dropped as stale, a return that names
+  no outstanding job is dropped as unmatched, and a return of a live job is never dropped.
+* Order. Rounds are released in allocation order, and at release every job of the round has been
+  sent and answered and every partition has marked the round's end.
+* Deadlock. Once core resets stop, a state with no live slot can be reached from every reachable
+  state (a liveness property), and no state is left without progress.
+
+The model leaves out cycle timing, the contents of records, throughput and the decoder's latency.
+It takes as given that a round reaches the partitions' outputs only after its slot was allocated,
+which follows from the distributor's handshake, and it does not model the window, the merge, the
+north framing or the register ring.
+
+Reorder pipeline
+----------------
+
+``model/reorder.m`` advances the reorder by one clock edge per step. Beats arrive from one
+partition and from the decoder into one input register each, at any time, and the arbiter issues
+at most one beat per edge. Records, round-last beats and job-done beats are counted when issued.
+The SRAM reads and writes follow the macro: a read address registered at edge k gives data that a
+flop catches at edge k + 1, and a read at the edge that writes the same word returns undefined data.
+
+=====  ==============================================================================
+edge   record issued at edge k
+=====  ==============================================================================
+k      The tag-to-slot table gives the slot and the word address. The word's dirty bit
+       is read and set, and a dirty word is read.
+k + 1  The read data is caught in the read flop.
+k + 2  The mask is XORed into the word and written. The word is the last write if it was
+       to the same address, else the write before it if it was, else the read flop. A
+       clean word is written with the mask alone.
+=====  ==============================================================================
+
+=====  ==============================================================================
+edge   release read issued at edge k
+=====  ==============================================================================
+k      The first dirty word at or after the scan pointer is read and its dirty bit
+       cleared.
+k + 1  The data is caught, and a non-zero word enters the south buffer.
+later  With no dirty word left and the last data queued, the round-end record is
+       queued and the slot and tag are freed.
+=====  ==============================================================================
+
+The arbiter may pick any beat, and may give the read port to the release or to a record, but it
+never idles while it has work. A record to a clean word needs no read and may issue beside a release
+read. No other stall or bypass is modelled.
+
+==========================  =====================  ================================
+item                        model                  design
+==========================  =====================  ================================
+reorder slots               2                      5
+words per slot              2                      92
+round tags                  3                      16
+word width                  1 bit                  12 bits
+partition streams           1                      4
+records per round           1 local, 2 returned    any
+south buffer                2 entries              output register and skid register
+==========================  =====================  ================================
+
+Every record flips its word, and the model keeps a ghost copy of each word as the XOR of the
+records sent for it. A clean word's contents are treated as undefined, so any use of them is
+caught.
+
+The model checks the following:
+
+* Data. Every released word equals the XOR of its records. No word that holds records is skipped,
+  a dirty word that cancels to zero is read and dropped, and undefined data is never written or
+  released.
+* Order. Words leave in word order, the round-end record follows the round's last word, and rounds
+  leave in allocation order.
+* Ownership. Every issued beat finds a live tag and the slot of its own round, and a slot is
+  allocated only with all its dirty bits clear.
+* Deadlock. No reachable state is left without progress. Without a release, the model can do only
+  a bounded amount of work, so a round that can never be released ends in a state that the check
+  reports. A liveness property was left out to keep the run under five minutes.
+
+The model leaves out the tag, generation and open-job matching of returns, which the round-tag
+model covers, and three of the four partition streams. It has no core reset rule, because a reset
+clears every flop of the pipeline and the dirty bits and the model already treats clean words as
+undefined, so the state after a reset is the power-up state. Round-last and job-done beats without
+a record take an issue edge in the model, and their cost to throughput is not examined.
+
+Design rules
+------------
+
+The models hold with the following rules, which the RTL keeps. Rules 3, 6 and 7 bind the decoder.
+
+#. A job is outstanding from the acceptance of its first beat. Its records and its job done may
+   return before its last beat has been sent, so the open bit of a job is kept apart from the
+   round's jobs-sent flag.
+#. The round's jobs-sent flag is set when the last beat of its escalated job is accepted, since
+   every round ends with an escalated job.
+#. Job done is the last return of a job. A record that follows it is unmatched and dropped.
+#. A return whose generation differs from the current one is dropped as stale before any lookup.
+   Otherwise its outer tag selects the slot through the tag-to-slot table, and the job is named by
+   tag, escalated bit and, for a contained job, bin. The record's own tag and kind are ignored.
+#. Only rounds that hold a slot need distinct tags, so the tag range must exceed the slot count.
+#. The decoder takes a beat whose generation differs from that of the job it is receiving as the
+   first beat of a new job. A core reset can cut a job after its first beat, and a job beat has no
+   first-beat flag.
+#. The decoder answers or drops every job, an unfinished one included, before 16 further core
+   resets. If no job beat arrives between those resets, the generation gives the decoder no sign
+   of a cut job, and only a timeout in the decoder can drop it.
+#. The dirty bit is read and set at issue, so a record issued on the next edge sees it.
+#. The bypass keeps the last two writes with their addresses, and the newer one wins. A record
+   issued at edge k reads at the edge that writes the record issued at k - 2, and before the write
+   of the record issued at k - 1.
+#. Round-last beats and job-done beats count, and job done clears its open bit, when the arbiter
+   issues the beat, not when its port accepts it. A release starts only when no record of its slot
+   is in the issue or write stage, so its first read comes at least one edge after the round's last
+   write.
+#. A record to a dirty word and a release read never share an edge, as both use the read port.
+#. A release read is issued only if the south buffer will have room for its data.
+#. The slot and its tag are freed when the round-end record is queued, and a slot is allocated
+   only with all its dirty bits clear.
+
+Counterexamples and tests
+-------------------------
+
+Each counterexample below is the shortest trace that the model gives with the rule broken (its
+constant false). Each is a case of the testbench, in the run named by the ``test`` plusarg in the
+last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - rule broken
+     - trace
+     - test
+   * - answers dropped before the generation returns (7)
+     - A two-beat contained job of round 0 (tag 0, bin 0) sends its first beat in generation 0.
+       Two core resets bring the generation back to 0, and the new round 0 sends the same job. The
+       decoder then returns a correction of the old job, which matches the new job and lands in
+       the new round's slot.
+     - ``generations``: the decoder model holds the answer (record and job done) of a job sent
+       before a core reset and returns it after one reset and, in a second pass, after 15 resets.
+       It must be dropped and counted as stale, STATUS bit 1 set, and the new round with the same
+       tag and bin must be released with its own corrections only.
+   * - new job on a generation change (6)
+     - Round 0's first contained job sends its first beat and is answered, then a core reset cuts
+       it. After the reset rounds 0 and 1 take both slots. The decoder takes round 0's one-beat
+       escalated job as the missing last beat of the cut job and never answers it, so round 0 is
+       never released and no state can make progress.
+     - ``core_reset``: a core reset while ``e_job_ready`` is held low after the first beat of a
+       two-beat job. No beat of the cut job may follow the reset, every later beat must carry the
+       new generation, and the first rounds after the reset must be released.
+   * - job open from its first beat (1)
+     - The decoder returns a correction after the first beat of a two-beat job. If the job were
+       opened at its last beat, the return would be dropped as unmatched and the correction lost.
+     - ``stalls``: ``e_job_ready`` low for several cycles after the first beat of a multi-beat job
+       while the decoder model answers the job at once. The correction must leave on south and no
+       unmatched return may be counted.
+   * - release after the jobs are sent (2)
+     - Round 0 takes its slot and both partitions mark its end before the tracker closes it. With
+       no job open yet the round would be released before any job was sent, and the answers would
+       later be dropped as unmatched.
+     - ``stalls``: ``e_job_ready`` low for several rounds, one of them without events (its only
+       job is the one-beat escalated job). No round-end record may leave before the round's
+       escalated job was accepted and answered.
+   * - outer tag selects the slot (4)
+     - The decoder returns a correction of round 0's job whose record carries tag 1. Taken from
+       the record, tag 1 names no slot and the correction is dropped. With tag 1 live it would land
+       in round 1.
+     - ``errors``: returns whose record bits [31:28] hold another live tag and bits [27:26] any
+       kind. Every correction must leave with the round named by the outer tag.
+   * - dirty bit set at issue (8)
+     - A local record and a returned record to the same word issue on consecutive edges. With the
+       dirty bit set at the write, the second also finds a clean word and overwrites the first, so
+       the word leaves as 1 instead of 0.
+     - ``dense``: the decoder model sends returns on consecutive cycles whose records hit one word
+       in the patterns w w, w - w (one idle cycle), w x w and w w w, the first being the word's
+       first record of the round, with no local record arriving meanwhile. The released words
+       must equal the XOR of all records of the round.
+   * - bypass of both writes (9)
+     - Two records to one word issue two edges apart. The second reads at the edge that writes the
+       first, and a bypass of the last write alone misses it.
+     - ``dense``: pattern w - w above.
+   * - newer write wins (9)
+     - Three records to one word issue on consecutive edges. The third takes the first record's
+       write instead of the second's, so the second record is lost.
+     - ``dense``: pattern w w w above.
+   * - release waits for writes (10)
+     - The partition's round-last beat and the round's last job done both carry a record to one
+       word and issue on consecutive edges. A release read on the next edge meets the first
+       record's write and misses the second.
+     - ``slow_decoder``: the decoder's last answer of a round is a job done that carries a
+       record, sent after all four partitions have marked the round's end. The word it touches
+       must leave with that record included.
+   * - release credit (12)
+     - ``s_cor_ready`` stays low while two rounds release back to back, and the second round's read
+       is issued into a full south buffer.
+     - ``stalls``: ``s_cor_ready`` low for many cycles while rounds with several non-zero words
+       release. No word may be lost or repeated.
+
+Results
+-------
+
+The figures below were measured on the project machine with two verifier threads, and a single
+thread for the counterexample runs.
+
+=========  ============  ============  =========
+model      states        rules fired   run time
+=========  ============  ============  =========
+protocol   1,442,024     35,425,620    184 s
+reorder    25,385,904    83,671,734    159 s
+=========  ============  ============  =========
+
+Each of the ten counterexample runs ends in an error trace within 10 s, and ``make model``
+takes about six minutes in all. The round-tag model spends about two thirds of its time on the
+liveness property.

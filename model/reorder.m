@@ -1,0 +1,491 @@
+const
+  SLOTS : 2;
+  WORDS : 2;
+  TAGS : 3;
+  LOCAL_RECORDS : 1;
+  RETURNED_RECORDS : 2;
+  SOUTH_DEPTH : 2;
+
+  -- ghost round numbers since reset, a multiple of TAGS
+  ROUNDS : 3;
+
+  -- rejected alternatives, each false in one counterexample run
+  DIRTY_AT_ISSUE : true;
+  BYPASS_BOTH_WRITES : true;
+  BYPASS_NEWEST_FIRST : true;
+  RELEASE_WAITS_FOR_WRITES : true;
+  RELEASE_NEEDS_CREDIT : true;
+
+  UNDEFINED : 2;
+
+type
+  slot_t : 0..SLOTS-1;
+  word_t : 0..WORDS-1;
+  address_t : 0..SLOTS*WORDS-1;
+  tag_t : 0..TAGS-1;
+  round_t : 0..ROUNDS-1;
+  distance_t : 0..ROUNDS-1;
+  data_t : 0..UNDEFINED;
+
+  beat_t : record
+    valid : boolean;
+    has_record : boolean;
+    mark : boolean;
+    word : word_t;
+    round : round_t;
+  end;
+
+  stage_t : record
+    valid : boolean;
+    address : address_t;
+    plain : boolean;
+    data : data_t;
+  end;
+
+  write_t : record
+    valid : boolean;
+    address : address_t;
+    data : data_t;
+  end;
+
+  slot_state_t : record
+    live : boolean;
+    round : round_t;
+    local_last : boolean;
+    done : boolean;
+  end;
+
+  table_entry_t : record
+    valid : boolean;
+    slot : slot_t;
+  end;
+
+var
+  memory : array [address_t] of data_t;
+  dirty : array [address_t] of boolean;
+
+  local_in : beat_t;
+  return_in : beat_t;
+
+  -- issue_stage holds the word as the read flop will catch it at the next edge
+  issue_stage : stage_t;
+  write_stage : stage_t;
+  last_write : write_t;
+  older_write : write_t;
+
+  release_word : 0..WORDS;
+  release_read : write_t;
+  south_count : 0..SOUTH_DEPTH;
+
+  slot_state : array [slot_t] of slot_state_t;
+  tag_table : array [tag_t] of table_entry_t;
+  allocate_slot : slot_t;
+  release_slot : slot_t;
+  next_round : round_t;
+
+  -- ghost
+  expected : array [address_t] of 0..1;
+  local_round : round_t;
+  local_sent : 0..LOCAL_RECORDS;
+  returned_sent : array [slot_t] of 0..RETURNED_RECORDS;
+  returns_done : array [slot_t] of boolean;
+  next_release : round_t;
+
+function ahead(later : round_t; earlier : round_t) : distance_t;
+begin
+  return (later + ROUNDS - earlier) % ROUNDS;
+end;
+
+function address_of(s : slot_t; w : word_t) : address_t;
+begin
+  return s * WORDS + w;
+end;
+
+function slot_of_address(a : address_t) : slot_t;
+begin
+  return a / WORDS;
+end;
+
+function slot_of_round(r : round_t) : slot_t;
+begin
+  for s : slot_t do
+    if slot_state[s].live then
+      if slot_state[s].round = r then
+        return s;
+      end;
+    end;
+  end;
+  error "round without a slot";
+end;
+
+function xor_record(base : data_t) : data_t;
+begin
+  if base = UNDEFINED then
+    return UNDEFINED;
+  end;
+  return 1 - base;
+end;
+
+function beat_needs_read(b : beat_t) : boolean;
+begin
+  if !b.has_record | !tag_table[b.round % TAGS].valid then
+    return false;
+  end;
+  return dirty[address_of(tag_table[b.round % TAGS].slot, b.word)];
+end;
+
+function release_eligible() : boolean;
+var s : slot_t;
+begin
+  s := release_slot;
+  if !(slot_state[s].live & slot_state[s].local_last & slot_state[s].done) then
+    return false;
+  end;
+  if RELEASE_WAITS_FOR_WRITES then
+    if issue_stage.valid & slot_of_address(issue_stage.address) = s then
+      return false;
+    end;
+    if write_stage.valid & slot_of_address(write_stage.address) = s then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- WORDS when no dirty word is left in the releasing slot
+function next_dirty_word() : 0..WORDS;
+begin
+  for w : word_t do
+    if w >= release_word & dirty[address_of(release_slot, w)] then
+      return w;
+    end;
+  end;
+  return WORDS;
+end;
+
+function release_can_read() : boolean;
+begin
+  if !release_eligible() | next_dirty_word() = WORDS then
+    return false;
+  end;
+  if RELEASE_NEEDS_CREDIT then
+    if release_read.valid then
+      return south_count + 1 < SOUTH_DEPTH;
+    end;
+    return south_count < SOUTH_DEPTH;
+  end;
+  return true;
+end;
+
+procedure clear_beat(var b : beat_t);
+begin
+  b.valid := false;
+  undefine b.has_record;
+  undefine b.mark;
+  undefine b.word;
+  undefine b.round;
+end;
+
+procedure clear_stage(var st : stage_t);
+begin
+  st.valid := false;
+  undefine st.address;
+  undefine st.plain;
+  undefine st.data;
+end;
+
+procedure clear_write(var wr : write_t);
+begin
+  wr.valid := false;
+  undefine wr.address;
+  undefine wr.data;
+end;
+
+procedure clear_slot(s : slot_t);
+begin
+  slot_state[s].live := false;
+  undefine slot_state[s].round;
+  undefine slot_state[s].local_last;
+  undefine slot_state[s].done;
+  for w : word_t do
+    undefine expected[address_of(s, w)];
+  end;
+  returned_sent[s] := 0;
+  returns_done[s] := false;
+end;
+
+procedure push_south();
+begin
+  assert south_count < SOUTH_DEPTH "south buffer overflow";
+  south_count := south_count + 1;
+end;
+
+startstate "power up"
+  begin
+    for a : address_t do
+      memory[a] := UNDEFINED;
+      dirty[a] := false;
+    end;
+    clear_beat(local_in);
+    clear_beat(return_in);
+    clear_stage(issue_stage);
+    clear_stage(write_stage);
+    clear_write(last_write);
+    clear_write(older_write);
+    release_word := 0;
+    clear_write(release_read);
+    south_count := 0;
+    for s : slot_t do
+      clear_slot(s);
+    end;
+    for t : tag_t do
+      tag_table[t].valid := false;
+      undefine tag_table[t].slot;
+    end;
+    allocate_slot := 0;
+    release_slot := 0;
+    next_round := 0;
+    local_round := 0;
+    local_sent := 0;
+    next_release := 0;
+  end;
+
+rule "distributor allocates a slot"
+  !slot_state[allocate_slot].live
+==>
+var t : tag_t;
+begin
+  t := next_round % TAGS;
+  assert !tag_table[t].valid "tag allocated while still live";
+  for w : word_t do
+    assert !dirty[address_of(allocate_slot, w)] "slot allocated with a dirty word";
+    expected[address_of(allocate_slot, w)] := 0;
+  end;
+  slot_state[allocate_slot].live := true;
+  slot_state[allocate_slot].round := next_round;
+  slot_state[allocate_slot].local_last := false;
+  slot_state[allocate_slot].done := false;
+  tag_table[t].valid := true;
+  tag_table[t].slot := allocate_slot;
+  allocate_slot := (allocate_slot + 1) % SLOTS;
+  next_round := (next_round + 1) % ROUNDS;
+end;
+
+-- kind 1 record, 2 record with the mark, 3 mark alone
+ruleset w : word_t; kind : 1..3 do
+  rule "partition offers a local beat"
+    !local_in.valid & ahead(next_round, local_round) > 0
+    & (kind != 3 -> local_sent < LOCAL_RECORDS) & (kind = 3 -> w = 0)
+  ==>
+  var s : slot_t;
+  begin
+    s := slot_of_round(local_round);
+    local_in.valid := true;
+    local_in.has_record := kind != 3;
+    local_in.mark := kind != 1;
+    local_in.word := w;
+    local_in.round := local_round;
+    if kind != 3 then
+      expected[address_of(s, w)] := 1 - expected[address_of(s, w)];
+      local_sent := local_sent + 1;
+    end;
+    if kind != 1 then
+      local_round := (local_round + 1) % ROUNDS;
+      local_sent := 0;
+    end;
+  end;
+end;
+
+ruleset s : slot_t; w : word_t; kind : 1..3 do
+  rule "decoder offers a return"
+    !return_in.valid & slot_state[s].live & !returns_done[s]
+    & (kind != 3 -> returned_sent[s] < RETURNED_RECORDS) & (kind = 3 -> w = 0)
+  ==>
+  begin
+    return_in.valid := true;
+    return_in.has_record := kind != 3;
+    return_in.mark := kind != 1;
+    return_in.word := w;
+    return_in.round := slot_state[s].round;
+    if kind != 3 then
+      expected[address_of(s, w)] := 1 - expected[address_of(s, w)];
+      returned_sent[s] := returned_sent[s] + 1;
+    end;
+    if kind != 1 then
+      returns_done[s] := true;
+    end;
+  end;
+end;
+
+rule "south takes a word"
+  south_count > 0
+==>
+begin
+  south_count := south_count - 1;
+end;
+
+function can_issue(b : beat_t; read_release : boolean) : boolean;
+begin
+  return b.valid & !(read_release & beat_needs_read(b));
+end;
+
+-- pick 0 issues nothing, 1 the local beat, 2 the return. The release read shares an edge with a
+-- plain record only, since both reads use the one read port. Any arbitration that leaves no
+-- port idle while it has work is allowed.
+ruleset pick : 0..2; read_release : boolean do
+  rule "clock edge"
+    (pick = 1 -> can_issue(local_in, read_release))
+    & (pick = 2 -> can_issue(return_in, read_release))
+    & (read_release -> release_can_read())
+    & (pick = 0 -> !can_issue(local_in, read_release) & !can_issue(return_in, read_release))
+    & (!read_release -> !release_can_read()
+                        | (pick = 1 & beat_needs_read(local_in))
+                        | (pick = 2 & beat_needs_read(return_in)))
+  ==>
+  var write_now : write_t;
+      next_issue : stage_t;
+      beat : beat_t;
+      base : data_t;
+      a : address_t;
+      s : slot_t;
+      w : 0..WORDS;
+      was_eligible : boolean;
+      read_pending : boolean;
+      dirty_before : array [address_t] of boolean;
+  begin
+    was_eligible := release_eligible();
+    read_pending := release_read.valid;
+    dirty_before := dirty;
+    cover "release waits for a record in flight"
+      slot_state[release_slot].live & slot_state[release_slot].local_last
+      & slot_state[release_slot].done & !was_eligible;
+    cover "release held by a full south buffer"
+      was_eligible & next_dirty_word() != WORDS & !release_can_read();
+
+    -- write stage
+    if write_stage.valid then
+      a := write_stage.address;
+      if write_stage.plain then
+        base := 0;
+      elsif BYPASS_NEWEST_FIRST & last_write.valid & last_write.address = a then
+        cover "both earlier writes to the word still unseen"
+          older_write.valid & older_write.address = a;
+        base := last_write.data;
+      elsif BYPASS_BOTH_WRITES & older_write.valid & older_write.address = a then
+        cover "bypass from the write before last" true;
+        base := older_write.data;
+      elsif last_write.valid & last_write.address = a then
+        base := last_write.data;
+      else
+        base := write_stage.data;
+      end;
+      write_now.valid := true;
+      write_now.address := a;
+      write_now.data := xor_record(base);
+      assert write_now.data != UNDEFINED "undefined word written";
+      memory[a] := write_now.data;
+      if !DIRTY_AT_ISSUE then
+        dirty[a] := true;
+      end;
+    else
+      clear_write(write_now);
+    end;
+    older_write := last_write;
+    last_write := write_now;
+
+    -- release data caught last edge
+    if release_read.valid then
+      a := release_read.address;
+      assert release_read.data != UNDEFINED "undefined word released";
+      assert release_read.data = expected[a] "released word is not the xor of its records";
+      cover "dirty word that xors to zero" release_read.data = 0;
+      if release_read.data != 0 then
+        push_south();
+      end;
+      clear_write(release_read);
+    end;
+
+    -- release read, or the round-end record once no dirty word is left
+    s := release_slot;
+    if read_release then
+      w := next_dirty_word();
+      for skipped : word_t do
+        if skipped >= release_word & skipped < w then
+          assert expected[address_of(s, skipped)] = 0 "word with records skipped by the release";
+        end;
+      end;
+      a := address_of(s, w);
+      release_read.valid := true;
+      release_read.address := a;
+      if write_now.valid & write_now.address = a then
+        release_read.data := UNDEFINED;
+      else
+        release_read.data := memory[a];
+      end;
+      -- the contents of a clean word are never used, so the model forgets them
+      dirty[a] := false;
+      memory[a] := UNDEFINED;
+      release_word := w + 1;
+    elsif was_eligible & !read_pending & next_dirty_word() = WORDS & south_count < SOUTH_DEPTH then
+      for skipped : word_t do
+        if skipped >= release_word then
+          assert expected[address_of(s, skipped)] = 0 "word with records skipped by the release";
+        end;
+      end;
+      assert slot_state[s].round = next_release "rounds released out of order";
+      push_south();
+      tag_table[slot_state[s].round % TAGS].valid := false;
+      undefine tag_table[slot_state[s].round % TAGS].slot;
+      clear_slot(s);
+      release_slot := (release_slot + 1) % SLOTS;
+      release_word := 0;
+      next_release := (next_release + 1) % ROUNDS;
+    end;
+
+    -- issue
+    clear_stage(next_issue);
+    if pick = 1 then
+      beat := local_in;
+      clear_beat(local_in);
+    elsif pick = 2 then
+      beat := return_in;
+      clear_beat(return_in);
+    end;
+    if pick != 0 then
+      assert tag_table[beat.round % TAGS].valid "record for a tag without a slot";
+      s := tag_table[beat.round % TAGS].slot;
+      assert slot_state[s].round = beat.round "record for another round's slot";
+      if beat.has_record then
+        a := address_of(s, beat.word);
+        next_issue.valid := true;
+        next_issue.address := a;
+        next_issue.plain := !dirty_before[a];
+        if !next_issue.plain then
+          if write_now.valid & write_now.address = a then
+            cover "record read at the edge that writes its word" true;
+            next_issue.data := UNDEFINED;
+          else
+            next_issue.data := memory[a];
+          end;
+        end;
+        if DIRTY_AT_ISSUE then
+          dirty[a] := true;
+        end;
+      end;
+      if beat.mark then
+        if pick = 1 then
+          assert !slot_state[s].local_last "round-last mark counted twice";
+          slot_state[s].local_last := true;
+        else
+          assert !slot_state[s].done "job done counted twice";
+          slot_state[s].done := true;
+        end;
+      end;
+    end;
+
+    cover "release read beside a plain record" read_release & next_issue.valid & next_issue.plain;
+
+    write_stage := issue_stage;
+    issue_stage := next_issue;
+  end;
+end;
