@@ -2,15 +2,18 @@
 Massicot-PDU design review
 ==========================
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
+The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R13 come from that review.
-The plan as fixed was reviewed again, which gave S1 to S5.
-All findings were taken, and their fixes stand in the Massicot-PDU specification, interface and floorplan.
+The architecture as fixed was reviewed again, which gave S1 to S5.
+All findings were taken, and their fixes stand in the Massicot-PDU specification, the Massicot-PDU interface and the Massicot-PDU floorplan.
+L1 is a limitation of the design that has no fix.
 
 Tests are named by their testbench run (``test=NAME``).
 The partition model comparison is ``tests/quad_model_check.py``, and the protocol models run with ``make model``.
-None of these runs exists yet.
-The top testbench, the partition model comparison, the protocol models, the floorplan check, the layouts and sign-off timing have still to run, and each row stays open until its run passes.
+The partition model comparison passes at W = 2, 4 and 5, and the protocol models pass as recorded in the Massicot-PDU protocol models, Results.
+The top testbench, the top's floorplan check and layout and the top's sign-off timing have still to run, and each row stays open until all the runs named in it pass.
+
+The counterexamples of the protocol models are not listed as findings, because each confirms a rule that the design keeps, and they stand in the Massicot-PDU protocol models, Counterexamples and tests.
 
 .. list-table:: First review
    :header-rows: 1
@@ -78,10 +81,10 @@ The top testbench, the partition model comparison, the protocol models, the floo
    * - R10
      - Counted from the clock pin, the east outputs (2.9 ns inside after uncertainty) lost about 0.9 ns to a 2.8 ns insertion delay.
      - moderate
-     - Port budgets count from the mean clock arrival at the port registers, the port registers stay within the skew limit, and the integration notes list the insertion delay.
+     - Port budgets count from the mean clock arrival at the port registers, the port registers stay within the skew limit, and the Massicot-PDU integration notes list the insertion delay.
      - sign-off timing (port budgets and port-register skew)
    * - R11
-     - With four slots a round had to be released within 440 cycles of leaving the window, which gives the decoder about 2 us for a round trip, and the plan did not say so.
+     - With four slots a round had to be released within 440 cycles of leaving the window, which gives the decoder about 2 us for a round trip, and the architecture did not say so.
      - moderate
      - The decoder contract states the 2 us (220 cycles) latency for the sustained rate.
        S1 later found four slots too few for it.
@@ -111,25 +114,44 @@ The top testbench, the partition model comparison, the protocol models, the floo
        With 100 events in NW and 100 in SE in each round, a round took 109 cycles to emit, 52 job beats, 220 cycles to its last answer and up to 93 cycles to release, 474 cycles against the 440 of four slots.
      - serious
      - Five slots of 92 words, allocated modulo 5 in round order, with a 16-entry tag-to-slot table, which give 550 cycles.
-     - ``test=dense`` with this pattern and the decoder at 2 us, measuring ``FIGURE round_cycles``, ``test=workload``, and ``make model``
+     - ``test=dense``, whose last part sends this pattern every round with the decoder near its 2 us bound and fails above 110 cycles a round (``FIGURE split_round_cycles``), and ``test=slow_decoder``, which sends the same pattern to a slower decoder and must stall north without loss
    * - S2
      - A correction deferred to a later job was never returned when the later rounds were empty, because an empty round sent no job.
      - serious
      - Each round sends an escalated job, one beat with count 0 when nothing crosses.
        Empty contained bin-rounds still send nothing.
-     - ``test=workload``, whose decoder model defers corrections and which ends on empty rounds, and ``make model``
+     - ``test=seams``, which defers a correction while the later rounds are empty and fails unless it goes out with an empty round's escalated job, and ``test=workload``, whose decoder model defers corrections and which ends on empty rounds
    * - S3
-     - A returned correction carries two round tags, the return's [47:44] and the record's [31:28], and the plan did not say which selects the slot, so a deferred correction could land in the wrong round.
+     - A returned correction carries two round tags, the return's [47:44] and the record's [31:28], and the architecture did not say which selects the slot, so a deferred correction could land in the wrong round.
      - moderate
      - The return's tag [47:44] alone selects the round, its slot and the tag that is released, and the record's [31:28] and [27:26] are ignored.
-     - ``test=workload``, whose deferred corrections keep their original round in [31:28], and ``test=errors``, with unrelated record tags
+     - ``test=workload``, whose deferred corrections keep their original round in [31:28], ``test=errors``, with unrelated record tags, and ``make model``, whose protocol model takes the slot from the outer tag
    * - S4
      - Two core resets brought a 1-bit generation back to its old value, so a stale answer was accepted into a new round.
      - serious
      - A 4-bit generation (job [35:32], return [37:34]), and the decoder contract requires a job to be answered or discarded before 16 further core resets.
-     - ``test=generations``, with returns from before 1, 2 and 15 core resets all counted as stale
+     - ``test=generations``, with returns from before 1, 2 and 15 core resets all counted as stale, and the protocol model, which drops every answer from before a core reset as stale in ``make model`` and, in ``make -C model counterexamples``, takes a stale answer into a new round when the decoder keeps it until the generation repeats
    * - S5
      - The rule enables had no port into the partition, whose pins are frozen before the hook change.
      - serious
-     - The partition input ``rule_enable[2:0]`` (space, time, and hook reserved), sampled at the window shift.
+     - The partition input ``rule_enable[2:0]`` (space, time, and hook reserved), taken with the last row of each incoming round.
      - ``test=cancel`` with each rule combination set through CONTROL, ``tests/quad_model_check.py`` with the enables, and ``test=ring``
+
+.. list-table:: Limitation
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Bin-rounds are not aligned to words, so the dispatcher may read the last word of a closed bin-round in the cycle in which port 0 writes other bytes of that word for the next round.
+       The macro's data sheet does not define a read of a word that the other port writes in the same cycle, and the design relies on the unwritten bytes reading correctly.
+     - moderate
+     - None.
+       The bin writers and the tracker pack the bytes of consecutive rounds with no gap, and the macro's behavioural model reads the unwritten bytes correctly.
+       The assumption is stated in the Massicot-PDU specification, Known limitations.
+     - None yet.
+       Simulation uses the behavioural model and cannot expose the case, and no view of the macro states it.

@@ -193,6 +193,8 @@ These figures rest on the typical view and are estimates:
 
 The SRAM read-path slack at twice the typical delay is recorded with each timing run.
 
+The bin SRAMs also rely on behaviour that the macro's data sheet leaves open, a read of a word whose other bytes port 0 writes in the same cycle, as given in the Massicot-PDU specification, Known limitations.
+
 
 Hand-off views
 ==============
@@ -230,7 +232,8 @@ The Liberty views of the partition are written from its constraints without inpu
 Measured figures
 ================
 
-No layout run exists yet.
+The partition has a finished layout at W = 5, and the top has none yet.
+Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::
    :header-rows: 1
@@ -240,7 +243,7 @@ No layout run exists yet.
      - measured
    * - cells per partition
      - about 21,000 (estimate)
-     - not yet measured
+     - 8,645 after synthesis, 9,736 placed
    * - cells at the top
      - about 20,000 (estimate)
      - not yet measured
@@ -249,7 +252,7 @@ No layout run exists yet.
      - not yet measured
    * - ``core_clk`` insertion delay at the partition registers
      -
-     - not yet measured
+     - 2.19 ns (ss), 1.20 ns (tt), 0.80 ns (ff)
    * - ``core_clk`` insertion delay at the top port registers
      -
      - not yet measured
@@ -258,10 +261,10 @@ No layout run exists yet.
      - not yet measured
    * - port-register skew per interface
      - the sign-off limit
-     - not yet measured
+     - partition 0.064 ns, top not yet measured
    * - setup and hold slack, both modes
      - 0 ns or more
-     - not yet measured
+     - partition setup 0.882 ns (func) and 22.79 ns (shift), hold 0.101 ns (func), top not yet measured
    * - static IR drop, partition and top
      - 1.0% and 2.0%
      - not yet measured

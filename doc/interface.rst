@@ -173,7 +173,7 @@ Ports of pdu_top
 Ports of pdu_quad
 =================
 
-``pdu_quad`` has one parameter, W (default 4, range 2 to 5), and runs entirely on ``core_clk``.
+``pdu_quad`` has one parameter, W (range 2 to 5, default ``pdu_params_pkg::WINDOW_ROUNDS``, which is 5), and runs entirely on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ Ports of pdu_quad
    * - ``rule_enable``
      - in
      - 3
-     - bit 0 space rule, bit 1 time rule, bit 2 hook rule (reserved, no effect), sampled at the window shift
+     - bit 0 space rule, bit 1 time rule, bit 2 hook rule (reserved, no effect), taken with the last row of each round
    * - ``syn_valid``
      - in
      - 1
@@ -423,7 +423,7 @@ Correction record
    * - [18:12]
      - 0
    * - [11:0]
-     - flip mask, bit i is data column 12 * half + i (bit 11 is 0 in half 1)
+     - flip mask, bit i is data column 12 * half + i (bit 11 is 0 in half 1 on the partition and south ports)
 
 Round-end record
 ----------------
@@ -596,18 +596,23 @@ Each return beat is accepted and checked in this order:
 
 A beat with both bits set applies its record and then ends the job.
 A matched beat with neither bit set has no effect.
+A record whose data row is above 22 is ignored, and the job done of its beat still counts.
+Bit 11 of a half-1 mask is ignored, because data column 23 does not exist, and so are bits [18:12] of the record.
 
 The decoder must keep to these rules:
 
 * Each job is answered by zero or more records and exactly one job-done beat, which may carry the last record.
+  Job done is the last return of a job, and a record of the job after it is unmatched and lost.
 * A job is answered without waiting for a later job.
 * Answers may start as soon as the job's first beat has been accepted, and the answers of different jobs may be interleaved in any order.
 * A correction that can only be decided with the events of a later round is returned with a later round's job, using that job's tag, and then lands in that later round.
   Since each real round has an escalated job, a later job exists as long as rounds arrive.
 * Each return carries the generation of its job.
-  A job must be answered or discarded before 16 further core resets, because the generation then repeats.
-* The data row is 0 to 22, bits [18:12] are 0 and bit 11 of a half 1 mask is 0.
-  The design does not check these fields, and a data row above 22 can change the corrections of another round.
+  A job, a cut one included, must be answered or dropped before 16 further core resets, because the generation then repeats.
+* A core reset can cut a job after any of its beats, and the cut job gets no further beats.
+  A job beat has no first-beat flag, so the decoder must take a beat whose generation differs from that of the job it is receiving as the first beat of a new job, and drop the cut job.
+* If no job beat comes between 16 core resets, the generation gives the decoder no sign of a cut job.
+  Only a time-out in the decoder can then drop the cut job, and the decoder must provide it, because the block has no other way to mark the cut.
 
 For the sustained rate of one round every 110 cycles at 200 residual events, the last job-done return of a round must be accepted within 220 cycles (2 us) of the acceptance of that round's last job beat.
 A slower decoder stalls the north port and loses nothing.
@@ -713,7 +718,8 @@ Later flits wait behind the read while it crosses to the core, so ``w_rin_ready`
 A CONTROL write is answered as soon as the ring register holds the value.
 While the core is out of reset, it holds the new value no later than 10 ring cycles after the response is offered on ``w_rout``, and applies it from its next round boundary (the cycle in which the first row of a real round is taken).
 A read of CONTROL returns the ring register, which may be ahead of the value that the core applies.
-The partitions decide round t with the rule enables applied at the boundary of round t + W, and the tracker uses the escalate-all bit applied when round t closes.
+A partition takes the rule enables with the last row of each round, and the arrival of round n triggers the decision of round n - W, which therefore uses the enables applied at the boundary of round n.
+The tracker takes the escalate-all bit when a round closes at the merge, so a round uses the value applied at the last round boundary before its close.
 
 
 Reset behaviour at the ports
@@ -736,7 +742,7 @@ The bounds below count from the rising edge of the reset input.
    * - east jobs (``e_job_*``)
      - ``e_job_valid`` low
      - unaffected
-     - the first job belongs to round 0, with the new generation
+     - a job cut by the reset gets no further beats, and the first job after it belongs to round 0, with the new generation
    * - east returns (``e_cor_*``)
      - ``e_cor_ready`` low
      - unaffected

@@ -1,5 +1,5 @@
-Protocol models
-===============
+Massicot-PDU protocol models
+============================
 
 The round-tag protocol and the reorder's read-modify-write pipeline were model-checked before
 their RTL was written. Both models are written in Murphi and checked with Rumur, an explicit-state

@@ -184,7 +184,8 @@ The two conditions exclude each other and an event is in at most one cancelled p
 The residual events of round t are its live events on owned sites that are not cancelled at this shift.
 
 The rule enables come from the input ``rule_enable[2:0]``: bit 0 enables the space rule, bit 1 the time rule, and bit 2 is reserved for the hook rule and has no effect.
-They are sampled at the shift, so round t is decided with the values in force when round t + W came in.
+The partition takes ``rule_enable`` with the last row of the incoming round and holds it until the shift.
+The arrival of round n triggers the decision of round n - W, which therefore uses the enables in force while the rows of round n were sent, even when a full emit buffer holds the shift back until round n + 1 starts.
 
 .. list-table:: Cancel rule at each W
    :header-rows: 1
@@ -282,7 +283,7 @@ Bin b = 4s + floor(x / 6), with s = 1 for y >= 12, covers 6 x 12 positions, so b
 An event is stored as one byte, its site index in the bin (y mod 12) * 6 + (x mod 6).
 Each bin SRAM is a circular buffer of 2048 bytes, written with the byte mask.
 The write-combining register writes each byte in the cycle after it arrives and holds bytes that cross into the next word for the next cycle, so a bin takes up to four events a cycle with one write a cycle.
-A bin's bytes follow one another with no gap, also from one round to the next.
+A bin's bytes follow one another with no gap, also from one round to the next, so bin-rounds are not aligned to words and the last word of one bin-round can hold the first bytes of the next.
 
 Cluster tracker
 ---------------
@@ -290,7 +291,8 @@ Cluster tracker
 The tracker watches the merged stream with a two-row map of the current round and a full map of the previous real round.
 A bin-round is crossing when one of its events has a diagonal neighbour event of the same round in another bin, or an event of the previous real round on the same site or a diagonal neighbour, in any bin.
 After a core reset there is no previous round.
-When escalate-all is set, all non-empty bin-rounds are crossing, and the tracker takes the value in force when the round closes.
+When escalate-all is set, all non-empty bin-rounds are crossing.
+The tracker takes escalate-all in the cycle after the merge closes the round, so a round uses the value applied at the last round boundary before its close.
 The other bin-rounds are contained.
 
 The queue SRAM is a ring of 64 rounds of 8 words.
@@ -327,7 +329,14 @@ An empty contained bin-round sends nothing.
 The beats are given in the Massicot-PDU interface, Job beat.
 
 The dispatcher reads bin and queue words ahead into a prefetch buffer, so ``e_job_ready`` only chooses between holding the output register and loading it from a staged flop.
-It tells the reorder which jobs of a round it has opened and when the last job of a round has been sent.
+It reads a bin-round from the start byte address in its descriptor, at any byte of a word, and takes as many bytes as the descriptor counts.
+Its read of the last word of a bin-round can fall in the cycle in which the bin writer writes the next round's bytes into that word (see Known limitations).
+
+A job is open from the acceptance of its first beat, because the decoder may answer it before its last beat has been sent.
+The dispatcher tells the reorder of each job it opens, with the tag, the escalated bit and the bin, and the open bit must be visible to a return looked up in the next cycle.
+It also sets the round's jobs-sent flag when the last beat of the escalated job is accepted, since the escalated job is the round's last.
+The jobs-sent flag is kept apart from the open bits, which can clear while a job is still being sent and so say nothing about how far the jobs have gone.
+After a core reset the dispatcher starts clean and never resumes a job that the reset cut, and every later beat carries the new generation.
 
 Reorder
 -------
@@ -335,17 +344,74 @@ Reorder
 The reorder SRAM holds five slots of 92 words, in words 0 to 459.
 A slot holds the correction bitmap of one round, word basis * 46 + data row * 2 + half, and bit i of a word is data column 12 * half + i.
 Slots are given out by a modulo-5 counter in round order, and a 16-entry table holds the slot of each live tag.
+The table entry is written when the slot is allocated and cleared when the round-end record is queued.
 
-Local records from the four partitions and returned records share one write port and are taken one a cycle.
+Returns are matched and checked as given in the Massicot-PDU interface, Decoder contract.
+The generation is checked first, so a return of another generation is stale even when its tag names an open job.
+Otherwise the return's tag [47:44] selects the slot through the table, and its escalated bit and, for a contained job, its bin select the job's open bit.
+A returned record whose data row is above 22 is not written, because its word address would fall in the other basis or another slot, and the job done of its beat still counts.
+Bit 11 of a half-1 mask is ignored, because data column 23 does not exist.
+Job done is the last return of a job, so a record of the job that comes after it is unmatched.
+
+Local records from the four partitions and returned records share one write port.
+An arbiter issues one beat a cycle, and each stream's beats in their order.
 A record is XORed into its word by a read-modify-write pipeline, with a bypass for a word that is still in the pipeline.
 A dirty bit per word, held in flops, makes the first write of a word plain and lets the release read only dirty words.
 The order in which records reach a word does not matter, because XOR commutes.
 
-A round is released, in round order, once all four partitions have sent its correction last mark, all its jobs have been sent and all have been answered.
-Its non-zero words leave on the south port in word order as correction records, followed by one round-end record, and then its slot and tag are free.
-A word that the XORs have brought back to zero is not sent.
+.. list-table:: Record pipeline
+   :header-rows: 1
 
-Returns are matched and checked as given in the Massicot-PDU interface, Decoder contract.
+   * - edge
+     - record issued at edge k
+   * - k
+     - The arbiter takes the beat, and the table gives the word address slot * 92 + basis * 46 + data row * 2 + half.
+       The word's dirty bit is read and set, and a dirty word's address goes to the read port.
+   * - k + 1
+     - The read data is caught in the read flop.
+   * - k + 2
+     - The word is written with the mask XORed into its old value.
+       The old value is 0 for a word that was clean at issue, else the data of the newer of the last two writes to the same address, else the read flop.
+
+The dirty bit is set at issue and not at the write, so that a record to the same word issued on the next edge already finds it dirty.
+A record issued at edge k reads at the edge that writes the record issued at k - 2, where the macro's read data for that word is undefined, and before the write of the record issued at k - 1.
+The bypass therefore holds the last two writes with their full 9-bit word addresses, and the newer one wins.
+A register in front of the write port would move the write to edge k + 3 and need a third bypass entry.
+A record to a clean word reads nothing and ignores the bypass.
+
+A partition's correction last mark and a job-done return count when the arbiter issues their beat, behind the records of the same stream, and job done clears its job's open bit at that edge.
+A beat that still waits in an input or skid register has not counted.
+A round is released, in round order, once all four partitions have sent its correction last mark, its jobs-sent flag is set and none of its jobs is open.
+The release starts only when no record of its slot is in the issue or write stage, judged from registered state, so its first read comes at least one edge after the round's last write.
+
+The release reads the slot's dirty words in word order, each time the first dirty word at or after its scan pointer, and clears each dirty bit at its read.
+A word whose records have cancelled to zero is dropped, and the others leave on the south port as correction records.
+Once no dirty word is left and the last read's data is queued, the round-end record is queued, and at that edge the slot and its tag are freed.
+A release read is issued only when the south buffer will have room for its data one edge later, counting the queued entries and the read in flight.
+A record to a dirty word and a release read both need the read port, so they never issue at the same edge, while a record to a clean word may issue beside a release read.
+Any priority between them is correct as long as the arbiter does not idle with work.
+``alloc_ready`` comes from registered state, and a slot is never allocated with a dirty bit set.
+
+A core reset clears the pipeline, the input registers, the dirty bits, the tables and the south buffer.
+The SRAM contents are then stale, and since the dirty bits are flops, no clearing pass is needed.
+
+Rules for the dispatcher and reorder
+------------------------------------
+
+These rules of Dispatcher and Reorder are binding for the RTL:
+
+* a job opens at the acceptance of its first beat, visible to a return looked up in the next cycle,
+* the jobs-sent flag is set by the last beat of the escalated job and kept apart from the open bits,
+* a job cut by a core reset is never resumed,
+* a return is checked for its generation before its tag is looked up, and job done is the last return of a job,
+* the edges of the record pipeline, with the dirty bit read and set at issue and a bypass of the last two writes in which the newer wins,
+* correction last marks and job-done returns count at issue, and a release waits until no record of its slot is in the issue or write stage,
+* a record to a dirty word and a release read never share an edge, and a release read needs room in the south buffer,
+* the slot and its tag are freed when the round-end record is queued, and ``alloc_ready`` comes from registered state.
+
+The Massicot-PDU protocol models check most of these rules at a reduced size (Design rules), and show in Counterexamples and tests how the design fails without several of them.
+A change to the timing of the record pipeline must therefore be made in the reorder model as well.
+The rules that bind the decoder are in the Massicot-PDU interface, Decoder contract.
 
 Ring node and status
 --------------------
@@ -413,6 +479,7 @@ A bin has at most 69 present sites (bins 1, 2, 5 and 6), and 69 bytes from any s
 The job beats of a round are at most the sum over bins of ceil(n / 4), which is at most (200 + 8 * 3) / 4 = 56 for 200 events, plus the one empty escalated beat when nothing crosses.
 A partition emits at most 22 local records a round (11 data rows and two bases), so the four emit at most 88.
 Local and returned records together must stay at or below 110 a round for the sustained rate.
+A correction last mark or a job-done beat without a record, up to 4 + 9 = 13 a round, either issues beside a record of another stream or counts against the same 110 issue cycles.
 A larger number slows the round without loss, because the reorder then holds ``cor_ready`` or ``e_cor_ready`` low and the windows and the north port wait.
 
 The testbench workload measures the sustained rate and prints it as ``FIGURE round_cycles N``, which is the sign-off figure ``bench_round_cycles`` with its limit of 110.
@@ -452,6 +519,7 @@ Tags
 At most W rounds sit in the windows, one is being received and five hold reorder slots.
 At most W + 1 + 5 rounds hold a tag at once, which at W = 5 is 11 of the 16 tags.
 A tag therefore names one round at a time, so the tag-to-slot table and the job match by tag are unambiguous.
+Only the five rounds that hold slots need distinct tags for the table and the match, because rounds in the windows have no slot and no job.
 
 Storage
 -------
@@ -672,12 +740,10 @@ Read data is valid after the falling edge and is caught by a flop at the macro p
      - reorder pipeline
      - reorder pipeline and release
 
-The macro does not define its read data when both ports address one word in the same cycle.
-In the reorder such a read can only be for a word that is still in the pipeline, whose data comes from the bypass, so the read data is not used.
+The macro's data sheet does not define the read data when port 1 reads a word that port 0 writes in the same cycle.
+In the reorder such a read can only be for a word that is still in the pipeline, whose data comes from the bypass, and the release never reads a word in the cycle it is written.
 The queue cannot meet it, because a round's descriptors are written before the round is reported closed and are reused only 64 rounds later.
-A bin word can hold the last bytes of one bin-round and the first bytes of the next, so the dispatcher's read of the earlier round can meet a masked write of the later one.
-The bytes that the read uses are outside the write mask.
-This rests on the macro keeping the unmasked bytes of a word readable while another byte of it is written, which its behavioural model does and its timing view does not state.
+The bin SRAMs can meet it, as given in Known limitations.
 
 The SRAM timing view is typical only.
 SRAM paths are kept short enough to pass with twice the typical macro delay, and figures that rest on this view are marked as estimates.
@@ -687,13 +753,27 @@ Each macro is taken at 5 mW for IR drop.
 Sizing parameter W
 ==================
 
-W is the number of rounds in the partition's window, a parameter of ``pdu_quad`` with the default 4 and the range 2 to 5.
-The partition is hardened at its default and ``pdu_top`` instantiates it without an override, so the top must be built with the same W for its slot allocation.
+W is the number of rounds in the partition's window, with the range 2 to 5.
+It is set once, as ``WINDOW_ROUNDS`` in ``pdu_params_pkg`` (5), which gives the default of the parameter W of ``pdu_quad`` and of the distributor.
+The partition is hardened at this value and ``pdu_top`` instantiates it without an override, so the partitions and the slot allocation always use the same W.
 
 W sets the time guard of the cancel rule (see the table in Cancel rule) and the delay of a round from its arrival to its decision, W rounds.
 It changes neither the throughput nor the isolated-event latency, because the window shifts once per round whatever its depth.
-The window storage and the isolation logic grow with W, and at W = 2 the whole design is expected to be about a third smaller than at W = 4.
+The window storage and the isolation logic grow with W, but they are a small part of the partition, which synthesizes to 7,702 cells at W = 2 and 8,645 at W = 5.
 The tag bound W + 1 + 5 < 16 holds over the whole range.
+
+
+Known limitations
+=================
+
+Bin-rounds are not aligned to words, so the last word of a closed bin-round can also hold the first bytes of the next round of that bin.
+The dispatcher may read that word in the cycle in which port 0 writes other bytes of it for the next round.
+The macro's data sheet does not define a read of a word that the other port writes in the same cycle.
+The design relies on the unwritten bytes, which are the only ones of that word that the dispatcher uses, reading correctly.
+The macro's behavioural model reads them correctly, so simulation cannot expose the case, and no view of the macro states the behaviour.
+
+When no job beat is sent between 16 core resets, the generation gives the decoder no sign that a job was cut, and the block cannot mark the cut job in any other way.
+Only a time-out in the decoder can then drop it, as given in the Massicot-PDU interface, Decoder contract.
 
 
 Floorplan
