@@ -123,3 +123,4 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 include tools/tools.mk
+include tools/scan.mk
