@@ -1,5 +1,4 @@
-# four-state check of the control outputs, run by tests/xcheck.py as
-# make -s -f tools/xcheck.mk xcheck-run XCHECK_BUILD=DIR XCHECK_PLUSARGS="+NAME=VALUE ..."
+# four-state check of the control outputs, for tests/xcheck.py
 BUILD ?= build
 PDK_ROOT ?= /opt/pdk
 XCHECK_BUILD ?= $(BUILD)/xcheck
@@ -19,5 +18,4 @@ xcheck-run:
 		-v $(XCHECK_CELLS)/primitives.v -v $(XCHECK_CELLS)/sky130_fd_sc_hd.v \
 		$(abspath $(XCHECK_SOURCES)) > $(XCHECK_BUILD)/files.f
 	poppy sim -f $(XCHECK_BUILD)/files.f --top xcheck_tb --seed $(XCHECK_SEED) \
-		--threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) --cache $(abspath $(XCHECK_BUILD))/cache \
-		+seed=$(XCHECK_SEED) $(XCHECK_PLUSARGS)
+		--threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) +seed=$(XCHECK_SEED) $(XCHECK_PLUSARGS)
