@@ -124,3 +124,4 @@ model:
 
 include tools/tools.mk
 include tools/scan.mk
+include tools/xcheck.mk

@@ -8,6 +8,7 @@ WINDOW_SIZE = 13
 TAG_COUNT = 16
 SLOT_COUNT = 5
 SLOT_WORDS = 92
+DATA_ROWS = 23
 BIN_COUNT = 8
 BIN_BYTES = 2048
 QUEUE_ROUNDS = 64
@@ -586,10 +587,11 @@ class PduModel:
         entry = self.open_rounds[job.tag]
         if fields["present"]:
             record = decode_correction_record(fields["record"])
-            if record["row"] > 22:
-                raise ValueError("returned record names data row %d" % record["row"])
-            word = reorder_word_index(record["basis"], record["row"], record["half"])
-            entry.words[word] ^= record["mask"]
+            # a row above 22 would reach another word or another round's slot, and column 23 does not exist
+            mask = record["mask"] & (0x7FF if record["half"] else 0xFFF)
+            if record["row"] < DATA_ROWS:
+                word = reorder_word_index(record["basis"], record["row"], record["half"])
+                entry.words[word] ^= mask
         if fields["done"]:
             del self.outstanding[key]
             del entry.outstanding[key]
@@ -653,6 +655,7 @@ class PduModel:
             for byte in groups[b]:
                 self.bin_memory[b][self.bin_pointer[b]] = byte
                 self.bin_pointer[b] = (self.bin_pointer[b] + 1) % BIN_BYTES
+
         counts = [len(g) for g in groups]
         base = 8 * (self.closed_count % QUEUE_ROUNDS)
         for b in range(BIN_COUNT):

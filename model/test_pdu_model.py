@@ -257,6 +257,55 @@ def test_returns_and_release():
     assert model.round_count == 14 and not model.pending
 
 
+def test_bin_rounds_packed():
+    events = [set() for _ in range(8)]
+    events[1].update(((1, 1), (3, 1), (5, 1), (20, 20)))
+    events[2].update(((1, 5), (3, 5)))
+    events[3].add((1, 9))
+    model = system(2, events, generation=1)
+    assert [model.merged[n].starts[0] for n in range(1, 5)] == [0, 3, 5, 6]
+    assert [model.merged[n].counts[0] for n in range(1, 5)] == [3, 2, 1, 0]
+    assert [model.merged[n].starts[7] for n in range(1, 4)] == [0, 1, 1]
+    assert model.queue_memory[8 * 2 + 0] == pdu.descriptor_word(2, 0, 0, 3, 2)
+    assert model.queue_memory[8 * 3 + 7] == pdu.descriptor_word(3, 0, 7, 1, 0)
+
+    first = [pdu.bin_byte(*s) for s in ((1, 1), (3, 1), (5, 1))]
+    second = [pdu.bin_byte(*s) for s in ((1, 5), (3, 5))]
+    assert model.bin_word(0, 0) == int.from_bytes(bytes(first + second[:1]), "little")
+    assert model.bin_word(0, 1) == int.from_bytes(bytes(second[1:] + [pdu.bin_byte(1, 9), 0, 0]), "little")
+    contained = [j for j in model.jobs if j.tag == 2 and not j.escalated]
+    assert [pdu.decode_job_beat(b)["bytes"] for b in contained[0].beats] == [second]
+
+
+def returned_words(record):
+    events = [set() for _ in range(8)]
+    events[1].add((5, 5))
+    model = pdu.PduModel(2, generation=4)
+    model.north_frame(0)
+    for frame in frames_from_events(events)[:5]:
+        model.north_frame(frame)
+    job = [j for j in model.jobs if j.tag == 1 and not j.escalated][0]
+    model.east_return(pdu.return_beat(1, 0, job.bin, 1, record, 4))
+    assert job.key not in model.outstanding
+    model.answer_jobs()
+    assert (model.stale_count, model.unmatched_count) == (0, 0)
+    assert [r >> 28 for r in model.south if (r >> 26) & 3 == 3] == [0, 1]
+    return [r for r in model.south if (r >> 26) & 3 == 1]
+
+
+def test_returned_row_above_22():
+    assert returned_words(pdu.correction_record(0, 2, 0, 22, 0, 0x001)) == [pdu.correction_record(1, 1, 0, 22, 0, 0x001)]
+    for row in (23, 24, 31):
+        for basis_bit in (0, 1):
+            assert returned_words(pdu.correction_record(0, 2, basis_bit, row, 1, 0x3FF)) == [], (row, basis_bit)
+
+
+def test_returned_half_1_bit_11():
+    assert returned_words(pdu.correction_record(0, 2, 1, 7, 1, 0xFFF)) == [pdu.correction_record(1, 1, 1, 7, 1, 0x7FF)]
+    assert returned_words(pdu.correction_record(0, 2, 1, 7, 1, 0x800)) == []
+    assert returned_words(pdu.correction_record(0, 2, 1, 7, 0, 0x800)) == [pdu.correction_record(1, 1, 1, 7, 0, 0x800)]
+
+
 def test_framing():
     model = pdu.PduModel(2)
     for k in range(9):
