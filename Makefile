@@ -82,7 +82,7 @@ $(BUILD)/%/6_final.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/finish.
 	$(checksum)
 $(BUILD)/%/gds.sum: $(BUILD)/%/6_final.def scripts/gds_merge.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE
 	$(checksum)
-$(BUILD)/%/6_eco.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/$$*/eco.tcl $$(ECO_PATCH) \
+$(BUILD)/%/6_eco.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/$$*/eco.tcl $$(wildcard $$(ECO_PATCH)) \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/lib/abstract.tcl FORCE

@@ -13,6 +13,10 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
+} else {
+    # Both are constant in every sign-off mode; the flow leaves them free only so that
+    # the shift paths get hold repair and scan_en gets its buffer tree.
+    set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # boundary

@@ -17,6 +17,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
+} else {
+    # Both are constant in every sign-off mode; the flow leaves them free only so that
+    # the shift paths get hold repair and scan_en gets its buffer tree.
+    set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 # boundary
@@ -61,11 +65,18 @@ set_output_delay {*}$ring -max 20.0 $west_out
 set_output_delay {*}$ring -min 0.0 $west_out
 
 # scan
+# Chains 0 to 19 shift on core_clk, chain 20 on ring_clk.
 set scan [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core -max 4.5 $scan
-set_input_delay {*}$core -min 0.0 $scan
-set_output_delay {*}$core -max 4.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set ring_scan_in [get_ports {scan_in[20]}]
+set ring_scan_out [get_ports {scan_out[20]}]
+set_input_delay {*}$core -max 4.5 [remove_from_collection $scan $ring_scan_in]
+set_input_delay {*}$core -min 0.0 [remove_from_collection $scan $ring_scan_in]
+set_output_delay {*}$core -max 4.5 [remove_from_collection [get_ports {scan_out[*]}] $ring_scan_out]
+set_output_delay {*}$core -min 0.0 [remove_from_collection [get_ports {scan_out[*]}] $ring_scan_out]
+set_input_delay {*}$ring -max 4.5 $ring_scan_in
+set_input_delay {*}$ring -min 0.0 $ring_scan_in
+set_output_delay {*}$ring -max 4.5 $ring_scan_out
+set_output_delay {*}$ring -min 0.0 $ring_scan_out
 
 # resets
 # Both resets are asynchronous and each is released through its own synchronizer, so

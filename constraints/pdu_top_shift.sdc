@@ -28,18 +28,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
-# core-domain ports, scan chains included
+# core-domain ports, scan chains 0 to 19 included
 set core_in [get_ports {n_syn_valid n_syn_last n_syn_data[*] e_job_ready e_cor_valid e_cor_data[*]
     s_cor_ready scan_en scan_mode scan_in[*] core_rst_n}]
+set core_in [remove_from_collection $core_in [get_ports {scan_in[20]}]]
 set core_out [get_ports {n_syn_ready e_job_valid e_job_data[*] e_cor_ready s_cor_valid s_cor_data[*] scan_out[*]}]
+set core_out [remove_from_collection $core_out [get_ports {scan_out[20]}]]
 set_input_delay {*}$core -max 10.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in
 set_output_delay {*}$core -max 10.0 $core_out
 set_output_delay {*}$core -min 0.0 $core_out
 
-# ring-domain ports
-set ring_in [get_ports {w_rin_valid w_rin_data[*] w_rout_ready ring_rst_n}]
-set ring_out [get_ports {w_rin_ready w_rout_valid w_rout_data[*]}]
+# ring-domain ports, scan chain 20 included
+set ring_in [get_ports {w_rin_valid w_rin_data[*] w_rout_ready ring_rst_n scan_in[20]}]
+set ring_out [get_ports {w_rin_ready w_rout_valid w_rout_data[*] scan_out[20]}]
 set_input_delay {*}$ring -max 10.0 $ring_in
 set_input_delay {*}$ring -min 0.0 $ring_in
 set_output_delay {*}$ring -max 10.0 $ring_out

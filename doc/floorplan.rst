@@ -127,8 +127,8 @@ top's own scan ports have 10 ns outside, and the partition adds 2 ns for the top
 wiring. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF, as at
 the top's ports.
 
-Power grid
-----------
+Partition power grid
+--------------------
 
 The partition has met1 rails on every row and met4 straps 1.6 um wide, each net every
 55.2 um, with VDD and VSS straps alternating 27.6 um apart. The straps run the full
@@ -171,20 +171,326 @@ that corner alone. With both corners loaded, the fast view's clock-to-output cam
 out up to 0.6 ns longer, which would hide hold misses at the top. The views carry no
 input drivers, because the top's own nets drive the pins.
 
-Top arrangement
+Top outline
+-----------
+
+The arrangement follows from the layers. Partitions and SRAMs block met1 to met4, and
+met5 runs east to west, so a top net can cross a macro only from east to west, and
+every north-south connection needs a channel beside or between macros. Each SRAM has
+its write port on its bottom and left edges at R0 and its read port on its top and right
+edges, and almost all of these pins (38 of port 0 and 35 of port 1) sit on the two long
+edges. Only two address pins of port 1 (``addr1[7]``, ``addr1[8]``) stand on the bottom
+edge, near its right end. An SRAM therefore serves best in a row, with one long edge on
+a strip of logic that drives its writes and the other on a strip that catches its
+reads.
+
+At 7 mm2 and an aspect ratio of 1.4 the die is at most 3.13 mm wide, so a row holds
+four SRAMs at most. Rows of four would make the die 2.95 mm wide and leave room for
+four SRAMs beside the block with only two to put there. Rows of three, with a column of
+two SRAMs on each side of the block, use every place and keep the die 2.75 mm wide. The
+block with its two columns and their channels sets the width, and the two rows of three
+take it below the block. Between the two rows lies the read strip, where the dispatcher
+catches the read data. Above them, directly south of the block, lies the merge strip
+with the merge network, the bin writers and the tracker, where the partitions' event
+streams arrive from the channels on both sides of the block. From south to north the
+core holds:
+
+* the south strip with the reorder logic and the south pins,
+* the lower SRAM row (``u_bin6``, ``u_bin7``, ``u_reorder``), written from the south strip and read from the read strip,
+* the read strip with the dispatcher,
+* the upper SRAM row (``u_bin4``, ``u_bin5``, ``u_queue``), written from the merge strip and read from the read strip,
+* the merge strip,
+* the block with the west column (``u_bin0``, ``u_bin1``) and the east column (``u_bin2``, ``u_bin3``), each beside a channel,
+* the north strip with the distributor and the north pins.
+
+Bins 0 to 3 stand in the two columns, along the channels that carry the north pair's
+events. The queue SRAM sits at the east end of the upper row, next to the dispatcher's
+end of the read strip and the east pins, and the reorder SRAM at the east end of the
+lower row, above the south pins and beside the returns on the east edge. The ring node
+and the west pins sit at the west end of the read strip.
+
+==========================================  ======================
+Quantity                                    Value
+==========================================  ======================
+die (width x height)                        2745.74 x 2348.56 um
+die area                                    6.449 mm2
+aspect ratio                                1.17
+core (width x height)                       2705.26 x 2326.80 um
+margin from core to die edge (x, y)         20.24 um, 10.88 um
+block of partitions (width x height)        953.12 x 955.92 um
+macro area (4 partitions, 10 SRAMs)         0.873 mm2 + 2.845 mm2
+==========================================  ======================
+
+The margin outside the core carries the routes to the SRAM pins on the outer edges of
+the columns and rows (six or ten per SRAM) and to the pins of the die. The outline is
+derived in the floorplan script from the partition's and the SRAM's LEF sizes and the
+strip and channel widths below, so it follows the partition until it is frozen.
+
+Macro placement
 ---------------
 
-The 2 x 2 block with 20 um channels is 928.96 um wide and 933.92 um tall. The north
-strip above it holds the distributor and the north pins. The merge network, bin
-writers and tracker lie in a strip south of the block, with the SRAMs around it and
-their write ports facing it, bins 0 to 3 nearest the north pair. The dispatcher, the
-queue SRAM and the east pins sit on the east side, the reorder and the south pins on
-the south side, and the ring node with the west pins on the west edge.
+Every macro is found by query, the partitions by their master and the SRAMs by their
+master and the name of their wrapper. Each SRAM's top edge sits 0.8 um above a multiple
+of 6.9 um, and the columns and rows are flush with the core edge, so that no row piece
+under 14 um is left beside them. Every macro has a 5 um halo.
 
-The outer strips west and east of the block carry the partitions' rows from the north
-strip and their events and corrections to the merge strip, because partitions and
-SRAMs block met1 to met4 and met5 runs east to west only. Each side strip carries 40
-row nets in its north half and about 210 event and correction nets in its south half.
-At the met2 and met4 pitches that is about 65 um of tracks fully used, so each strip
-must be about 130 um wide at half use. The rest of the top arrangement is set with the
-top's floorplan.
+.. list-table:: Macros of the top
+   :header-rows: 1
+
+   * - instance
+     - place
+     - orientation
+     - lower left (um)
+     - ports facing
+   * - u_quad_nw
+     - block
+     - R0
+     - 896.08, 1771.92
+     - pins on the west and north edges
+   * - u_quad_ne
+     - block
+     - MY
+     - 1382.76, 1771.92
+     - pins on the east and north edges
+   * - u_quad_sw
+     - block
+     - MX
+     - 896.08, 1283.84
+     - pins on the west and south edges
+   * - u_quad_se
+     - block
+     - R180
+     - 1382.76, 1283.84
+     - pins on the east and south edges
+   * - u_bin0
+     - west upper
+     - MY
+     - 20.24, 1819.86
+     - writes from the column gap, reads to the north strip
+   * - u_bin1
+     - west lower
+     - R180
+     - 20.24, 1288.56
+     - writes from the column gap, reads to the merge strip
+   * - u_bin2
+     - east upper
+     - R0
+     - 2042.40, 1819.86
+     - writes from the column gap, reads to the north strip
+   * - u_bin3
+     - east lower
+     - MX
+     - 2042.40, 1288.56
+     - writes from the column gap, reads to the merge strip
+   * - u_bin4
+     - upper row
+     - MX
+     - 20.24, 674.46
+     - writes from the merge strip, reads to the read strip
+   * - u_bin5
+     - upper row
+     - MX
+     - 1031.32, 674.46
+     - writes from the merge strip, reads to the read strip
+   * - u_queue
+     - upper row
+     - MX
+     - 2042.40, 674.46
+     - writes from the merge strip, reads to the read strip
+   * - u_bin6
+     - lower row
+     - R0
+     - 20.24, 115.56
+     - writes from the south strip, reads to the read strip
+   * - u_bin7
+     - lower row
+     - R0
+     - 1031.32, 115.56
+     - writes from the south strip, reads to the read strip
+   * - u_reorder
+     - lower row
+     - R0
+     - 2042.40, 115.56
+     - writes from the south strip, reads to the read strip
+
+The column SRAMs are turned so that both write ports of a column face the gap between
+its two SRAMs, which its channel feeds, and each read port faces a strip with rows, so
+that the read data is caught by a flop next to the macro. The side edges that join the
+long edges of each port face the channel (port 0) or the core edge (port 1).
+
+Channels
+--------
+
+A north-south channel is sized from the nets that cross it at its busiest height. The
+vertical layers give 2.06 tracks per um after the router's reserve (met2 at 0.46 um
+with 45% reserved, met4 at 0.92 um with 15% reserved) and the met4 supply straps. A
+horizontal band gives about 2.55 tracks per um (met1 with 60% reserved, met3 with 20%,
+met5 with 10% and its straps).
+
+The west channel carries, below the south-west partition's row pins, the events and
+corrections of both western partitions (2 x 105), the write ports of ``u_bin0`` and
+``u_bin1`` up to the column gap (2 x 46) and the read port of ``u_bin0`` down to the
+dispatcher (42), which is 344 nets. Up to the row pins of the south-west partition it
+also carries that partition's rows (20) from the distributor, about 360 nets at the
+busiest height. The east channel is its mirror image.
+
+=================================  ================  ========  ======  =====
+Channel                            Size (um)         Nets      Tracks  Use
+=================================  ================  ========  ======  =====
+west of the block                  192.74 x 955.92   360       397     91%
+east of the block                  193.20 x 955.92   360       398     90%
+between the partitions (two)       20.24 wide        none      none    none
+upper row gaps (two)               327.98 x 416.54   212 each  676     31%
+lower row gaps (two)               327.98 x 416.54   128 each  676     19%
+column gaps (two), east to west    683.10 x 114.76   92        293     31%
+=================================  ================  ========  ======  =====
+
+The upper row gaps carry the read data of bins 0 to 3 to the read strip (4 x 42), the
+write ports of ``u_bin6`` and ``u_bin7`` (2 x 46), the four correction streams to the
+reorder (4 x 36) and the job and slot handshakes. The row gaps are wider than their
+nets need, because the band of the block and its columns sets the die width and the
+rows of three SRAMs take it. They carry their nets at a third of their tracks. The
+channels between the partitions stay 20.24 um wide and carry no planned signal.
+
+Channels carry soft placement blockages. Global placement keeps logic out of them,
+because cells there block the channel's mouth, while repair can still put repeaters on
+their long nets. The channels between the partitions hold no rows at all.
+
+Strips and utilization
+----------------------
+
+Each strip has rows next to the SRAM pins that it serves and a routing band for the
+buses that run along it, sized from its busiest east-west cut at 2.55 tracks per um.
+The bands hold no rows. The heights below are those after the SRAM edges are snapped to
+their grid.
+
+.. list-table:: Strips
+   :header-rows: 1
+
+   * - strip
+     - height (um)
+     - rows (um)
+     - busiest east-west cut
+     - tracks needed
+   * - north
+     - 97.92
+     - 48.96 over the block, 10.88 over the columns
+     - rows to both channels, scan, read data of ``u_bin0`` and ``u_bin2``
+     - about 150
+   * - merge
+     - 192.84
+     - 87.04
+     - streams from both channels (2 x 210), merged records (137), writes, read data of ``u_bin1`` and ``u_bin3``
+     - about 440
+   * - read
+     - 142.36
+     - 62.56
+     - read data of the six row SRAMs and of the four column SRAMs
+     - about 250
+   * - south
+     - 104.68
+     - 43.52
+     - writes of ``u_bin6`` and ``u_bin7``, corrections, returns, released records
+     - about 250
+
+Top utilization is the top's standard-cell area over the placeable area, which is the
+core less the macros, their halos, the channels and the routing bands. The strips' rows
+are sized for a starting utilization of 55% with the scan flops counted, and the
+floorplan step prints the figure.
+
+======================================================  =================
+Quantity                                                Value
+======================================================  =================
+placeable area (rows outside macros, halos, blockages)  539,888 um2
+cell area after synthesis, scan flops counted           296,378 um2
+starting utilization                                    54.9%
+======================================================  =================
+
+==========================================  =============
+Share of the die                            Area (mm2)
+==========================================  =============
+four partitions                             0.873
+ten SRAMs                                   2.845
+placeable rows                              0.540
+north-south channels                        1.020
+routing bands in the strips                 0.867
+channels between the partitions             0.039
+halos and row ends                          0.111
+margin outside the core                     0.154
+total                                       6.449
+==========================================  =============
+
+Pins
+----
+
+Each group stands on its side next to the logic that it serves. Pins on the north and
+south edges are on met2, four tracks (1.84 um) apart, and pins on the east and west
+edges on met3, two tracks (1.36 um) apart, so that a group fits the height of its
+strip.
+
+.. list-table:: Pins of the top
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - position (um)
+   * - ``n_syn_valid``, ``n_syn_last``, ``n_syn_ready``, ``n_syn_data``
+     - 67
+     - north
+     - x 1311.23 to 1432.67, over the middle of the block
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[0..19]``, ``scan_out[0..19]``
+     - 44
+     - north
+     - x 1616.21 to 1695.33, over the north-east partition
+   * - ``e_job_valid``, ``e_job_ready``, ``e_job_data``
+     - 50
+     - east
+     - y 566.78 to 633.42, read strip
+   * - ``e_cor_valid``, ``e_cor_ready``, ``e_cor_data``
+     - 50
+     - east
+     - y 26.18 to 92.82, south strip
+   * - ``s_cor_valid``, ``s_cor_ready``, ``s_cor_data``
+     - 34
+     - south
+     - x 2353.13 to 2413.85, under the reorder SRAM
+   * - ``ring_clk``, ``ring_rst_n``, ``w_rin_*``, ``w_rout_*``, ``scan_in[20]``, ``scan_out[20]``
+     - 72
+     - west
+     - y 551.14 to 647.70, read strip
+
+The ring domain's scan chain (20) ends on the west edge beside the ring node, and the
+chains of the partitions (0 to 15) and of the top's core domain (16 to 19) on the north
+edge.
+
+Top power grid
+--------------
+
+The top has met1 rails on every row and met4 straps 1.6 um wide, each net every
+55.2 um, with VDD and VSS 27.6 um apart, as in the partition. Met5 straps 3.2 um wide,
+each net every 54.4 um, cross the whole die from west to east, over partitions and
+SRAMs alike. A macro grid joins them by vias to the partitions' met4 straps, and to the
+SRAMs' met4 supply pins (``vccd1``, ``vssd1``) at both sides of each SRAM, wherever they
+cross. The supply pins of the top are the ends of the met5 straps, 10 um long, on the
+west and east die edges. There are 43 straps per net, so VDD and VSS have 86 pins each.
+
+Static IR drop is shared as 2.0% of the supply (36 mV) at the top. Taking 25 mW per
+partition, 5 mW per SRAM and about 60 mW for the top's own cells (210 mW, 117 mA), a
+met5 strap of 3.2 um across the die has 24.5 ohm. Spread evenly, each VDD strap carries
+2.7 mA and drops 8 mV at its middle. A strap over the middle of the north or south pair
+takes 3.3 mA near the die centre and drops about 20 mV there. These are estimates
+until sign-off's grid analysis on the routed layout.
+
+Clock
+-----
+
+The tree is built from ``core_clk`` on the north edge by the tree builder, with a skew
+limit of 250 ps. The partitions' timing views carry their own insertion delay at
+``core_clk`` (``max_clock_tree_path``), which the builder takes into account, so the
+partitions' clock pins are reached that much earlier and their registers share one mean
+arrival with the top's. The SRAM clock pins leave their nets while the tree is built
+and then join the register tree. A pin within 100 um of a leaf driver that clocks only
+ungated registers joins that leaf net, and a pin farther away gets a buffer of its own
+beside it, a copy of the nearest such leaf driver on that driver's input net, so that
+every SRAM is clocked with the registers around it. ``ring_clk`` gets a tree of its own for the ring node.

@@ -1,3 +1,5 @@
+source flow/lib/scan.tcl
+
 # The SRAM clock pins leave the clock nets while the tree is built and then join the
 # leaf net nearest to each, so that the SRAMs are clocked with the registers around
 # them. Left on the tree, they form a branch of their own that arrives up to 1.5 ns
@@ -50,16 +52,22 @@ proc leaf_drivers {source} {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
+        # Only nets that reach flip-flops alone count: nets into clock gates and into
+        # the partitions arrive early by design.
         set driver ""
         set registers 0
+        set others 0
         foreach term [$net getITerms] {
+            set master [[$term getInst] getMaster]
             if {[$term isOutputSignal]} {
                 set driver [$term getInst]
-            } elseif {[[$term getMTerm] getName] in {CLK CLK_N}} {
+            } elseif {[[$term getMTerm] getName] in {CLK CLK_N} && [string match *__*df* [$master getName]]} {
                 incr registers
+            } else {
+                incr others
             }
         }
-        if {$driver eq "" || $registers == 0} {
+        if {$driver eq "" || $registers == 0 || $others > 0} {
             continue
         }
         set input [$driver findITerm A]
@@ -71,8 +79,12 @@ proc leaf_drivers {source} {
     return $leaves
 }
 
-source flow/lib/scan.tcl
+# A pin within reach joins the nearest leaf net. A farther one gets a buffer of its
+# own beside it, a twin of the nearest leaf driver on that driver's input net, so that
+# it arrives with the leaves rather than after a long leaf wire.
+set reach [ord::microns_to_dbu 100]
 set leaves [leaf_drivers core_clk]
+set twins 0
 foreach entry $sram_clocks {
     lassign $entry term name
     lassign [$term getAvgXY] found x y
@@ -86,7 +98,28 @@ foreach entry $sram_clocks {
             set distance $length
         }
     }
-    $term connect $best
-    puts [format "clock: %s/%s on %s, %.0f um from its driver" [[$term getInst] getName] \
-        [[$term getMTerm] getName] [$best getName] [ord::dbu_to_microns $distance]]
+    if {$distance > $reach} {
+        foreach other [$best getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+        set twin [odb::dbInst_create $block [$driver getMaster] "clkbuf_sram_$twins"]
+        set net [odb::dbNet_create $block "clknet_sram_$twins"]
+        $net setSigType CLOCK
+        [$twin findITerm A] connect [[$driver findITerm A] getNet]
+        [$twin findITerm X] connect $net
+        $term connect $net
+        $twin setLocation $x $y
+        $twin setPlacementStatus PLACED
+        incr twins
+        puts [format "clock: %s on a twin of %s, which stood %.0f um away" $pin_name [$driver getName] [ord::dbu_to_microns $distance]]
+    } else {
+        $term connect $best
+        puts [format "clock: %s/%s on %s, %.0f um from its driver" [[$term getInst] getName] \
+            [[$term getMTerm] getName] [$best getName] [ord::dbu_to_microns $distance]]
+    }
 }
+global_connect
+detailed_placement

@@ -15,14 +15,15 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
-# An SRAM's top edge sits 0.8 um above a multiple of 6.9 um, which its pins' vias need
-# to reach the router's grid; this moves it down to the nearest such place.
+# An SRAM's top edge sits 0.8 um above a multiple of 6.9 um, the global router's tile,
+# so that the tiles along the edge stay free for the routes to its top pins; this
+# moves the SRAM down to the nearest such place.
 proc sram_bottom {top height} {
     expr {floor(($top - 0.8) / 6.9) * 6.9 + 0.8 - $height}
 }
 
-# The channels between the partitions hold no rows, so that neither taps nor cells
-# land there, and a hard blockage marks each.
+# Routing-only channels and bands hold no rows, so that neither taps nor cells land
+# there, and a hard blockage marks each.
 proc remove_rows {box} {
     set block [ord::get_db_block]
     lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
@@ -134,12 +135,31 @@ set sram_right [expr {$west_x + $sram_width}]
 set block_right [expr {$block_x + $block_width}]
 set core_right [expr {$margin_x + $core_width}]
 set middle_right [expr {$middle_x + $sram_width}]
-remove_rows [list [expr {$block_x + $partition_width}] $band_y [expr {$block_x + $partition_width + $partition_channel}] $band_top]
-remove_rows [list $block_x [expr {$band_y + $partition_height}] $block_right [expr {$band_y + $partition_height + $partition_channel}]]
+set merge_y [expr {$upper_top + ($merge_strip - $merge_rows) / 2}]
+set read_y [expr {$lower_top + ($read_strip - $read_rows) / 2}]
 
-# The routing channels beside the block and between the SRAMs of each column and row
-# are soft blockages: global placement keeps logic out of them, because cells there
-# block the channel's mouth, while repair may still put repeaters on their long nets.
+# The channels between the partitions and the strips' routing bands hold no rows. Each
+# strip keeps rows for placement next to the SRAM pins that it serves, and the rest of
+# it is a band for the buses that run along it.
+set routing_only [list \
+    [list [expr {$block_x + $partition_width}] $band_y [expr {$block_x + $partition_width + $partition_channel}] $band_top] \
+    [list $block_x [expr {$band_y + $partition_height}] $block_right [expr {$band_y + $partition_height + $partition_channel}]] \
+    [list $margin_x [expr {$band_top + $column_rows}] $block_x $core_top] \
+    [list $block_x [expr {$band_top + $north_rows}] $block_right $core_top] \
+    [list $block_right [expr {$band_top + $column_rows}] $core_right $core_top] \
+    [list $margin_x $upper_top $core_right $merge_y] \
+    [list $margin_x [expr {$merge_y + $merge_rows}] $core_right $band_y] \
+    [list $margin_x $lower_top $core_right $read_y] \
+    [list $margin_x [expr {$read_y + $read_rows}] $core_right $upper_y] \
+    [list $margin_x $margin_y $core_right [expr {$lower_y - $south_rows}]]]
+foreach box $routing_only {
+    remove_rows $box
+}
+
+# The north-south channels beside the block and between the SRAMs of each column and
+# row are soft blockages: global placement keeps logic out of them, because cells
+# there block the channel's mouth, while repair may still put repeaters on the long
+# nets that cross them.
 set channels [list \
     [list $sram_right $band_y $block_x $band_top] \
     [list $block_right $band_y $east_x $band_top] \
@@ -203,11 +223,11 @@ set south_step 1.84
 set x [snap [expr {$east_x + $sram_width / 2 - [group_span $released $south_step] / 2}] 0.46]
 place_group $released south met2 [expr {$x + 0.23}] $south_step
 
-# west: the ring beside the ring node at the west end of the read strip
-lassign [dict get $pin_sides west] ring
+# west: the ring and its scan chain beside the ring node at the west end of the read
+# strip
 set west_step 1.36
-set y [snap [expr {$lower_top + $read_strip / 2 - [group_span $ring $west_step] / 2}] 0.68]
-place_group $ring west met3 [expr {$y + 0.34}] $west_step
+set y [snap [expr {$lower_top + $read_strip / 2 - [group_span [join [dict get $pin_sides west]] $west_step] / 2}] 0.68]
+place_group [join [dict get $pin_sides west]] west met3 [expr {$y + 0.34}] $west_step
 
 # scan flops
 source flow/lib/scan_swap.tcl
@@ -215,6 +235,32 @@ source flow/lib/scan_swap.tcl
 # taps, with no row piece under 14 um beside a macro
 tapcell -distance $tap_distance -tapcell_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
+
+# utilization over the rows that placement may fill: rows less the soft blockages
+set rows 0.0
+set blocked 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+    foreach area $channels {
+        lassign $area x1 y1 x2 y2
+        set dx [expr {min($x2, [ord::dbu_to_microns [$box xMax]]) - max($x1, [ord::dbu_to_microns [$box xMin]])}]
+        set dy [expr {min($y2, [ord::dbu_to_microns [$box yMax]]) - max($y1, [ord::dbu_to_microns [$box yMin]])}]
+        if {$dx > 0 && $dy > 0} {
+            set blocked [expr {$blocked + $dx * $dy}]
+        }
+    }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+set placeable [expr {$rows - $blocked}]
+puts [format "floorplan: placeable %.0f um2, cells %.0f um2 with scan flops, utilization %.1f%%" \
+    $placeable $cell_area [expr {100 * $cell_area / $placeable}]]
 
 source flow/$design/power.tcl
 

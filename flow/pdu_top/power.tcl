@@ -36,6 +36,7 @@ set met5 [[[ord::get_db] getTech] findLayer met5]
 foreach name {VDD VSS} {
     set net [[ord::get_db_block] findNet $name]
     set term [odb::dbBTerm_create $net $name]
+    $term setSpecial
     $term setIoType INOUT
     $term setSigType [$net getSigType]
     set ends 0

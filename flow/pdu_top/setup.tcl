@@ -32,15 +32,22 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set max_utilization 0.70
 
-# outline, in um: each strip and channel is sized in the floorplan document
+# outline in um, with each strip and channel sized in the floorplan document
 set die_margin {20.24 10.88}
 set partition_channel 20.24
 set west_channel 193.2
 set east_channel 193.2
-set north_strip 65.28
-set merge_strip 81.6
-set read_strip 48.96
-set south_strip 48.96
+set north_strip 97.92
+set merge_strip 190.4
+set read_strip 136.0
+set south_strip 97.92
+
+# rows open to placement in each strip; the rest of it is a routing band
+set north_rows 48.96
+set column_rows 10.88
+set merge_rows 87.04
+set read_rows 62.56
+set south_rows 43.52
 set macro_halo 5.0
 
 # Each SRAM has a slot and an orientation. Its read port (top and right edges at R0)
@@ -68,7 +75,7 @@ set macro_orientations {
 set pin_sides [dict create \
     north {
         {n_syn_valid n_syn_last n_syn_ready n_syn_data[*]}
-        {core_clk core_rst_n scan_en scan_mode scan_in[*] scan_out[*]}
+        {core_clk core_rst_n scan_en scan_mode scan_in[?] scan_in[1?] scan_out[?] scan_out[1?]}
     } \
     east {
         {e_job_valid e_job_ready e_job_data[*]}
@@ -79,6 +86,7 @@ set pin_sides [dict create \
     } \
     west {
         {ring_clk ring_rst_n w_rin_valid w_rin_ready w_rin_data[*] w_rout_valid w_rout_ready w_rout_data[*]}
+        {scan_in[20] scan_out[20]}
     }]
 
 # power grid
@@ -88,7 +96,7 @@ set met4_strap_pitch 55.2
 set met5_strap_width 3.2
 set met5_strap_pitch 54.4
 
-# scan: chains 16 to 19 hold the core domain's own flops and chain 20 the ring domain's
+# scan chains 16 to 19 hold the core domain's own flops and chain 20 the ring domain's
 set scan_chains {core_clk {16 17 18 19} ring_clk {20}}
 set scan_enable scan_en
 set scan_band 20.0
