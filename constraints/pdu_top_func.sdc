@@ -66,17 +66,21 @@ set_output_delay {*}$ring -min 0.0 $west_out
 
 # scan
 # Chains 0 to 19 shift on core_clk, chain 20 on ring_clk.
-set scan [get_ports {scan_en scan_mode scan_in[*]}]
-set ring_scan_in [get_ports {scan_in[20]}]
-set ring_scan_out [get_ports {scan_out[20]}]
-set_input_delay {*}$core -max 4.5 [remove_from_collection $scan $ring_scan_in]
-set_input_delay {*}$core -min 0.0 [remove_from_collection $scan $ring_scan_in]
-set_output_delay {*}$core -max 4.5 [remove_from_collection [get_ports {scan_out[*]}] $ring_scan_out]
-set_output_delay {*}$core -min 0.0 [remove_from_collection [get_ports {scan_out[*]}] $ring_scan_out]
-set_input_delay {*}$ring -max 4.5 $ring_scan_in
-set_input_delay {*}$ring -min 0.0 $ring_scan_in
-set_output_delay {*}$ring -max 4.5 $ring_scan_out
-set_output_delay {*}$ring -min 0.0 $ring_scan_out
+set core_chains {}
+for {set i 0} {$i < 20} {incr i} { lappend core_chains $i }
+set core_scan_in [get_ports [lmap i $core_chains { string cat scan_in\[$i\] }]]
+set core_scan_out [get_ports [lmap i $core_chains { string cat scan_out\[$i\] }]]
+set scan_controls [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max 4.5 $scan_controls
+set_input_delay {*}$core -min 0.0 $scan_controls
+set_input_delay {*}$core -max 4.5 $core_scan_in
+set_input_delay {*}$core -min 0.0 $core_scan_in
+set_output_delay {*}$core -max 4.5 $core_scan_out
+set_output_delay {*}$core -min 0.0 $core_scan_out
+set_input_delay {*}$ring -max 4.5 [get_ports {scan_in[20]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[20]}]
+set_output_delay {*}$ring -max 4.5 [get_ports {scan_out[20]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[20]}]
 
 # resets
 # Both resets are asynchronous and each is released through its own synchronizer, so
