@@ -1,0 +1,211 @@
+module pdu_reorder_return (
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         e_cor_valid,
+    output logic         e_cor_ready,
+    input  logic [47:0]  e_cor_data,
+
+    input  logic [3:0]   generation,
+    input  logic [15:0]  table_valid,
+    input  logic [47:0]  table_slot,
+    input  logic [44:0]  open_bits,
+    input  logic [459:0] dirty,
+    input  logic         issue_valid,
+    input  logic [8:0]   issue_address,
+    input  logic         job_open,
+    input  logic [3:0]   job_open_tag,
+    input  logic [3:0]   job_open_kind,
+
+    output logic         head_valid,
+    output logic         head_stale,
+    output logic         head_matched,
+    output logic         head_record,
+    output logic         head_done,
+    output logic         head_dirty,
+    output logic [8:0]   head_address,
+    output logic [11:0]  head_mask,
+    output logic [2:0]   head_slot,
+    output logic [3:0]   head_kind,
+    input  logic         take
+);
+
+    localparam logic [3:0] KIND_ESCALATED = 4'd8;
+
+    function automatic logic [8:0] slot_base(input logic [2:0] slot);
+        case (slot)
+            3'd0:    slot_base = 9'd0;
+            3'd1:    slot_base = 9'd92;
+            3'd2:    slot_base = 9'd184;
+            3'd3:    slot_base = 9'd276;
+            default: slot_base = 9'd368;
+        endcase
+    endfunction
+
+    // indexed by row and half first and by slot last, so that no adder sits in front of the lookup
+    function automatic logic dirty_bit(input logic [459:0] bits, input logic [2:0] slot, input logic basis,
+                                       input logic [4:0] row, input logic half);
+        logic [7:0] by_slot;
+        by_slot = 8'd0;
+        for (int s = 0; s < 5; s++) begin
+            logic [63:0] words;
+            words = {18'd0, bits[92*s + 46*basis +: 46]};
+            by_slot[s] = words[{row, half}];
+        end
+        dirty_bit = by_slot[slot];
+    endfunction
+
+    // landing skid, with e_cor_ready from its own flop
+    logic        landing_valid;
+    logic [32:0] landing_beat;
+    logic        skid_valid;
+    logic [32:0] skid_beat;
+    logic [32:0] arriving_beat;
+    logic        landing_pop;
+    logic        accept;
+    logic        landing_valid_next;
+    logic        skid_valid_next;
+
+    // only the fields that the reorder uses are kept
+    assign arriving_beat = {e_cor_data[47:34], e_cor_data[25:19], e_cor_data[11:0]};
+    assign accept = e_cor_valid & e_cor_ready;
+    assign landing_pop = landing_valid & (~head_valid | take);
+
+    always_comb begin
+        landing_valid_next = landing_valid;
+        skid_valid_next = skid_valid;
+        if (!landing_valid || landing_pop) begin
+            landing_valid_next = skid_valid | accept;
+            skid_valid_next = 1'b0;
+        end else if (accept) begin
+            skid_valid_next = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            landing_valid <= 1'b0;
+            skid_valid <= 1'b0;
+            e_cor_ready <= 1'b0;
+        end else begin
+            landing_valid <= landing_valid_next;
+            skid_valid <= skid_valid_next;
+            e_cor_ready <= ~skid_valid_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((!landing_valid || landing_pop) && (skid_valid || accept)) begin
+            landing_beat <= skid_valid ? skid_beat : arriving_beat;
+        end
+        if (landing_valid && !landing_pop && accept) begin
+            skid_beat <= arriving_beat;
+        end
+    end
+
+    // prepare the landing beat
+    logic [3:0]   landing_tag;
+    logic         landing_escalated;
+    logic [2:0]   landing_bin;
+    logic [3:0]   landing_kind;
+    logic         landing_basis;
+    logic [4:0]   landing_row;
+    logic         landing_half;
+    logic [11:0]  landing_mask;
+    logic [2:0]   prepare_slot;
+    logic [8:0]   prepare_open;
+    logic [6:0]   prepare_word;
+    logic [8:0]   prepare_address;
+
+    assign landing_tag = landing_beat[32:29];
+    assign landing_escalated = landing_beat[28];
+    assign landing_bin = landing_beat[27:25];
+    assign landing_kind = landing_escalated ? KIND_ESCALATED : {1'b0, landing_bin};
+    assign landing_basis = landing_beat[18];
+    assign landing_row = landing_beat[17:13];
+    assign landing_half = landing_beat[12];
+    assign landing_mask = {landing_beat[11] & ~landing_half, landing_beat[10:0]};
+    assign prepare_slot = table_slot[3*landing_tag +: 3];
+    always_comb begin
+        case (prepare_slot)
+            3'd0:    prepare_open = open_bits[0 +: 9];
+            3'd1:    prepare_open = open_bits[9 +: 9];
+            3'd2:    prepare_open = open_bits[18 +: 9];
+            3'd3:    prepare_open = open_bits[27 +: 9];
+            default: prepare_open = open_bits[36 +: 9];
+        endcase
+    end
+    assign prepare_word = (landing_basis ? 7'd46 : 7'd0) + {1'b0, landing_row, landing_half};
+    assign prepare_address = slot_base(prepare_slot) + {2'b00, prepare_word};
+
+    // open bits set or cleared at the last edge, applied to the stored lookup
+    logic       opened;
+    logic [3:0] opened_tag;
+    logic [3:0] opened_kind;
+    logic       closed;
+    logic [3:0] closed_tag;
+    logic [3:0] closed_kind;
+    logic [3:0] head_tag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            opened <= 1'b0;
+            closed <= 1'b0;
+        end else begin
+            opened <= job_open;
+            closed <= head_valid & take & head_matched & head_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        opened_tag <= job_open_tag;
+        opened_kind <= job_open_kind;
+        closed_tag <= head_tag;
+        closed_kind <= head_kind;
+    end
+
+    // head
+    logic head_present;
+    logic head_row_legal;
+    logic head_listed;
+    logic head_open_stored;
+    logic head_open;
+    logic head_dirty_stored;
+
+    assign head_open = (head_open_stored | (opened & (opened_tag == head_tag) & (opened_kind == head_kind)))
+                     & ~(closed & (closed_tag == head_tag) & (closed_kind == head_kind));
+    assign head_matched = ~head_stale & head_listed & head_open;
+    assign head_record = head_matched & head_present & head_row_legal;
+    assign head_dirty = head_dirty_stored | (issue_valid & (issue_address == head_address));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+        end else if (!head_valid || take) begin
+            head_valid <= landing_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!head_valid || take) begin
+            if (landing_valid) begin
+                head_tag <= landing_tag;
+                head_kind <= landing_kind;
+                head_done <= landing_beat[24];
+                head_present <= landing_beat[23];
+                head_stale <= landing_beat[22:19] != generation;
+                head_row_legal <= landing_row <= 5'd22;
+                head_mask <= landing_mask;
+                head_listed <= table_valid[landing_tag];
+                head_slot <= prepare_slot;
+                head_address <= prepare_address;
+                head_open_stored <= prepare_open[landing_kind];
+                head_dirty_stored <= dirty_bit(dirty, prepare_slot, landing_basis, landing_row, landing_half);
+            end
+        end else begin
+            head_open_stored <= head_open;
+            head_dirty_stored <= head_dirty;
+        end
+    end
+
+endmodule
