@@ -33,7 +33,7 @@ set core_chains {}
 for {set i 0} {$i < 20} {incr i} { lappend core_chains $i }
 set core_in [get_ports [concat {n_syn_valid n_syn_last n_syn_data[*] e_job_ready e_cor_valid e_cor_data[*]
     s_cor_ready scan_en scan_mode core_rst_n} [lmap i $core_chains { string cat scan_in\[$i\] }]]]
-set core_out [get_ports [concat {n_syn_ready e_job_valid e_job_data[*] e_cor_ready s_cor_valid s_cor_data[*]}
+set core_out [get_ports [concat {n_syn_ready e_job_valid e_job_data[*] e_cor_ready s_cor_valid s_cor_data[*]} \
     [lmap i $core_chains { string cat scan_out\[$i\] }]]]
 set_input_delay {*}$core -max 10.0 $core_in
 set_input_delay {*}$core -min 0.0 $core_in

@@ -2,10 +2,14 @@ include = "signoff/pdu_top.limits.toml"
 design = "designs/pdu_top.json"
 patience = 3
 
+# the build folder, as make's BUILD (signoff run ... -D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/pdu_top/1_synth.v"
-def = "build/pdu_top/5_2_route.def"
-gds = "build/pdu_top/6_final.gds"
+synth = "$build/pdu_top/1_synth.v"
+def = "$build/pdu_top/6_final.def"
+gds = "$build/pdu_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,17 +21,70 @@ sdc = ["constraints/pdu_top_shift.sdc"]
 
 [[macro]]
 name = "pdu_quad"
-lef = "build/pdu_quad/pdu_quad.lef"
-gds = "build/pdu_quad/6_final.gds"
-lib = { slow = "build/pdu_quad/pdu_quad_slow.lib", typical = "build/pdu_quad/pdu_quad_typical.lib", fast = "build/pdu_quad/pdu_quad_fast.lib" }
+lef = "$build/pdu_quad/pdu_quad.lef"
+gds = "$build/pdu_quad/6_final.gds"
+lib = { slow = "$build/pdu_quad/pdu_quad_slow.lib", typical = "$build/pdu_quad/pdu_quad_typical.lib", fast = "$build/pdu_quad/pdu_quad_fast.lib" }
 
+# the run-time copy of the SRAM's LEF gives each input pin an antenna gate area, which the kit's lacks
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[timing.macro_pin]]
+name = ["u_bin*.u_macro/addr0*", "u_bin*.u_macro/addr1*", "u_bin*.u_macro/wmask0*",
+        "u_queue.u_macro/addr0*", "u_queue.u_macro/addr1*", "u_queue.u_macro/wmask0*",
+        "u_reorder.u_macro/addr0*", "u_reorder.u_macro/addr1*", "u_reorder.u_macro/wmask0*"]
+reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns of slew, which no cell of the kit meets; the constraints hold them to 0.5 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in muxed scan flops after the floorplan and stitches the chains after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_core.core_up", "u_control_core.control_idle", "u_control_core.status_idle"]
+reason = "the core side's presence and acknowledge levels of the two four-phase handshakes, into the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.ring_core_down", "u_ring_node.control_request", "u_ring_node.status_request"]
+reason = "the ring side's presence and request levels of the two four-phase handshakes, into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.control_value", "u_ring_node.status_address", "u_control_core.status_data"]
+reason = "held stable while the handshake request is open; taken only once the synchronized request or acknowledge says so"
+
+# clocks and resets: a board driver, no budget of their own (the resets are bounded as crossings)
+[[timing.port]]
+name = "core_clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_clk"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
