@@ -29,15 +29,27 @@ step() {
 step model_selftest python3 model/test_pdu_model.py
 step quad_model_check python3 tests/quad_model_check.py --build build/quad_model
 
+# latency bound and unknown control outputs on the RTL
+step latency python3 tests/latency_check.py
+step xcheck python3 tests/xcheck.py
+
 # bench and mutants on the RTL
 step function_top signoff run signoff/pdu_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top_function
 step function_quad signoff run signoff/pdu_quad.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_quad_function
 
-# partition flow at full size, then its constraints, floorplan and equivalence
-step flow_quad make NUM_THREADS="$threads" pdu_quad-route
-step early_quad signoff run signoff/pdu_quad.toml --early build/pdu_quad/3_place.def --out build/signoff/ci_quad_early
+# both levels at full size through detailed routing, the partition to its final views first
+step flow_quad make NUM_THREADS="$threads" pdu_quad-route pdu_quad-abstract
+step flow_top make NUM_THREADS="$threads" pdu_top-route
+
+# constraints and taps on the placed layouts, the floorplan targets, scan chains and equivalence
+step early_quad signoff run signoff/pdu_quad.toml --early build/pdu_quad/3_place.def -j "$threads" --out build/signoff/ci_quad_early
+step early_top signoff run signoff/pdu_top.toml --early build/pdu_top/3_place.def -j "$threads" --out build/signoff/ci_top_early
 step floorplan_quad python3 scripts/check_floorplan.py pdu_quad --def build/pdu_quad/3_place.def
+step floorplan_top python3 scripts/check_floorplan.py pdu_top --def build/pdu_top/3_place.def
+step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/5_2_route.v
 step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
+step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
+step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
 
 echo
 echo "failed steps: ${failures[*]:-none}"
