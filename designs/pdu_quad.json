@@ -33,9 +33,14 @@
       "rtl/common/pdu_sync2.sv",
       "rtl/top/pdu_bin_writer.sv",
       "rtl/top/pdu_control_core.sv",
+      "rtl/top/pdu_dispatcher.sv",
       "rtl/top/pdu_distributor.sv",
       "rtl/top/pdu_merge.sv",
       "rtl/top/pdu_merge_stream.sv",
+      "rtl/top/pdu_reorder.sv",
+      "rtl/top/pdu_reorder_local.sv",
+      "rtl/top/pdu_reorder_return.sv",
+      "rtl/top/pdu_reorder_south.sv",
       "rtl/top/pdu_ring_node.sv",
       "rtl/top/pdu_status_counters.sv",
       "rtl/top/pdu_top.sv",
