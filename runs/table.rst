@@ -3,13 +3,17 @@ Run table
 =========
 
 One row per run that reached a stage at full size.
-Setup slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner (ff, 1.95 V, -40 C).
+Setup slack is at the slow corner (ss, 1.60 V, 100 C) with 5% OCV and 0.3 ns uncertainty, hold at the fast corner (ff, 1.95 V, -40 C), both as the flow reads them.
 Area is the standard-cell area without taps, fill or macros.
 
-================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================
-run               level     stage    WNS (ns)    TNS (ns)  hold (ns) overflow  DRC        area (um2)  commit
-================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================
-quad-w4-first     pdu_quad  place    -0.137      -0.31     +0.055    n/a       n/a        118,830     6b18969
-quad-w4-first     pdu_quad  route    +0.827      0         +0.095    0         0          n/a         6b18969
-quad-w5-final     pdu_quad  final    +0.882      0         +0.101    0         0          137,056     2862211
-================  ========  =======  ==========  ========  ========  ========  =========  ==========  =================
+===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
+run              level       stage    WNS (ns)    TNS (ns)     hold (ns)    overflow    DRC    area (um2)    commit
+===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
+quad-w4-first    pdu_quad    place    -0.137      -0.31        +0.055       n/a         n/a    118,830       6b18969
+quad-w4-first    pdu_quad    route    +0.827      0            +0.095       0           0      n/a           6b18969
+quad-w5-final    pdu_quad    final    +0.882      0            +0.101       0           0      137,056       2862211
+top-first        pdu_top     place    -10.031     -2,064.87    +0.038       n/a         n/a    n/a           9324b16
+top-first        pdu_top     cts      -0.414      -83.09       +0.100       n/a         n/a    n/a           9324b16
+top-first        pdu_top     grt      -1.135      -462.96      -0.060       not read    n/a    n/a           9324b16
+top-first        pdu_top     route    -1.246      -516.75      +0.025       n/a         0      n/a           9324b16
+===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
