@@ -1,0 +1,80 @@
+# Massicot-PDU
+
+Massicot-PDU is the surface-code predecoder and residual-event dispatcher of one distance-23 logical qubit, in sky130hd at 110 MHz.
+A round of 528 stabilizer bits arrives on the north port every 1 us.
+Four copies of one hardened partition (`pdu_quad`) form detection events over a window of W = 5 rounds and cancel isolated pairs.
+The top (`pdu_top`) merges the residual events into eight bin SRAMs, sends clusters to the global decoder on the east port, and releases local and returned corrections in round order on the south port.
+A register ring on the west port, on its own 20 MHz clock, sets the cancel rules and reads the status.
+
+![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
+
+The picture is the routed top of run top-first (commit 9324b16), drawn by `scripts/layout_picture.tcl`.
+
+## Status
+
+The design is **not signed off**.
+Figures below come from the runs named in `runs/table.rst`; the commit of each is given there.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| sustained round time at 200 residual events | 110 cycles | 103 cycles | bench, test=workload, commit 8cfb9f1 |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py`, commit 66d4cb0 |
+| partition setup, slow corner, func | >= 0 ns | +0.882 ns | quad-w5-final |
+| partition hold, fast corner, func | >= 0 ns | +0.101 ns | quad-w5-final |
+| top setup, slow corner, routed | >= 0 ns | -1.246 ns | top-first |
+| top hold, fast corner, routed | >= 0 ns | +0.025 ns | top-first |
+| partition DRC, LVS, router violations | 0 | 0, pass, 0 | quad-w5-final |
+| partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,160 | top-first |
+| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-first |
+| partition outline | aspect 1:1 to 1.4:1 | 466.44 x 467.84 um | quad-w5-final |
+| channels between partitions | at most 25 um | 20.24 um | top-first |
+
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the partition through GDS with its logic, timing, layout, DRC and LVS checks passing at its level.
+
+Open: the top's timing (RTL restructuring under way), mutation scores at both levels, the top's finishing, GDS and sign-off run, flat timing across the levels, the partition's power and IR drop (they need the top's workload), and the late ECO on the partition.
+Every open item stands in `signoff/pending` or `tb/pending` with its figure.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the reference model's self-test, the partition against the model, the latency and four-state checks, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
+
+Other targets:
+
+| target | what it makes |
+|---|---|
+| `make pdu_quad-gds pdu_quad-abstract` | the partition's final layout, GDS and its views (LEF, Liberty per corner) |
+| `make pdu_top-route` | the top through detailed routing, the partition first |
+| `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, final, gds, equiv |
+| `make model` | the protocol models (outside CI; needs the `rumur` package) |
+| `signoff run signoff/pdu_quad.toml` | the sign-off of the partition; then `signoff/pdu_top.toml` |
+
+`build/` is a link to a cache folder, made by hand and never committed.
+Stages restart from the one whose inputs' content changed.
+
+## Tools
+
+The sign-off command `signoff` judges both levels; only its SIGNOFF PASS is a sign-off.
+Synthesis, layout, simulation and equivalence run on the team's tools, whose versions and steps are listed in `tools/README.rst`; everything that names them stands in `tools/`.
+The project also uses Verilator, OpenROAD (pictures and timing scripts), KLayout (GDS), Python 3 and, for `make model`, rumur.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL: `common/` wrappers and the window-depth package, `quad/` the partition, `top/` the top |
+| `tb/` | the top-level testbench and the SRAM simulation model |
+| `model/` | the Python reference model and the protocol models |
+| `tests/` | the project's own checks: partition against the model, latency, four-state, scan shift |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the flow library and each level's setup, floorplan, clock and ECO scripts |
+| `scripts/` | CI driver, floorplan check, flow gate, GDS merge, pictures |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `designs/` | the design descriptions that sign-off reads |
+| `doc/` | specification, interface, floorplan, integration notes, protocol models, design review |
+| `runs/` | the run table and the records of runs that decided something |
+| `tools/` | the tool layer |
