@@ -54,18 +54,51 @@ $(BUILD)/%/abstract.done: $(BUILD)/%/abstract.sum
 # The routed netlist against the RTL, with scan_en held low. The checker refuses inputs
 # in its own folder and paths through links, so it runs in the real folder with the
 # inputs one below. Scan outputs exist in the netlist alone and are taken off both.
-$(BUILD)/%/equiv.done: $(BUILD)/%/5_2_route.odb
+# Hardened partitions and SRAMs are boxes, compared at their pins. The synthesis stages
+# name the partition without defining it, so each copy gets the boxes' ports appended,
+# or the checker leaves the stages out.
+EQUIVALENCE_JOB_pdu_quad = "golden_x: free" "budget_wall_s: 1200"
+
+# The top has two clocks, so glitches on clocks and resets are not looked for. Its
+# reference holds an x where the distributor indexes past the frame for rows that the
+# row counter never reaches, and that x may take any value.
+EQUIVALENCE_JOB_pdu_top = "golden_x: dont_care" "control_rule: off" "budget_wall_s: 300"
+
+$(BUILD)/%/equiv.done: $(BUILD)/%/5_2_route.odb $(SRAM_VIEW)
 	@rm -rf $(BUILD)/$*/equiv && mkdir -p $(BUILD)/$*/equiv/in
 	@$(call timed,$*,equiv_reference,$(SYNTHESIS) ref --top $* --lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
-		--blackbox sky130_sram_2kbyte_1rw1r_32x512_8 --remove-port scan_out \
-		-o $(BUILD)/$*/equiv/in/ref.v $(RTL_$*))
+		--lib $(SRAM_VIEW) --blackbox sky130_sram_2kbyte_1rw1r_32x512_8 $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
+		--remove-port scan_out --findings $(BUILD)/$*/equiv/in/findings.txt -o $(BUILD)/$*/equiv/in/ref.v $(RTL_$*))
 	@sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(\[[0-9]*:0\]\) scan_out;/\1wire \2 scan_out_unused;/' \
 		-e 's/(scan_out\[/(scan_out_unused[/' $(BUILD)/$*/5_2_route.v > $(BUILD)/$*/equiv/in/net.v
 	@cp -r $(BUILD)/$*/synth_stages $(BUILD)/$*/equiv/in/stages
+	@for stage in $(BUILD)/$*/equiv/in/stages/*.v; do cat $(BUILD)/$*/equiv/in/ref.v.boxes >> $$stage; done
 	@printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
 		"verilog_design1_top: '$*'" "verilog_design2_top: '$*'" \
-		"liberty_files: ['$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib', '$(SRAM_VIEW)']" \
-		"mode: replace" "golden_x: free" "coarse_cells: true" "clock: [$(EQUIV_CLOCKS_$*)]" \
-		"hints: ['in/stages']" "constants: {scan_en: 0}" "budget_wall_s: 1200" > $(BUILD)/$*/equiv/job.yaml
+		"liberty_files: ['$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib', '$(abspath $(SRAM_VIEW))']" \
+		"mode: replace" $(EQUIVALENCE_JOB_$*) "coarse_cells: true" "clock: [$(EQUIV_CLOCKS_$*)]" \
+		"hints: ['in/stages']" "constants: {scan_en: 0}" "threads: $(NUM_THREADS)" \
+		> $(BUILD)/$*/equiv/job.yaml
 	@$(call timed,$*,equiv,cd $$(realpath $(BUILD)/$*/equiv) && $(EQUIVALENCE) --config job.yaml)
 	@touch $@
+
+# Flat timing of both levels with extracted parasitics, and the clock insertion delays,
+# each in a session of one mode and corner (stem MODE.CORNER or LEVEL.CORNER): with
+# several corners loaded, a block's clock latency mixes them.
+session_corner = $(patsubst .%,%,$(suffix $1))
+
+$(BUILD)/flat/%.done: $(BUILD)/pdu_top/6_final.odb $(BUILD)/pdu_quad/6_final.odb scripts/flat_timing.tcl \
+		constraints/pdu_top_$$(basename $$*).sdc flow/pdu_top/setup.tcl
+	@rm -rf $(BUILD)/flat/$* $@
+	@$(call timed,pdu_top,flat_$*,env FLAT_MODE=$(basename $*) FLAT_CORNER=$(call session_corner,$*) \
+		FLAT_OUT=$(BUILD)/flat/$* RESULTS_DIR=$(BUILD)/pdu_top NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) \
+		PDK_ROOT=$(PDK_ROOT) $(LAYOUT) -exit scripts/flat_timing.tcl)
+	@touch $@
+
+$(BUILD)/clocks/%.txt: $(BUILD)/pdu_top/6_final.odb $(BUILD)/pdu_quad/6_final.odb scripts/clock_report.tcl \
+		flow/$$(basename $$*)/setup.tcl constraints/$$(basename $$*)_func.sdc
+	@mkdir -p $(@D)
+	@$(call timed,$(basename $*),clocks_$(call session_corner,$*),env CLOCK_LEVEL=$(basename $*) \
+		CLOCK_CORNER=$(call session_corner,$*) CLOCK_REPORT=$@.new RESULTS_DIR=$(BUILD)/$(basename $*) \
+		NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) $(LAYOUT) -exit scripts/clock_report.tcl)
+	@mv $@.new $@
