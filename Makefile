@@ -12,6 +12,7 @@ SRAM_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyt
 SRAM_LEF_VIEW = $(BUILD)/views/$(notdir $(SRAM_LEF))
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 LEVELS = pdu_quad pdu_top
@@ -19,6 +20,7 @@ RTL_pdu_quad = $(sort $(wildcard rtl/common/*.sv rtl/quad/*.sv))
 RTL_pdu_top = $(sort $(wildcard rtl/common/*.sv rtl/quad/*.sv rtl/top/*.sv))
 BLACKBOXES_pdu_top = pdu_quad
 EQUIV_CLOCKS_pdu_quad = 'core_clk'
+EQUIV_CLOCKS_pdu_top = 'core_clk', 'ring_clk'
 VIEWS_pdu_top = $(BUILD)/pdu_quad/pdu_quad_slow.lib
 PARTITION_VIEWS = $(BUILD)/pdu_quad/pdu_quad.lef $(BUILD)/pdu_quad/pdu_quad_slow.lib \
 	$(BUILD)/pdu_quad/pdu_quad_typical.lib $(BUILD)/pdu_quad/pdu_quad_fast.lib
@@ -32,6 +34,7 @@ BLOCK_VIEWS_pdu_top = $(PARTITION_VIEWS) $(SRAM_VIEW) $(SRAM_LEF_VIEW)
 help:
 	@echo "make LEVEL-STAGE, with LEVEL in $(LEVELS)"
 	@echo "  stages: synth floorplan place cts grt route final gds eco abstract equiv floorplan-check"
+	@echo "make flat-timing budgets clock-report, across both final levels"
 	@echo "  BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)"
 
 # stages by level
@@ -91,9 +94,13 @@ $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/l
 # GDS from the final DEF, with the kit's cell layouts
 GDS_LEFS_pdu_quad = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 GDS_CELLS_pdu_quad = $(CELL_GDS)
+GDS_LEFS_pdu_top = $(GDS_LEFS_pdu_quad) $(SRAM_LEF_VIEW) $(BUILD)/pdu_quad/pdu_quad.lef
+GDS_CELLS_pdu_top = $(CELL_GDS) $(SRAM_GDS) $(BUILD)/pdu_quad/6_final.gds
 
+# The top's GDS takes the partition's GDS as an input, and make uses a pattern rule only
+# once in a chain, so the rule is written out for each level.
 $(BUILD)/%/6_final.def: $(BUILD)/%/6_final.odb ;
-$(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sum
+$(LEVELS:%=$(BUILD)/%/6_final.gds): $(BUILD)/%/6_final.gds: $(BUILD)/%/gds.sum
 	$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/$*/6_final.def --tech $(PLATFORM_DIR)/sky130hd.lyt \
 		$(addprefix --lef ,$(GDS_LEFS_$*)) $(addprefix --gds ,$(GDS_CELLS_$*)) --output $@
 
@@ -115,12 +122,35 @@ $(SRAM_LEF_VIEW): $(SRAM_LEF)
 FORCE:
 
 # project checks
-.PHONY: ci model
+.PHONY: ci model flat-timing budgets clock-report
 ci:
 	scripts/ci.sh
 
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+# flat timing across both levels, the partition budgets in all four places, and the
+# clock insertion delays of each level
+FLAT_SESSIONS = func.slow func.fast shift.slow shift.fast
+CLOCK_SESSIONS = pdu_quad.slow pdu_quad.fast pdu_top.slow pdu_top.fast
+
+flat-timing: $(FLAT_SESSIONS:%=$(BUILD)/flat/%.done)
+	@printf '%-6s %-5s %9s %10s %8s %9s %9s %8s %9s %9s\n' mode corner "setup WNS" "setup TNS" failing \
+		"hold WNS" "hold TNS" failing "boundary" "boundary"
+	@printf '%-6s %-5s %9s %10s %8s %9s %9s %8s %9s %9s\n' "" "" ns ns endpoints ns ns endpoints setup hold
+	@for session in $(FLAT_SESSIONS); do \
+		awk '{ value[$$1] = $$2 } END { printf "%-6s %-5s %9s %10s %8s %9s %9s %8s %9s %9s\n", value["mode"], \
+			value["corner"], value["setup_wns_ns"], value["setup_tns_ns"], value["setup_failing_endpoints"], \
+			value["hold_wns_ns"], value["hold_tns_ns"], value["hold_failing_endpoints"], \
+			value["setup_boundary_wns_ns"], value["hold_boundary_wns_ns"] }' $(BUILD)/flat/$$session/summary.txt; \
+	done
+	@echo "paths: $(BUILD)/flat/MODE.CORNER/{setup,hold,boundary_setup,boundary_hold}.rpt"
+
+budgets: $(FLAT_SESSIONS:%=$(BUILD)/flat/%.done)
+	python3 scripts/partition_budgets.py --flat $(BUILD)/flat
+
+clock-report: $(CLOCK_SESSIONS:%=$(BUILD)/clocks/%.txt)
+	@for report in $^; do sed -n '1,/^$$/p' $$report; done
 
 include tools/tools.mk
 include tools/scan.mk

@@ -494,3 +494,78 @@ and then join the register tree. A pin within 100 um of a leaf driver that clock
 ungated registers joins that leaf net, and a pin farther away gets a buffer of its own
 beside it, a copy of the nearest such leaf driver on that driver's input net, so that
 every SRAM is clocked with the registers around it. ``ring_clk`` gets a tree of its own for the ring node.
+
+Top finishing
+-------------
+
+The top is finished like the partition, from its routed database, with one addition.
+A net into an SRAM input that reaches the pin from a met5 hop through via4 carries
+only that pin's gate when via4 is etched. The pins on the short edges of the SRAMs
+in the outer columns and at the outer ends of the rows face the die margin, where no
+row can take a diode, so the router's own repair can leave such nets in violation.
+The finishing stage checks the routed antennas first, routes every net that still
+breaks a rule again below met5, and then runs the same final checks on wiring,
+antennas and the router's rules as the partition. On the first routed tops this took
+two to seven nets, all into such pins (``csb1`` of ``u_bin2`` and ``u_bin3``,
+``addr0`` of ``u_bin4`` and ``u_bin6``), and left no antenna, wiring or rule
+violation.
+
+The GDS is streamed from the final DEF with the kit's cell layouts, the kit's SRAM
+layout and the partition's own final GDS, in which the partition's pins are already
+drawn on the drawing purpose. The top's own pins are copied from the pin purpose
+(datatype 16) to the drawing purpose (datatype 20) in the same way. The partition
+cell in the top's GDS holds the same shapes as the partition's GDS, and the vias that
+both levels define under one name are kept as separate cells of equal shape.
+
+The routed netlist of the top is proved equal to the RTL with the four partitions
+and the ten SRAMs as boxes, compared at their pins, ``scan_en`` held low and the scan
+outputs taken off both sides. Both clocks are named, so glitches on clocks and
+resets are not looked for. The distributor's row select indexes past the frame for
+row numbers that its counter never reaches, and the reference reads an unknown value
+there, which the check lets take any value. The partition is proved on its own
+netlist.
+
+Flat timing
+-----------
+
+Flat timing reads both levels' final netlists, links the top with the partition's
+netlist in all four places, and reads the top's extracted parasitics and the
+partition's for each instance. Each session holds one mode and one corner, the slow
+corner (ss, 1.60 V, 100 C) with the maximum RC rules and the fast corner (ff, 1.95 V,
+-40 C) with the minimum ones, because with several corners loaded the latency of
+the partitions' clocks mixes them. The parasitics are read before the constraints,
+so that the reference registers of the port budgets are chosen on extracted trees,
+and again after them. Every net that loads a pin must carry parasitics, tie cells
+aside, or the session stops.
+
+Each session gives the setup and hold WNS and TNS over all path groups, the worst
+paths overall and the worst paths through a pin of any partition
+(``make flat-timing``).
+
+The partition budgets are checked from the same sessions (``make budgets``). At each
+pin of each instance the top's share is taken against the mean clock arrival of that
+instance's registers in the flat netlist, with the clock uncertainty removed, since
+the partition's constraints add it on their own side.
+
+================  ==================================================  ===================================
+Pin               latest share (against the budget's maximum)          earliest share (at least minimum)
+================  ==================================================  ===================================
+input             latest arrival less the mean late clock arrival     earliest arrival less the mean early
+                                                                       clock arrival
+output            period plus the mean early clock arrival, less      mean late clock arrival less the
+                  the setup required time                             hold required time
+================  ==================================================  ===================================
+
+Inputs are read at the first cell inside the partition and outputs at the cell that
+drives the pin, so the few picoseconds of wire inside the partition count on the
+top's side. The budgets are the partition's own (3.0 ns in and out, 4.5 ns out on
+``syn_ready``, 12 ns in shift, 0 ns at the earliest), taken from its sign-off
+configuration with the first matching entry binding. Pins without any timed path,
+such as the constant ``quadrant`` ties, the record bits that the top does not read
+and, in functional mode, ``scan_en`` and ``scan_mode``, are listed apart.
+
+The clock report (``make clock-report``) gives the insertion delay at every register
+of each level, as mean, least and greatest, and the spread between them, at both
+corners. At the top the partitions' registers are counted through the flat netlist,
+each instance apart, beside the top's own registers and the SRAM clock pins. Clock
+gates are left out.

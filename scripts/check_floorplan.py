@@ -15,8 +15,8 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX",
 SKIPPED_CELLS = ("sky130_fd_sc_hd__fill_", "sky130_fd_sc_hd__decap_", "sky130_fd_sc_hd__tapvpwrvgnd_")
 
 
-def settings(level):
-    """Variables of the level's flow setup, read by Tcl itself."""
+def settings(level, results=None):
+    """Variables of the level's flow setup, read by Tcl itself, for the given results folder."""
     script = f"""
         set ::env(FLOW_HOME) [expr {{[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}}]
         set ::env(PDK_ROOT) [expr {{[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}}]
@@ -29,7 +29,9 @@ def settings(level):
         }}
         puts $found
     """
-    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    environment = dict(os.environ, RESULTS_DIR=results) if results else None
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True,
+                          env=environment).stdout
     words = tcl_words(text)
     return dict(zip(words[0::2], words[1::2]))
 
@@ -89,7 +91,7 @@ def read_def(path):
         text = source.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    design = {"die": die, "rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {}}
+    design = {"die": die, "rows": [], "components": {}, "pins": {}, "blockages": [], "soft_blockages": [], "nets": {}}
 
     for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
@@ -118,10 +120,11 @@ def read_def(path):
         }
 
     for statement in section(text, "BLOCKAGES"):
-        if "+ SOFT" in statement or "+ PARTIAL" in statement or "- PLACEMENT" not in statement:
+        if "+ PARTIAL" in statement or "- PLACEMENT" not in statement:
             continue
+        kind = "soft_blockages" if "+ SOFT" in statement else "blockages"
         for box in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
-            design["blockages"].append([float(v) / units for v in box.groups()])
+            design[kind].append([float(v) / units for v in box.groups()])
 
     for statement in section(text, "NETS"):
         name = statement.split()[1]
@@ -148,6 +151,26 @@ def box_of(component, cells):
 
 def overlap(a, b):
     return max(0.0, min(a[2], b[2]) - max(a[0], b[0])) * max(0.0, min(a[3], b[3]) - max(a[1], b[1]))
+
+
+def covered_area(area, boxes):
+    """Area of the part of one box that any of the others covers, each point counted once."""
+    clipped = [[max(area[0], b[0]), max(area[1], b[1]), min(area[2], b[2]), min(area[3], b[3])] for b in boxes]
+    clipped = [b for b in clipped if b[2] > b[0] and b[3] > b[1]]
+    edges = sorted({x for b in clipped for x in (b[0], b[2])})
+    total = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((b[1], b[3]) for b in clipped if b[0] <= left and b[2] >= right)
+        height, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                height += high - low
+                top = high
+            elif high > top:
+                height += high - top
+                top = high
+        total += (right - left) * height
+    return total
 
 
 def is_scan_flop(master):
@@ -187,13 +210,14 @@ def main():
     if not os.path.isfile(args.def_file):
         sys.exit(f"check_floorplan: no placed DEF at {args.def_file}")
 
-    flow = settings(args.level)
+    # the setup finds the run-time views through the results folder
+    build = os.path.dirname(os.path.dirname(os.path.abspath(args.def_file)))
+    flow = settings(args.level, os.path.join(build, args.level))
     with open(f"signoff/{args.level}.limits.toml", "rb") as source:
         limits = tomllib.load(source)
     cell_lefs = tcl_words(flow["cell_lefs"])
     design = read_def(args.def_file)
     check = Check()
-    build = os.path.dirname(os.path.dirname(os.path.abspath(args.def_file)))
     cells = read_lef(cell_lefs + [os.path.join(build, name, f"{name}.lef")
                                   for name in tcl_words(flow.get("block_views", ""))])
     unknown = {c["master"] for c in design["components"].values() if c["master"] not in cells}
@@ -207,7 +231,9 @@ def main():
     print("placement")
     check.expect(not unplaced, f"every instance placed ({len(unplaced)} not)")
 
-    # utilization over the placeable area: rows less macros with halos and hard blockages
+    # Utilization is over the placeable area: rows less macros with their halos and less
+    # all placement blockages. Soft ones count too, because the channels under them are
+    # kept for routing and only repeaters may stand there.
     print("utilization")
     keepouts = []
     for name, macro in macros.items():
@@ -215,12 +241,13 @@ def main():
         left, bottom, right, top = macro["halo"] or [0.0] * 4
         keepouts.append((name, [box[0] - left, box[1] - bottom, box[2] + right, box[3] + top]))
     keepouts += [(f"blockage {index}", box) for index, box in enumerate(design["blockages"])]
+    unplaceable = [box for _, box in keepouts] + design["soft_blockages"]
     core = placeable = 0.0
     for x, y, count, step in design["rows"]:
         row = [x, y, x + count * step, y + 2.72]
         area = (row[2] - row[0]) * (row[3] - row[1])
         core += area
-        placeable += area - sum(overlap(row, box) for _, box in keepouts)
+        placeable += area - covered_area(row, unplaceable)
     cell_area = tap_area = 0.0
     for component in standard.values():
         if component["place"] is None:
@@ -231,7 +258,8 @@ def main():
         elif not component["master"].startswith(SKIPPED_CELLS):
             cell_area += width * height
     utilization = (cell_area + tap_area) / placeable if placeable else 1.0
-    check.figure(f"core {core:.0f} um2, placeable {placeable:.0f} um2")
+    check.figure(f"rows {core:.0f} um2, placeable {placeable:.0f} um2 "
+                 f"({len(design['soft_blockages'])} soft placement blockages)")
     check.figure(f"cells {cell_area:.0f} um2, taps {tap_area:.0f} um2, {100 * cell_area / placeable:.1f}% without taps")
     check.expect(utilization <= float(flow["max_utilization"]),
                  f"utilization {100 * utilization:.1f}% at most {100 * float(flow['max_utilization']):.0f}%")
@@ -241,6 +269,7 @@ def main():
     core_box = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
                 max(r[0] + r[2] * r[3] for r in design["rows"]), max(r[1] for r in design["rows"]) + 2.72]
     intruders = outside = 0
+    channel_cells, channel_area = 0, 0.0
     for name, component in standard.items():
         if component["place"] is None:
             continue
@@ -250,8 +279,14 @@ def main():
         if box[0] < core_box[0] - 1e-6 or box[1] < core_box[1] - 1e-6 \
                 or box[2] > core_box[2] + 1e-6 or box[3] > core_box[3] + 1e-6:
             outside += 1
-    check.figure(f"{len(macros)} macros, {len(design['blockages'])} hard placement blockages")
-    check.expect(intruders == 0, f"no cell in a macro, its halo or a blockage ({intruders} found)")
+        if not component["master"].startswith(SKIPPED_CELLS) \
+                and any(overlap(box, soft) > 1e-6 for soft in design["soft_blockages"]):
+            channel_cells += 1
+            channel_area += (box[2] - box[0]) * (box[3] - box[1])
+    check.figure(f"{len(macros)} macros, {len(design['blockages'])} hard and "
+                 f"{len(design['soft_blockages'])} soft placement blockages")
+    check.figure(f"{channel_cells} cells ({channel_area:.0f} um2) stand under soft blockages, as repair may put them")
+    check.expect(intruders == 0, f"no cell in a macro, its halo or a hard blockage ({intruders} found)")
     check.expect(outside == 0, f"no cell outside the core ({outside} found)")
 
     # channels between partitions
@@ -364,28 +399,32 @@ def main():
     for name, pin in signal_pins.items():
         if unescape(name).startswith("scan_out"):
             last = source(pin["net"])
-            ends[last[0] if last else None] = unescape(name)
-    chains = []
-    for name in sorted(signal_pins):
-        if not unescape(name).startswith("scan_in"):
-            continue
-        length, node = 0, following.get(name)
+            if last:
+                ends[last[0] if last[0] != "PIN" else last[1]] = unescape(name)
+
+    # Only the level's own chains are traced. At the top the partitions' chains pass
+    # through their instances, which hold no scan flop of this level.
+    own = {int(index): clock for clock, indices in zip(*[iter(tcl_words(flow["scan_chains"]))] * 2)
+           for index in tcl_words(indices)}
+    ports = {unescape(name): name for name in signal_pins}
+    chains = {}
+    for index in sorted(own):
+        start = f"scan_in[{index}]"
+        length, node = 0, following.get(ports.get(start, start))
         while node and length <= len(flops):
             length += 1
             if node in ends:
                 break
             node = following.get(node)
-        chains.append((unescape(name), length, ends.get(node)))
-    for start, length, end in chains:
-        check.figure(f"{start} -> {end}: {length} flops")
-    complete = [c for c in chains if c[2] is not None]
-    wanted = sum(len(tcl_words(indices)) for indices in tcl_words(flow["scan_chains"])[1::2])
-    check.expect(len(complete) == wanted, f"{len(complete)} chains, {wanted} wanted")
-    covered = sum(length for _, length, end in complete)
+        chains[index] = (length, ends.get(node) if node else None)
+        check.figure(f"{start} -> {chains[index][1]}: {length} flops ({own[index]})")
+    complete = {index: length for index, (length, end) in chains.items() if end == f"scan_out[{index}]"}
+    check.expect(len(complete) == len(own), f"{len(complete)} chains end at their own scan output, {len(own)} wanted")
+    covered = sum(complete.values())
     check.expect(covered == len(flops), f"{covered} of {len(flops)} scan flops on a chain")
-    lengths = {int(start[start.index("[") + 1:-1]): length for start, length, _ in complete}
-    for clock, indices in zip(*[iter(tcl_words(flow["scan_chains"]))] * 2):
-        domain = [lengths.get(int(index), 0) for index in tcl_words(indices)]
+    lengths = {index: chains[index][0] for index in own}
+    for clock in sorted(set(own.values())):
+        domain = [lengths[index] for index in own if own[index] == clock]
         check.expect(max(domain) - min(domain) <= 1, f"chains of {clock} balanced to one flop ({min(domain)} to {max(domain)})")
 
     print(json.dumps({"utilization_pct": round(100 * utilization, 2), "chains": [lengths[i] for i in sorted(lengths)]}))

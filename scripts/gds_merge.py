@@ -54,6 +54,38 @@ def missing_cells(layout, top):
     return empty
 
 
+def signature(layout, cell, known):
+    """Shapes and placements of a cell and all below it, blind to the suffixes that a merge adds to names."""
+    if cell.cell_index() in known:
+        return known[cell.cell_index()]
+    shapes = []
+    for index in layout.layer_indexes():
+        found = cell.shapes(index)
+        if not found.is_empty():
+            info = layout.get_info(index)
+            shapes.append((info.layer, info.datatype, found.size(), cell.bbox_per_layer(index).to_s()))
+    placements = []
+    for instance in cell.each_inst():
+        child = layout.cell(instance.cell_index)
+        placements.append((signature(layout, child, known), instance.cplx_trans.to_s(), instance.size()))
+    value = hash((tuple(sorted(shapes)), tuple(sorted(placements))))
+    known[cell.cell_index()] = value
+    return value
+
+
+def changed_blocks(layout, top, paths):
+    """Blocks whose layout in the merged GDS differs from their own GDS."""
+    placed = {layout.cell(index).name for index in top.each_child_cell()}
+    changed = []
+    for path in paths:
+        source = db.Layout()
+        source.read(path)
+        for cell in source.top_cells():
+            if cell.name in placed and signature(source, cell, {}) != signature(layout, layout.cell(cell.name), {}):
+                changed.append(cell.name)
+    return changed
+
+
 def main():
     options = arguments()
     layout = read_def(options)
@@ -62,6 +94,13 @@ def main():
     empty = missing_cells(layout, top)
     if empty:
         sys.exit(f"gds_merge: no layout for {len(empty)} cells, for example {', '.join(sorted(empty)[:5])}")
+
+    # The partition's GDS holds the kit's cells and vias under the same names as the
+    # top's. The reader keeps such cells apart with a suffix, and each block must come
+    # out exactly as its own GDS has it.
+    changed = changed_blocks(layout, top, options.gds)
+    if changed:
+        sys.exit(f"gds_merge: the layout of {', '.join(changed)} differs from its own GDS")
 
     # The DEF's pins arrive on the pin purpose alone. A top cell that reaches them on the
     # drawing purpose would see no metal there, so the shapes are drawn on both.

@@ -1,6 +1,42 @@
 source flow/lib/database.tcl
 source flow/lib/reports.tcl
 load_stage 5_2_route 1
+set block [ord::get_db_block]
+
+# antennas left by the router
+set antennas [check_antennas -report_file $reports/6_final.antenna_routed.rpt]
+if {$antennas > 0} {
+    set names {}
+    set report [open $reports/6_final.antenna_routed.rpt]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $report
+
+    # A hop on the top routing layer that lands on a macro pin carries only that pin's
+    # gate while its via is etched, and a pin on an edge that faces the die margin has
+    # no row near it for a diode. Nets that the router left in violation are routed
+    # again below that layer.
+    lassign [split $routing_layers -] bottom_layer top_layer
+    set below [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+    set below [[[ord::get_db] getTech] findRoutingLayer [expr {$below - 1}]]
+    remove_fillers
+    global_route -start_incremental
+    foreach name $names {
+        set net [$block findNet $name]
+        set_net_routing -layers $bottom_layer-[$below getName] [get_nets $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/6_final.route.drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    filler_placement $fill_cells
+    puts "finish: [llength $names] nets routed again below $top_layer for antennas: [join $names {, }]"
+}
 
 # supplies of the fillers
 global_connect
