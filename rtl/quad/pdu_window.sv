@@ -24,13 +24,19 @@ module pdu_window #(
     assign shifted_tag = {incoming_tag, slot_tag[W-1:1]};
     assign shifted_valid = {1'b1, slot_valid[W-1:1]};
 
+    // The gates stay open in reset, so that the reset also acts at a clock edge. A reset that is
+    // low from power-up makes no falling edge, and simulation would otherwise keep the start values.
+    logic gate_enable;
+
+    assign gate_enable = shift | ~rst_n;
+
     for (genvar k = 0; k <= W; k++) begin : g_round
         logic         gated_clk;
         logic [168:0] events;
 
         pdu_clock_gate u_gate (
             .clk         (clk),
-            .enable      (shift),
+            .enable      (gate_enable),
             .test_enable (scan_mode),
             .gated_clk   (gated_clk)
         );

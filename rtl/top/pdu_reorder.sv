@@ -530,7 +530,7 @@ module pdu_reorder (
 
     pdu_clock_gate u_table_gate (
         .clk         (clk),
-        .enable      (alloc_fire | release_finish),
+        .enable      (alloc_fire | release_finish | ~rst_n),
         .test_enable (scan_mode),
         .gated_clk   (table_clock)
     );

@@ -48,7 +48,7 @@ module pdu_tracker_map (
     for (genvar b = 0; b < 8; b++) begin : g_bin_gate
         pdu_clock_gate u_gate (
             .clk         (clk),
-            .enable      (bin_active[b] | switch_round),
+            .enable      (bin_active[b] | switch_round | ~rst_n),
             .test_enable (scan_mode),
             .gated_clk   (current_clock[b])
         );
@@ -56,7 +56,7 @@ module pdu_tracker_map (
 
     pdu_clock_gate u_previous_gate (
         .clk         (clk),
-        .enable      (switch_round),
+        .enable      (switch_round | ~rst_n),
         .test_enable (scan_mode),
         .gated_clk   (previous_clock)
     );
