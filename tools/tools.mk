@@ -79,7 +79,7 @@ $(BUILD)/%/equiv.done: $(BUILD)/%/5_2_route.odb $(SRAM_VIEW)
 		"mode: replace" $(EQUIVALENCE_JOB_$*) "coarse_cells: true" "clock: [$(EQUIV_CLOCKS_$*)]" \
 		"hints: ['in/stages']" "constants: {scan_en: 0}" "threads: $(NUM_THREADS)" \
 		> $(BUILD)/$*/equiv/job.yaml
-	@$(call timed,$*,equiv,cd $$(realpath $(BUILD)/$*/equiv) && $(EQUIVALENCE) --config job.yaml)
+	@$(call timed,$*,equiv,(cd $$(realpath $(BUILD)/$*/equiv) && $(EQUIVALENCE) --config job.yaml))
 	@touch $@
 
 # Flat timing of both levels with extracted parasitics, and the clock insertion delays,
