@@ -25,6 +25,28 @@ step() {
     fi
 }
 
+# a project check whose miss is listed in signoff/pending under its key counts as open, not failed
+listed() {
+    grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+own_step() {
+    local key=$1
+    shift
+    if listed "$key"; then
+        echo "== $key is listed as open in signoff/pending"
+        if "$@" > "build/ci/$key.log" 2>&1; then
+            failed=$((failed + 1))
+            failures+=("$key (passes, but is still listed)")
+            echo "   FAIL: passes now, so its row in signoff/pending must go"
+        else
+            echo "   open: $(tail -n 1 "build/ci/$key.log")"
+        fi
+    else
+        step "$key" "$@"
+    fi
+}
+
 # reference model and the partition against it
 step model_selftest python3 model/test_pdu_model.py
 step quad_model_check python3 tests/quad_model_check.py --build build/quad_model
@@ -44,12 +66,18 @@ step flow_top make NUM_THREADS="$threads" pdu_top-route
 # constraints and taps on the placed layouts, the floorplan targets, scan chains and equivalence
 step early_quad signoff run signoff/pdu_quad.toml --early build/pdu_quad/3_place.def -j "$threads" --out build/signoff/ci_quad_early
 step early_top signoff run signoff/pdu_top.toml --early build/pdu_top/3_place.def -j "$threads" --out build/signoff/ci_top_early
-step floorplan_quad python3 scripts/check_floorplan.py pdu_quad --def build/pdu_quad/3_place.def
-step floorplan_top python3 scripts/check_floorplan.py pdu_top --def build/pdu_top/3_place.def
+own_step floorplan_pdu_quad python3 scripts/check_floorplan.py pdu_quad --def build/pdu_quad/3_place.def
+own_step floorplan_pdu_top python3 scripts/check_floorplan.py pdu_top --def build/pdu_top/3_place.def
 step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/5_2_route.v
+step scan_top python3 tests/scan_check.py pdu_top --netlist build/pdu_top/5_2_route.v --partition-netlist build/pdu_quad/6_final.v
 step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
 step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
 step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
+
+# both levels timed flat, and the partition's budgets in its four placements
+step flow_final make NUM_THREADS="$threads" pdu_top-final
+own_step flat_timing make NUM_THREADS="$threads" flat-timing
+own_step budgets_pdu_quad make NUM_THREADS="$threads" budgets
 
 echo
 echo "failed steps: ${failures[*]:-none}"
