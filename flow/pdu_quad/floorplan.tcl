@@ -22,11 +22,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {$cell_area / $core_utilization}]
 set core_width [expr {ceil(sqrt($core_area / $core_aspect_ratio) / 0.92) * 0.92}]
 set core_height [expr {ceil($core_area / $core_width / 2.72) * 2.72}]
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+}
 lassign $core_margin margin_x margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.1f%%" \
+    $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

@@ -21,6 +21,8 @@ set dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd
 # floorplan
 set site unithd
 set core_utilization 0.60
+# Frozen at RTL freeze: the core that 60% of the scan-flop cell area gave then (125,026 um2).
+set core_size {457.24 456.96}
 set core_aspect_ratio 1.0
 set core_margin {4.6 5.44}
 set routing_layers met1-met4
