@@ -7,7 +7,7 @@ mkdir -p build/ci
 passed=0
 failed=0
 failures=()
-threads=${NUM_THREADS:-8}
+threads=${NUM_THREADS:-4}
 
 step() {
     local name=$1
@@ -21,6 +21,29 @@ step() {
         failed=$((failed + 1))
         failures+=("$name")
         echo "   FAIL in $(( $(date +%s) - start )) s, last lines of build/ci/$name.log:"
+        tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+# a long step in the background, with its verdict collected by collect
+background() {
+    local name=$1
+    shift
+    echo "== $name (in the background): $*"
+    ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
+}
+
+collect() {
+    local name=$1
+    wait
+    echo "== $name"
+    if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = "0" ]; then
+        passed=$((passed + 1))
+        echo "   pass: $(tail -n 1 "build/ci/$name.log")"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "   FAIL, last lines of build/ci/$name.log:"
         tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
     fi
 }
@@ -56,8 +79,10 @@ step latency python3 tests/latency_check.py
 step xcheck python3 tests/xcheck.py
 
 # bench and mutants on the RTL
-step function_top signoff run signoff/pdu_top.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_top_function
-step function_quad signoff run signoff/pdu_quad.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_quad_function
+# they run beside the flow, each on four cores
+rm -f build/ci/*.status
+background function_top signoff run signoff/pdu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_function
+background function_quad signoff run signoff/pdu_quad.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_quad_function
 
 # both levels at full size through detailed routing, the partition to its final views first
 step flow_quad make NUM_THREADS="$threads" pdu_quad-route pdu_quad-abstract
@@ -78,6 +103,9 @@ step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
 step flow_final make NUM_THREADS="$threads" pdu_top-final
 own_step flat_timing make NUM_THREADS="$threads" flat-timing
 own_step budgets_pdu_quad make NUM_THREADS="$threads" budgets
+
+collect function_top
+collect function_quad
 
 echo
 echo "failed steps: ${failures[*]:-none}"
