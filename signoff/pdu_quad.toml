@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in muxed scan flops after the floorplan and stitches the chains after the first global placement"
+
+# the partition driven at its own ports, once for each quadrant value
+[[extra_bench]]
+top = "pdu_quad_tb"
+files = ["tb/pdu_tb_pkg.sv", "tb/pdu_quad_tb.sv"]
+plusargs = ["+quadrant=0 +seed=1", "+quadrant=1 +seed=2", "+quadrant=2 +seed=3", "+quadrant=3 +seed=4"]

@@ -1299,6 +1299,7 @@ module pdu_tb;
   localparam bit [1:0] REQ_ROUND = 2'd0;
   localparam bit [1:0] REQ_RAW = 2'd1;
   localparam bit [1:0] REQ_UNCERTAIN = 2'd2;
+  localparam bit [1:0] REQ_ANY_SITE = 2'd3;
 
   typedef struct packed {
     bit [1:0] kind;
@@ -1349,7 +1350,7 @@ module pdu_tb;
       north_active = 1'b1;
       return;
     end
-    if (r.kind == REQ_ROUND && n_rounds >= W && !control_settled())
+    if ((r.kind == REQ_ROUND || r.kind == REQ_ANY_SITE) && n_rounds >= W && !control_settled())
       return;
     void'(north_q.pop_front());
     north_active = 1'b1;
@@ -1363,7 +1364,7 @@ module pdu_tb;
     frame_control = frame_uncertain ? last_launch_control : control_for_core[3:0];
     frame_control_alt = r.alt;
     last_launch_control = frame_uncertain ? 4'hF : frame_control;
-    north_data = prev_frame ^ (r.data & present_sites);
+    north_data = prev_frame ^ ((r.kind == REQ_ANY_SITE) ? r.data : (r.data & present_sites));
     north_beats = 9;
     north_last_at = 8;
   endfunction
@@ -1404,6 +1405,12 @@ module pdu_tb;
 
   task automatic send_round(frame_t events);
     north_request(REQ_ROUND, events, 9, 8, 4'h0);
+  endtask
+
+  // events not limited to the present sites, for positions where the source must send 0 and
+  // the design still forms events
+  task automatic send_round_any_site(frame_t events);
+    north_request(REQ_ANY_SITE, events, 9, 8, 4'h0);
   endtask
 
   // a round whose boundary may meet a CONTROL change from the value of the last boundary to alt;
@@ -1997,6 +2004,13 @@ module pdu_tb;
       plan[i] = '0;
   endtask
 
+  task automatic send_plan_any_site();
+    for (int i = 0; i < 10; i++)
+      send_round_any_site(plan[i]);
+    for (int i = 0; i < 10; i++)
+      plan[i] = '0;
+  endtask
+
   task automatic set_control(bit [15:0] value);
     quiesce();
     ring_write(REG_CONTROL, value);
@@ -2383,6 +2397,74 @@ module pdu_tb;
     plan_event(21, 22, 2);
     plan_expect(1'b1, base, 22, 23, 2, 0);
     send_plan();
+
+    // isolated pairs three sites apart over the patch, whose corrections leave all four
+    // partitions at once and meet in the reorder
+    next_round_index(base);
+    for (int i = 0; i < 7; i++)
+      for (int j = 0; j < 7; j++) begin
+        plan_event(1 + 3 * i, 1 + 3 * j, 2);
+        plan_event(2 + 3 * i, 2 + 3 * j, 2);
+        plan_expect(1'b1, base, 1 + 3 * i, 1 + 3 * j, 2, 0);
+        plan_expect(1'b1, base, 2 + 3 * i, 2 + 3 * j, 2, 0);
+      end
+    send_plan();
+
+    // events on positions that hold no stabilizer: the pair (6, 0) and (7, 1), and lone events on
+    // (0, 23) and (11, 23) beside the SE halo. The repeat seven rounds later clears them again.
+    next_round_index(base);
+    for (int k = 2; k <= 9; k += 7) begin
+      plan[k][site(6, 0)] = 1'b1;
+      plan[k][site(7, 1)] = 1'b1;
+      plan[k][site(0, 23)] = 1'b1;
+      plan[k][site(11, 23)] = 1'b1;
+      plan_expect(1'b1, base, 6, 0, k, 0);
+      plan_expect(1'b1, base, 7, 1, k, 0);
+      plan_expect(1'b1, base, 0, 23, k, 1);
+      plan_expect(1'b1, base, 11, 23, k, 1);
+    end
+    send_plan_any_site();
+    send_empty(W);
+
+    // a disabled rule cancels nothing, on time-like pairs at every other site and on the lattice
+    // of space-like pairs
+    set_control(16'h0001);
+    next_round_index(base);
+    for (int i = 0; i < 10; i++)
+      for (int j = 0; j < 10; j++) begin
+        int x;
+        int y;
+        x = (i < 5) ? 2 + 2 * i : 3 + 2 * i;
+        y = (j < 5) ? 2 + 2 * j : 3 + 2 * j;
+        plan_event(x, y, 2);
+        plan_event(x, y, 3);
+        plan_expect(1'b1, base, x, y, 2, 1);
+        plan_expect(1'b1, base, x, y, 3, 1);
+      end
+    send_plan();
+    set_control(16'h0002);
+    next_round_index(base);
+    for (int i = 0; i < 7; i++)
+      for (int j = 0; j < 7; j++) begin
+        plan_event(1 + 3 * i, 1 + 3 * j, 2);
+        plan_event(2 + 3 * i, 2 + 3 * j, 2);
+        plan_expect(1'b1, base, 1 + 3 * i, 1 + 3 * j, 2, 1);
+      end
+    send_plan();
+    set_control(CONTROL_DEFAULT);
+
+    // time-like pairs on every present site, cancelled, one parity class of positions a plan
+    for (int k = 0; k < 4; k++) begin
+      next_round_index(base);
+      for (int y = k / 2; y < 24; y += 2)
+        for (int x = k % 2; x < 24; x += 2) begin
+          plan_event(x, y, 2);
+          plan_event(x, y, 3);
+        end
+      plan_expect(1'b1, base, 2 + k % 2, 2 + k / 2, 2, 0);
+      plan_expect(1'b1, base, 14 - k % 2, 22 - k / 2, 3, 0);
+      send_plan();
+    end
 
     // each rule combination through CONTROL
     begin
