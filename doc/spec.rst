@@ -677,6 +677,7 @@ Resets
 Each is synchronized in its domain by ``pdu_reset_sync``, with asynchronous assertion and release at the second clock edge after the input rises.
 The partitions get the synchronized core reset from the top.
 ``scan_mode`` holds both resets inactive.
+The window, tracker-map and tag-table clock gates stay open while the core reset is asserted, so that their registers also take the reset at a clock edge; a reset that is low from power-up has no falling edge, and simulation would otherwise keep their start values.
 
 A core reset alone clears the core domain.
 The rounds in flight, the partitions' windows, the merge, the bin pointers, the outstanding jobs, the reorder slots and dirty bits, the error flags and the counters are all lost.
@@ -688,7 +689,7 @@ The ring domain goes on working during a core reset and answers accesses to core
 
 A ring reset alone returns the ring registers to their defaults and loses the flits held in the node, with no response for them.
 The core domain goes on working, receives the default CONTROL over the crossing and takes it at its next round boundary.
-The core never takes a mix of old and new CONTROL bits.
+A ring reset that lands within about two core cycles of the core taking CONTROL can give the core a mix of old and default bits for one round, as Known limitations says.
 
 No port accepts a transfer while the logic behind it is in reset.
 During a core reset ``n_syn_ready``, ``e_cor_ready``, ``e_job_valid`` and ``s_cor_valid`` are low.
@@ -774,6 +775,11 @@ The macro's behavioural model reads them correctly, so simulation cannot expose 
 
 When no job beat is sent between 16 core resets, the generation gives the decoder no sign that a job was cut, and the block cannot mark the cut job in any other way.
 Only a time-out in the decoder can then drop it, as given in the Massicot-PDU interface, Decoder contract.
+
+A ring reset clears the ring's copy of CONTROL asynchronously.
+If it lands within about two core cycles of the core capturing a value over the crossing, the core can take a mix of old and default bits.
+The ring sends the default again about six ring cycles later, so the mix holds for at most one round boundary.
+Sampling the value twice and taking it only when both samples agree would close the case; it is not done.
 
 
 Floorplan
