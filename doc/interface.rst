@@ -791,6 +791,8 @@ Requests that meet
      - all events of a round pass before any event of the next
    * - a ring write to CONTROL while the core takes CONTROL at a round boundary
      - the core takes the old or the new value whole
+   * - a ring reset within about two core cycles of the core taking CONTROL
+     - the core can take a mix of old and default bits for one round (a known limitation of the Massicot-PDU specification)
    * - two ring writes to CONTROL between two round boundaries
      - the core may apply only the later value, and it does not end on the older one
    * - a ring read of a core register during a core reset, or cut by one
