@@ -12,28 +12,32 @@ The picture is the routed top of run top-first (commit 9324b16), drawn by `scrip
 
 ## Status
 
-The design is **not signed off**.
-Figures below come from the runs named in `runs/table.rst`; the commit of each is given there.
+The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit e199cf9 (27 checks; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
+The top `pdu_top`, and so the design, is **not signed off**: its timing misses and no whole sign-off run has been made at the top.
+Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 103 cycles | bench, test=workload, commit 8cfb9f1 |
-| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py`, commit 66d4cb0 |
-| partition setup, slow corner, func | >= 0 ns | +0.882 ns | quad-w5-final |
-| partition hold, fast corner, func | >= 0 ns | +0.101 ns | quad-w5-final |
-| top setup, slow corner, routed | >= 0 ns | -1.246 ns | top-first |
-| top hold, fast corner, routed | >= 0 ns | +0.025 ns | top-first |
-| partition DRC, LVS, router violations | 0 | 0, pass, 0 | quad-w5-final |
+| sustained round time at 200 residual events | 110 cycles | 103 cycles | testbench, test=workload (sign-off, e199cf9) |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (66d4cb0) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.535 / +0.093 ns | partition sign-off (e199cf9) |
+| partition static IR drop | 1.0% | pass (3.76 mW) | partition sign-off (e199cf9) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (e199cf9) |
+| partition mutants, all / control | 85% / 70% | 90% / 80% | partition sign-off (e199cf9) |
+| top setup, slow corner, routed | >= 0 ns | -1.246 ns | top-first (9324b16) |
+| top hold, fast corner, routed | >= 0 ns | +0.025 ns | top-first (9324b16) |
+| flat setup across both levels, func, slow | >= 0 ns | -1.246 ns | flat timing on top-first's RTL (8cfb9f1) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
 | top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,160 | top-first |
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-first |
-| partition outline | aspect 1:1 to 1.4:1 | 466.44 x 467.84 um | quad-w5-final |
+| partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-first |
+| top utilization after placement | starts at 55% | 55.6% at the floorplan, 95% after placement | top-first |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the partition through GDS with its logic, timing, layout, DRC and LVS checks passing at its level.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs and the partition's own bench, the mutation check at both levels, the partition's sign-off, the top's layout checks (routing, antenna, macros, grid, placement) and its equivalence with the RTL.
 
-Open: the top's timing (RTL restructuring under way), mutation scores at both levels, the top's finishing, GDS and sign-off run, flat timing across the levels, the partition's power and IR drop (they need the top's workload), and the late ECO on the partition.
-Every open item stands in `signoff/pending` or `tb/pending` with its figure.
+Open: the top's setup timing, its utilization after placement, the partition port budgets seen from the top (the top's logic before its first register takes more than the budgets leave it), the top's whole sign-off run, and the late ECO on the partition (not started).
+Every open item stands in `signoff/pending` with its figure.
 
 ## Building and testing
 
