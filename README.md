@@ -39,6 +39,9 @@ Closed: the specification and interface documents, the protocol models (`make mo
 Open: the top's setup timing, its utilization after placement, the partition port budgets seen from the top (the top's logic before its first register takes more than the budgets leave it), the top's whole sign-off run, and the late ECO on the partition (not started).
 Every open item stands in `signoff/pending` with its figure.
 
+RTL freeze is declared at commit 1879bf7, the last RTL change; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um at 55.6% of the placeable area).
+Any later RTL change names its reason from a report, a review or a failing test.
+
 ## Building and testing
 
 The test command, which CI runs, is
