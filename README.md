@@ -12,18 +12,18 @@ The picture is the routed top of run top-first (commit 9324b16), drawn by `scrip
 
 ## Status
 
-The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit e199cf9 (27 checks; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
+The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit add319f, rebuilt from an empty build folder (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
 The top `pdu_top`, and so the design, is **not signed off**: its timing misses and no whole sign-off run has been made at the top.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 103 cycles | testbench, test=workload (sign-off, e199cf9) |
+| sustained round time at 200 residual events | 110 cycles | 103 cycles | testbench, test=workload (sign-off, add319f) |
 | isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (66d4cb0) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.535 / +0.093 ns | partition sign-off (e199cf9) |
-| partition static IR drop | 1.0% | pass (3.76 mW) | partition sign-off (e199cf9) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (e199cf9) |
-| partition mutants, all / control | 85% / 70% | 90% / 80% | partition sign-off (e199cf9) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.535 / +0.093 ns | partition sign-off (add319f) |
+| partition static IR drop | 1.0% | pass (3.76 mW) | partition sign-off (add319f) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (add319f) |
+| partition mutants, all / control | 85% / 70% | 90% / 80% | partition sign-off (add319f) |
 | top setup, slow corner, routed | >= 0 ns | -1.246 ns | top-first (9324b16) |
 | top hold, fast corner, routed | >= 0 ns | +0.025 ns | top-first (9324b16) |
 | flat setup across both levels, func, slow | >= 0 ns | -1.246 ns | flat timing on top-first's RTL (8cfb9f1) |
