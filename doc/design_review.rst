@@ -11,7 +11,9 @@ L1 is a limitation of the design that has no fix.
 Tests are named by their testbench run (``test=NAME``).
 The partition model comparison is ``tests/quad_model_check.py``, and the protocol models run with ``make model``.
 The partition model comparison passes at W = 2, 4 and 5, and the protocol models pass as recorded in the Massicot-PDU protocol models, Results.
-The top testbench, the top's floorplan check and layout and the top's sign-off timing have still to run, and each row stays open until all the runs named in it pass.
+The twelve testbench runs pass, and so do the partition's sign-off and the top's routing and layout checks.
+The top's floorplan check runs at every placement and fails on the top's utilization after placement (95%, against 70%), and the top's timing misses by about 1 ns at the slow corner, so R7, R8, R10 and R12 stay open until the top passes its sign-off timing and floorplan check.
+The measured SRAM read-path slack at twice the typical delay is -0.04 ns (first top layout, from ``u_bin3`` to the dispatcher's capture flop), an estimate because it rests on the typical view.
 
 The counterexamples of the protocol models are not listed as findings, because each confirms a rule that the design keeps, and they stand in the Massicot-PDU protocol models, Counterexamples and tests.
 
