@@ -16,4 +16,9 @@ top-first        pdu_top     place    -10.031     -2,064.87    +0.038       n/a 
 top-first        pdu_top     cts      -0.414      -83.09       +0.100       n/a         n/a    n/a           9324b16
 top-first        pdu_top     grt      -1.135      -462.96      -0.060       not read    n/a    n/a           9324b16
 top-first        pdu_top     route    -1.246      -516.75      +0.025       n/a         0      n/a           9324b16
+quad-signoff     pdu_quad    final    +0.535      0            +0.093       n/a         0      136,177       add319f
+top-freeze       pdu_top     place    -7.063      -612.30      +0.063       n/a         n/a    n/a           add319f
+top-freeze       pdu_top     cts      -0.259      -3.28        +0.100       n/a         n/a    n/a           add319f
+top-freeze       pdu_top     grt      -0.942      -286.26      +0.032       not read    n/a    n/a           add319f
+top-freeze       pdu_top     route    -1.025      -391.09      +0.072       n/a         0      n/a           add319f
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========

@@ -1,6 +1,6 @@
-===============================================
+=================================================
 Top at RTL freeze: routed, flat and clock figures
-===============================================
+=================================================
 
 Commit add319f, built by the CI driver from an empty build folder at 4 threads (partition to its final views 46 s, top through detailed routing 291 s, top finishing 20 s, flat timing 26 s).
 The RTL is that of the freeze (1879bf7): the clock gates open during reset, the partition at W = 5 and its outline fixed.
