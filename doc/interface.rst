@@ -488,9 +488,9 @@ Return beat
    * - [37:34]
      - generation of the job
    * - [33:32]
-     - 0
+     - 0, ignored
    * - [31:0]
-     - correction record, whose tag [31:28] and kind [27:26] are ignored
+     - correction record, whose tag [31:28], kind [27:26] and zero field [18:12] are ignored
 
 Ring flit
 ---------

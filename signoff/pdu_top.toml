@@ -88,3 +88,12 @@ name = "ring_rst_n"
 modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
+
+# The interface gives these return bits no meaning the design may use: the record's zero field [18:12],
+# its own tag and kind [31:26] (the beat's outer tag selects the round) and the beat's spare bits [33:32].
+[[allow]]
+what = "unread_input"
+names = ["e_cor_data[12]", "e_cor_data[13]", "e_cor_data[14]", "e_cor_data[15]", "e_cor_data[16]",
+         "e_cor_data[17]", "e_cor_data[18]", "e_cor_data[26]", "e_cor_data[27]", "e_cor_data[28]",
+         "e_cor_data[29]", "e_cor_data[30]", "e_cor_data[31]", "e_cor_data[32]", "e_cor_data[33]"]
+reason = "bits of a return beat that the interface defines as ignored"
