@@ -121,6 +121,19 @@ $(SRAM_LEF_VIEW): $(SRAM_LEF)
 
 FORCE:
 
+# every level from its sources to GDS, then the sign-off command at each level, the partition
+# first, and the project's own checks; a failed part does not stop the others
+.PHONY: signoff
+signoff:
+	$(MAKE) NUM_THREADS=$(NUM_THREADS) pdu_quad-gds pdu_quad-abstract pdu_top-gds
+	-signoff run signoff/pdu_quad.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/pdu_quad
+	-signoff run signoff/pdu_top.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/pdu_top
+	-$(MAKE) NUM_THREADS=$(NUM_THREADS) flat-timing budgets clock-report
+	-python3 tests/scan_check.py pdu_quad --flow-build $(BUILD)
+	-python3 tests/scan_check.py pdu_top --flow-build $(BUILD)
+	-python3 tests/latency_check.py
+	-python3 tests/xcheck.py
+
 # project checks
 .PHONY: ci model flat-timing budgets clock-report
 ci:

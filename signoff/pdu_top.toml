@@ -24,6 +24,8 @@ name = "pdu_quad"
 lef = "$build/pdu_quad/pdu_quad.lef"
 gds = "$build/pdu_quad/6_final.gds"
 lib = { slow = "$build/pdu_quad/pdu_quad_slow.lib", typical = "$build/pdu_quad/pdu_quad_typical.lib", fast = "$build/pdu_quad/pdu_quad_fast.lib" }
+# the partition's own whole run, which make signoff makes first
+report = "$build/signoff/pdu_quad/report.json"
 
 # the run-time copy of the SRAM's LEF gives each input pin an antenna gate area, which the kit's lacks
 [[macro]]
