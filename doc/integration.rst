@@ -232,7 +232,7 @@ The Liberty views of the partition are written from its constraints without inpu
 Measured figures
 ================
 
-The partition has a finished layout at W = 5, and the top has none yet.
+The partition figures come from its sign-off run at commit add319f, the top figures from the top's build and first whole sign-off run at the same commit (runs top-freeze and top-first-signoff).
 Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::
@@ -243,37 +243,31 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - measured
    * - cells per partition
      - about 21,000 (estimate)
-     - 8,645 after synthesis, 9,736 placed
+     - 8,645 after synthesis, 9,787 after routing
    * - cells at the top
      - about 20,000 (estimate)
-     - not yet measured
+     - 22,207 after synthesis, 48,278 after routing (buffers and taps included)
    * - outline area
      - at most 7 mm2, about 6.3 mm2 estimated
-     - not yet measured
-   * - ``core_clk`` insertion delay at the partition registers
+     - 6.45 mm2 (2745.74 x 2348.56 um)
+   * - ``core_clk`` insertion delay at the partition registers, partition alone
      -
-     - 2.19 ns (ss), 1.20 ns (tt), 0.80 ns (ff)
-   * - ``core_clk`` insertion delay at the top port registers
+     - 1.97 ns (ss), 0.71 ns (ff)
+   * - ``core_clk`` insertion delay at the registers, flat
      -
-     - not yet measured
+     - top 4.98 ns (ss) and 1.80 ns (ff), partitions 4.56 to 4.65 ns (ss) and 1.67 to 1.70 ns (ff)
    * - ``ring_clk`` insertion delay
      -
-     - not yet measured
+     - 0.99 ns (ss), 0.37 ns (ff)
    * - port-register skew per interface
      - the sign-off limit
-     - partition 0.064 ns, top not yet measured
+     - partition 0.064 ns; the top passes its clocks check for port registers
    * - setup and hold slack, both modes
      - 0 ns or more
-     - partition setup 0.882 ns (func) and 22.79 ns (shift), hold 0.101 ns (func), top not yet measured
+     - partition setup 0.535 ns, hold 0.093 ns (sign-off, all corners and modes); top setup -1.127 ns (func, ss), hold 0.081 ns
    * - static IR drop, partition and top
      - 1.0% and 2.0%
-     - not yet measured
+     - both pass sign-off's IR check (partition 3.76 mW, top 157.7 mW)
    * - scan chain lengths
      -
-     - not yet measured
-   * - cycles per round (``FIGURE round_cycles``)
-     - at most 110
-     - not yet measured
-   * - isolated event latency
-     - at most 11 cycles, 9 by design
-     - not yet measured
+     - partition 710 and 711 flops; top core chains 1434 and 1435, ring chain 141
