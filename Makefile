@@ -134,6 +134,22 @@ signoff:
 	-python3 tests/latency_check.py
 	-python3 tests/xcheck.py
 
+# the views handed to chip integration, gathered in one folder
+HANDOFF = $(BUILD)/handoff
+.PHONY: handoff
+handoff: pdu_quad-gds pdu_quad-abstract pdu_top-gds pdu_top-abstract
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds && \
+		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v && \
+		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/ && \
+		for corner in slow typical fast; do \
+			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/ && \
+			cp $(BUILD)/$$level/6_final.$$corner.spef $(HANDOFF)/$$level.$$corner.spef || exit 1; \
+		done && \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/ || exit 1; \
+	done
+
 # project checks
 .PHONY: ci model flat-timing budgets clock-report
 ci:
