@@ -199,7 +199,7 @@ The bin SRAMs also rely on behaviour that the macro's data sheet leaves open, a 
 Hand-off views
 ==============
 
-The Makefile builds the views of both levels from their routed databases.
+``make handoff`` builds the views of both levels from their final databases and gathers them in ``build/handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -214,14 +214,14 @@ The Makefile builds the views of both levels from their routed databases.
      - yes
      - yes
    * - Liberty
-     - slow and fast corners
-     - slow and fast corners
+     - slow, typical and fast corners, each written in a session of its own
+     - slow, typical and fast corners, each written in a session of its own
    * - netlist
      - routed, with scan
      - routed, with scan
    * - SPEF
-     - slow and fast corners
-     - slow and fast corners
+     - slow, typical and fast corners
+     - slow, typical and fast corners
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
