@@ -13,7 +13,8 @@ The picture is the routed top of run top-first (commit 9324b16), drawn by `scrip
 ## Status
 
 The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit add319f, rebuilt from an empty build folder (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
-The top `pdu_top`, and so the design, is **not signed off**: its timing misses and no whole sign-off run has been made at the top.
+The top `pdu_top`, and so the design, is **not signed off**.
+Its first whole sign-off run, on the same build, passed 24 checks and failed on setup timing, slew, the clock edge of one gate leaf and the proof that the partition inside is clean (`runs/top-first-signoff.rst`).
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
@@ -21,23 +22,24 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | sustained round time at 200 residual events | 110 cycles | 103 cycles | testbench, test=workload (sign-off, add319f) |
 | isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (66d4cb0) |
 | partition setup / hold, all corners, both modes | >= 0 ns | +0.535 / +0.093 ns | partition sign-off (add319f) |
-| partition static IR drop | 1.0% | pass (3.76 mW) | partition sign-off (add319f) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.76 mW | partition sign-off (add319f) |
 | partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (add319f) |
-| partition mutants, all / control | 85% / 70% | 90% / 80% | partition sign-off (add319f) |
-| top setup, slow corner, routed | >= 0 ns | -1.246 ns | top-first (9324b16) |
-| top hold, fast corner, routed | >= 0 ns | +0.025 ns | top-first (9324b16) |
-| flat setup across both levels, func, slow | >= 0 ns | -1.246 ns | flat timing on top-first's RTL (8cfb9f1) |
+| mutants, all / control, partition and top | 85% / 70% | pass at both levels | sign-off (add319f) |
+| top setup, slow corner, func | >= 0 ns | -1.127 ns | top-first-signoff (add319f) |
+| top hold, fast corner | >= 0 ns | +0.081 ns | top-first-signoff (add319f) |
+| top static IR drop (share 2.0%), DRC, routing | pass | pass, 157.7 mW; DRC pass; 0 violations | top-first-signoff (add319f) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -1.025 / +0.051 ns | top-freeze (add319f) |
+| partition port budgets in all four placements | within budget | 240 pin figures over | top-freeze (add319f) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,160 | top-first |
-| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-first |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,207 | top-first-signoff |
+| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-freeze |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
-| channels between partitions | at most 25 um | 20.24 um | top-first |
-| top utilization after placement | starts at 55% | 55.6% at the floorplan, 95% after placement | top-first |
+| channels between partitions | at most 25 um | 20.24 um | top-freeze |
+| top utilization | 55% at the start | 55.6% at the floorplan, 94.8% after placement (check limit 70%) | top-freeze |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs and the partition's own bench, the mutation check at both levels, the partition's sign-off, the top's layout checks (routing, antenna, macros, grid, placement) and its equivalence with the RTL.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, and at the top: equivalence with the RTL, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
 
-Open: the top's setup timing, its utilization after placement, the partition port budgets seen from the top (the top's logic before its first register takes more than the budgets leave it), the top's whole sign-off run, and the late ECO on the partition (not started).
-Every open item stands in `signoff/pending` with its figure.
+Open, each in `signoff/pending` with its figure: the top's setup timing (the tracker's crossing term and the reorder's release and dirty-bit logic are too deep, and the reset reaches the partitions late), slew on the top's long channel wires, one clock-gate leaf's clock edge, the top's utilization after placement, the partition port budgets seen from the top (the top has logic before its first register on the partition streams), the proof of the partition inside the top's LVS, and the late ECO on the partition, which has not started.
 
 RTL freeze is declared at commit 1879bf7, the last RTL change; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um at 55.6% of the placeable area).
 Any later RTL change names its reason from a report, a review or a failing test.
@@ -58,7 +60,9 @@ Other targets:
 | `make pdu_top-route` | the top through detailed routing, the partition first |
 | `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, final, gds, equiv |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
-| `signoff run signoff/pdu_quad.toml` | the sign-off of the partition; then `signoff/pdu_top.toml` |
+| `make signoff` | both levels to GDS, then the sign-off command at each level and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make flat-timing budgets clock-report` | flat timing across the levels, the partition budgets in the four placements, clock insertion |
 
 `build/` is a link to a cache folder, made by hand and never committed.
 Stages restart from the one whose inputs' content changed.
