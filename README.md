@@ -8,7 +8,7 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-first (commit 9324b16), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-first-signoff (design inputs of commit add319f), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
