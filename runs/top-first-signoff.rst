@@ -25,6 +25,8 @@ Causes and what followed:
   They are now listed under ``[[allow]]`` with that reason.
 * lvs and levels: the partition's passing run of the same GDS had been written to a folder of its own, where the top's run does not look.
   The top's configuration now names the partition's report at the place where ``make signoff`` writes it.
+  A second run with that setting still failed both: the runs read a build folder outside the project, and a run's report lists only the project's own files among its inputs, so the partition's GDS digest is not there to match.
+  ``make signoff`` builds in ``build/``, inside the project; it has not been run that way yet.
 * slack: the same misses as in the flow, the tracker's crossing term and the reorder's slot and dirty-bit logic, still open.
 * electrical: the long channel wires and the hold buffers on them break the 0.5 ns slew limit that the constraints set, and the read data pins of ``u_bin4`` drive more than their Liberty limit; still open.
 * clocks: one clock-gate leaf of the dispatcher's read-data flops has a slow clock edge at the typical corner; still open.
