@@ -3,7 +3,7 @@ Top: first whole sign-off run
 ===============================
 
 ``signoff run signoff/pdu_top.toml`` on the build of commit add319f (the freeze RTL), with the partition of the same build, at 6 cores; 22 minutes, most of it in DRC (5.5 minutes) and LVS (4 minutes).
-Its verdict lines stand in ``runs/excerpts/pdu_top-signoff-first.txt``.
+The verdict lines of the second run, below, stand in ``runs/excerpts/pdu_top-signoff.txt``.
 
 24 checks passed: among them the testbench, coverage, mutants, gate simulation from random starts, equivalence and the RTL match, crossings, constraints, corners, routing, antenna, macros, grid, power (157.7 mW), IR drop and DRC of the merged GDS.
 Seven failed::
@@ -31,3 +31,9 @@ Causes and what followed:
 * electrical: the long channel wires and the hold buffers on them break the 0.5 ns slew limit that the constraints set, and the read data pins of ``u_bin4`` drive more than their Liberty limit; still open.
 * clocks: one clock-gate leaf of the dispatcher's read-data flops has a slow clock edge at the typical corner; still open.
 * record: the run was repeated with ``--record``.
+
+Second run
+==========
+
+The run was repeated on the same build with the structure fix and ``--record``, which wrote the top's figures to ``runs/signoff.csv``.
+It gave SIGNOFF FAIL with 25 checks passed, structure among them, and lvs, slack, clocks, electrical and levels failed as before.

@@ -14,7 +14,7 @@ The picture is the routed top of run top-first-signoff (design inputs of commit 
 
 The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit add319f, rebuilt from an empty build folder (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
 The top `pdu_top`, and so the design, is **not signed off**.
-Its first whole sign-off run, on the same build, passed 24 checks and failed on setup timing, slew, the clock edge of one gate leaf and the proof that the partition inside is clean (`runs/top-first-signoff.rst`).
+Its whole sign-off run, on the same build, passed 25 checks and failed on setup timing, slew, the clock edge of one gate leaf and the proof that the partition inside is clean (`runs/top-first-signoff.rst`).
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
