@@ -39,7 +39,9 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 
 Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, and at the top: equivalence with the RTL, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
 
-Open, each in `signoff/pending` with its figure: the top's setup timing (the tracker's crossing term and the reorder's release and dirty-bit logic are too deep, and the reset reaches the partitions late), slew on the top's long channel wires, one clock-gate leaf's clock edge, the top's utilization after placement, the partition port budgets seen from the top (the top has logic before its first register on the partition streams), the proof of the partition inside the top's LVS, and the late ECO on the partition, which has not started.
+Open, each in `signoff/pending` with its figure: the top's setup timing (the tracker's crossing term and the reorder's release and dirty-bit logic are too deep, and the reset reaches the partitions late), slew on the top's long channel wires, one clock-gate leaf's clock edge, the top's utilization after placement, the partition port budgets seen from the top (the top has logic before its first register on the partition streams), and the proof of the partition inside the top's LVS.
+The late ECO on the partition (the hook neighbour of the cancel rule) has not started, so nothing of it is listed yet.
+The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
 
 RTL freeze is declared at commit 1879bf7, the last RTL change; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um at 55.6% of the placeable area).
 Any later RTL change names its reason from a report, a review or a failing test.
