@@ -40,6 +40,7 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, and at the top: equivalence with the RTL, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
 
 Open, each in `signoff/pending` with its figure: the top's setup timing (the tracker's crossing term and the reorder's release and dirty-bit logic are too deep, and the reset reaches the partitions late), slew on the top's long channel wires, one clock-gate leaf's clock edge, the top's utilization after placement, the partition port budgets seen from the top (the top has logic before its first register on the partition streams), and the proof of the partition inside the top's LVS.
+An RTL trial after the first sign-off run (release registers for the reset, a registered crossing term in the tracker, skid registers in front of the reorder) brought placed slack from -7.06 to -0.62 ns but routed slack to -1.28 ns and the top's mutation score to 83%, so it did not land; `runs/top-timing-trial.rst` gives its figures and the causes found for the slew and clock-edge items.
 The late ECO on the partition (the hook neighbour of the cancel rule) has not started, so nothing of it is listed yet.
 The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
 
