@@ -21,4 +21,11 @@ top-freeze       pdu_top     place    -7.063      -612.30      +0.063       n/a 
 top-freeze       pdu_top     cts      -0.259      -3.28        +0.100       n/a         n/a    n/a           add319f
 top-freeze       pdu_top     grt      -0.942      -286.26      +0.032       not read    n/a    n/a           add319f
 top-freeze       pdu_top     route    -1.025      -391.09      +0.072       n/a         0      n/a           add319f
+top-trial-a      pdu_top     grt      -0.826      -99.17       +0.104       not read    n/a    n/a           trial
+top-trial-c      pdu_top     place    -0.621      -60.95       +0.065       n/a         n/a    n/a           trial
+top-trial-c      pdu_top     cts      -0.528      -208.21      +0.100       n/a         n/a    n/a           trial
+top-trial-c      pdu_top     grt      -1.038      -495.89      +0.100       not read    n/a    n/a           trial
+top-trial-c      pdu_top     route    -1.275      -553.93      +0.028       n/a         n/a    n/a           trial
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
+
+Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f.
