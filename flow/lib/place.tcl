@@ -15,6 +15,7 @@ global_placement -density $place_density -timing_driven -incremental
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 
