@@ -28,6 +28,7 @@
   "bench": {
     "top": "pdu_tb",
     "files": [
+      "rtl/common/pdu_reset_stage.sv",
       "rtl/common/pdu_reset_sync.sv",
       "rtl/common/pdu_sram_512x32.sv",
       "rtl/common/pdu_sync2.sv",

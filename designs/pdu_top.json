@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/pdu_params_pkg.sv",
     "rtl/common/pdu_clock_gate.sv",
+    "rtl/common/pdu_reset_stage.sv",
     "rtl/common/pdu_reset_sync.sv",
     "rtl/common/pdu_sram_512x32.sv",
     "rtl/common/pdu_sync2.sv",

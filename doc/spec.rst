@@ -675,7 +675,9 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low.
 Each is synchronized in its domain by ``pdu_reset_sync``, with asynchronous assertion and release at the second clock edge after the input rises.
-The partitions get the synchronized core reset from the top.
+In the core domain the synchronized reset then passes through a release register beside each unit (``pdu_reset_stage``: each partition, the control core, the counters, the distributor, the merge, each bin writer, the tracker, the dispatcher and the reorder), so that the die-wide reset wire drives nineteen flops and each unit's reset tree starts beside it.
+These registers clear at once with the synchronizer and all release at the same edge, the third after ``core_rst_n`` rises.
+The partitions get their reset from their release registers in the top.
 ``scan_mode`` holds both resets inactive.
 The window, tracker-map and tag-table clock gates stay open while the core reset is asserted, so that their registers also take the reset at a clock edge; a reset that is low from power-up has no falling edge, and simulation would otherwise keep their start values.
 

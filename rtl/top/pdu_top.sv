@@ -44,6 +44,29 @@ module pdu_top (
         .sync_rst_n  (core_reset_n)
     );
 
+    // release registers, one beside each core unit
+    localparam int UNITS = 19;
+    localparam int R_CONTROL = 0;
+    localparam int R_STATUS = 1;
+    localparam int R_DISTRIBUTOR = 2;
+    localparam int R_QUAD = 3;
+    localparam int R_MERGE = 7;
+    localparam int R_BIN = 8;
+    localparam int R_TRACKER = 16;
+    localparam int R_DISPATCHER = 17;
+    localparam int R_REORDER = 18;
+
+    logic [UNITS-1:0] unit_reset_n;
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+        pdu_reset_stage u_stage (
+            .clk        (core_clk),
+            .rst_n      (core_reset_n),
+            .scan_mode  (scan_mode),
+            .unit_rst_n (unit_reset_n[u])
+        );
+    end
+
     pdu_reset_sync u_ring_reset (
         .clk         (ring_clk),
         .async_rst_n (ring_rst_n),
@@ -94,7 +117,7 @@ module pdu_top (
 
     pdu_control_core u_control_core (
         .clk               (core_clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (unit_reset_n[R_CONTROL]),
         .ring_core_down    (ring_core_down),
         .control_request   (control_request),
         .control_value     (control_value),
@@ -125,7 +148,7 @@ module pdu_top (
 
     pdu_status_counters u_status (
         .clk               (core_clk),
-        .rst_n             (core_reset_n),
+        .rst_n             (unit_reset_n[R_STATUS]),
         .framing_error     (framing_error),
         .stale_return      (stale_return),
         .unmatched_return  (unmatched_return),
@@ -155,7 +178,7 @@ module pdu_top (
 
     pdu_distributor u_distributor (
         .clk           (core_clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (unit_reset_n[R_DISTRIBUTOR]),
         .scan_mode     (scan_mode),
         .n_syn_valid   (n_syn_valid),
         .n_syn_last    (n_syn_last),
@@ -190,7 +213,7 @@ module pdu_top (
 
     pdu_quad u_quad_nw (
         .core_clk    (core_clk),
-        .core_rst_n  (core_reset_n),
+        .core_rst_n  (unit_reset_n[R_QUAD]),
         .quadrant    (2'd0),
         .rule_enable (rule_enable),
         .syn_valid   (syn_valid),
@@ -216,7 +239,7 @@ module pdu_top (
 
     pdu_quad u_quad_ne (
         .core_clk    (core_clk),
-        .core_rst_n  (core_reset_n),
+        .core_rst_n  (unit_reset_n[R_QUAD + 1]),
         .quadrant    (2'd1),
         .rule_enable (rule_enable),
         .syn_valid   (syn_valid),
@@ -242,7 +265,7 @@ module pdu_top (
 
     pdu_quad u_quad_sw (
         .core_clk    (core_clk),
-        .core_rst_n  (core_reset_n),
+        .core_rst_n  (unit_reset_n[R_QUAD + 2]),
         .quadrant    (2'd2),
         .rule_enable (rule_enable),
         .syn_valid   (syn_valid),
@@ -268,7 +291,7 @@ module pdu_top (
 
     pdu_quad u_quad_se (
         .core_clk    (core_clk),
-        .core_rst_n  (core_reset_n),
+        .core_rst_n  (unit_reset_n[R_QUAD + 3]),
         .quadrant    (2'd3),
         .rule_enable (rule_enable),
         .syn_valid   (syn_valid),
@@ -302,7 +325,7 @@ module pdu_top (
 
     pdu_merge u_merge (
         .clk           (core_clk),
-        .rst_n         (core_reset_n),
+        .rst_n         (unit_reset_n[R_MERGE]),
         .evt_valid     (evt_valid),
         .evt_keep      (evt_keep),
         .evt_data      (evt_data),
@@ -322,7 +345,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(0)) u_bin_writer0 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 0]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[0]),
@@ -333,7 +356,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(1)) u_bin_writer1 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 1]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[1]),
@@ -344,7 +367,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(2)) u_bin_writer2 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 2]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[2]),
@@ -355,7 +378,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(3)) u_bin_writer3 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 3]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[3]),
@@ -366,7 +389,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(4)) u_bin_writer4 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 4]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[4]),
@@ -377,7 +400,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(5)) u_bin_writer5 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 5]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[5]),
@@ -388,7 +411,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(6)) u_bin_writer6 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 6]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[6]),
@@ -399,7 +422,7 @@ module pdu_top (
 
     pdu_bin_writer #(.BIN(7)) u_bin_writer7 (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_BIN + 7]),
         .mrg_valid          (mrg_valid),
         .mrg_record         (mrg_record),
         .sram_write_enable  (bin_write_enable[7]),
@@ -416,7 +439,7 @@ module pdu_top (
 
     pdu_tracker u_tracker (
         .clk                 (core_clk),
-        .rst_n               (core_reset_n),
+        .rst_n               (unit_reset_n[R_TRACKER]),
         .scan_mode           (scan_mode),
         .escalate_all        (escalate_all),
         .mrg_valid           (mrg_valid),
@@ -446,7 +469,7 @@ module pdu_top (
 
     pdu_dispatcher u_dispatcher (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_DISPATCHER]),
         .scan_mode          (scan_mode),
         .generation         (generation),
         .round_closed       (round_closed),
@@ -477,7 +500,7 @@ module pdu_top (
 
     pdu_reorder u_reorder_logic (
         .clk                (core_clk),
-        .rst_n              (core_reset_n),
+        .rst_n              (unit_reset_n[R_REORDER]),
         .scan_mode          (scan_mode),
         .generation         (generation),
         .alloc_valid        (alloc_valid),
