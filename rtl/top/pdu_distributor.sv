@@ -173,7 +173,25 @@ module pdu_distributor #(
     logic        row_taken;
     logic        first_row_q;
 
-    assign row_taken = row_valid & (&syn_ready);
+    // The four readies come from the partitions' far corners, so the row handshake uses
+    // them one cycle late. A partition lowers syn_ready only after taking row 12, and the
+    // next round's row 0 is offered two cycles after that at the earliest, so the late
+    // copy never shows a ready that has fallen while a row is offered.
+    logic all_ready_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            all_ready_q <= 1'b0;
+        end else begin
+            all_ready_q <= &syn_ready;
+        end
+    end
+
+    assign row_taken = row_valid & all_ready_q;
+
+    // the late copy is only good while this holds
+    assert property (@(posedge clk) disable iff (!rst_n) row_taken |-> &syn_ready)
+        else $error("distributor: row offered while a partition is not ready");
     assign row_load = ~row_valid | row_taken;
     assign frame_release = send_state == ROWS && row_load && next_row == 4'd12;
 
