@@ -262,6 +262,9 @@ Distributor
 The distributor checks the framing of the north beats as given in the Massicot-PDU interface, North port.
 It sends the 13 rows of a frame to all four partitions in step, one row a cycle, with ``syn_last`` on row 12 and the tag of the round on ``syn_tag``.
 A round starts only in a cycle in which all four ``syn_ready`` are high, and the partitions then keep ``syn_ready`` high up to row 12.
+The distributor decides to offer a row from the four readies of the cycle before, a register away from the partitions' far corners.
+This is safe because a partition lowers ``syn_ready`` only after it has taken row 12, and the next round's row 0 is offered two cycles after that at the earliest.
+An assertion in the distributor checks, in every simulation, that a row offered meets four readies; with the register taken out (rows offered on the delayed copy's place by ``row_valid`` alone) it fails the testbench in its first runs.
 The cycle in which the first row of a real round is taken is the round boundary, at which the core applies new control values.
 
 Real round n pushes round n - W out of the windows once its rows are all in.
