@@ -39,6 +39,12 @@ name = ["u_bin*.u_macro/addr0*", "u_bin*.u_macro/addr1*", "u_bin*.u_macro/wmask0
         "u_reorder.u_macro/addr0*", "u_reorder.u_macro/addr1*", "u_reorder.u_macro/wmask0*"]
 reason = "the SRAM's Liberty limits its address and mask pins to 0.04 ns of slew, which no cell of the kit meets; the constraints hold them to 0.5 ns"
 
+# reset and test-mode behaviour at the ports
+[[extra_bench]]
+top = "pdu_reset_tb"
+files = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v", "tb/pdu_tb_pkg.sv", "tb/pdu_reset_tb.sv"]
+plusargs = ["+test=core_fall", "+test=ring_fall", "+test=scan_hold"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
