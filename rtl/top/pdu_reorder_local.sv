@@ -36,15 +36,28 @@ module pdu_reorder_local (
         slot_after = (slot == 3'd4) ? 3'd0 : slot + 3'd1;
     endfunction
 
-    // indexed by row and half first and by slot last, so that no adder sits in front of the lookup
-    function automatic logic dirty_bit(input logic [459:0] bits, input logic [2:0] slot, input logic basis,
-                                       input logic [4:0] row, input logic half);
+    // The word position is decoded where the beat is registered, as one-hot rows and {basis, half} lanes,
+    // so that the dirty lookup at the head is an AND-OR. Rows above 22 get no line.
+    function automatic logic [22:0] row_lines(input logic [4:0] row);
+        for (int r = 0; r < 23; r++) begin
+            row_lines[r] = row == 5'(r);
+        end
+    endfunction
+
+    function automatic logic [3:0] lane_lines(input logic basis, input logic half);
+        lane_lines = 4'b0001 << {basis, half};
+    endfunction
+
+    function automatic logic dirty_bit(input logic [459:0] bits, input logic [2:0] slot, input logic [22:0] rows,
+                                       input logic [3:0] lanes);
         logic [7:0] by_slot;
         by_slot = 8'd0;
         for (int s = 0; s < 5; s++) begin
-            logic [63:0] words;
-            words = {18'd0, bits[92*s + 46*basis +: 46]};
-            by_slot[s] = words[{row, half}];
+            for (int r = 0; r < 23; r++) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    by_slot[s] = by_slot[s] | (bits[92*s + 46*(lane/2) + 2*r + lane%2] & rows[r] & lanes[lane]);
+                end
+            end
         end
         dirty_bit = by_slot[slot];
     endfunction
@@ -52,9 +65,12 @@ module pdu_reorder_local (
     // landing skid, the channel-crossing register
     logic        landing_valid;
     logic [20:0] landing_beat;
+    logic [22:0] landing_rows;
+    logic [3:0]  landing_lanes;
     logic        skid_valid;
     logic [20:0] skid_beat;
     logic [20:0] arriving_beat;
+    logic [20:0] loading_beat;
     logic        landing_pop;
     logic        accept;
 
@@ -63,6 +79,7 @@ module pdu_reorder_local (
     assign cor_ready = ~skid_valid;
     assign accept = cor_valid & ~skid_valid;
     assign landing_pop = landing_valid & (~head_valid | take);
+    assign loading_beat = skid_valid ? skid_beat : arriving_beat;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -78,7 +95,9 @@ module pdu_reorder_local (
 
     always_ff @(posedge clk) begin
         if ((!landing_valid || landing_pop) && (skid_valid || accept)) begin
-            landing_beat <= skid_valid ? skid_beat : arriving_beat;
+            landing_beat <= loading_beat;
+            landing_rows <= row_lines(loading_beat[17:13]);
+            landing_lanes <= lane_lines(loading_beat[18], loading_beat[12]);
         end
         if (landing_valid && !landing_pop && accept) begin
             skid_beat <= arriving_beat;
@@ -140,7 +159,7 @@ module pdu_reorder_local (
                 head_mark <= landing_last;
                 head_address <= prepare_address;
                 head_mask <= landing_mask;
-                head_dirty_stored <= dirty_bit(dirty, prepare_slot, landing_basis, landing_row, landing_half);
+                head_dirty_stored <= dirty_bit(dirty, prepare_slot, landing_rows, landing_lanes);
             end
         end else begin
             head_dirty_stored <= head_dirty;

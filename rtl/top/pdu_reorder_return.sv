@@ -42,15 +42,28 @@ module pdu_reorder_return (
         endcase
     endfunction
 
-    // indexed by row and half first and by slot last, so that no adder sits in front of the lookup
-    function automatic logic dirty_bit(input logic [459:0] bits, input logic [2:0] slot, input logic basis,
-                                       input logic [4:0] row, input logic half);
+    // The word position is decoded where the beat is registered, as one-hot rows and {basis, half} lanes,
+    // so that the dirty lookup at the head is an AND-OR. Rows above 22 get no line.
+    function automatic logic [22:0] row_lines(input logic [4:0] row);
+        for (int r = 0; r < 23; r++) begin
+            row_lines[r] = row == 5'(r);
+        end
+    endfunction
+
+    function automatic logic [3:0] lane_lines(input logic basis, input logic half);
+        lane_lines = 4'b0001 << {basis, half};
+    endfunction
+
+    function automatic logic dirty_bit(input logic [459:0] bits, input logic [2:0] slot, input logic [22:0] rows,
+                                       input logic [3:0] lanes);
         logic [7:0] by_slot;
         by_slot = 8'd0;
         for (int s = 0; s < 5; s++) begin
-            logic [63:0] words;
-            words = {18'd0, bits[92*s + 46*basis +: 46]};
-            by_slot[s] = words[{row, half}];
+            for (int r = 0; r < 23; r++) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    by_slot[s] = by_slot[s] | (bits[92*s + 46*(lane/2) + 2*r + lane%2] & rows[r] & lanes[lane]);
+                end
+            end
         end
         dirty_bit = by_slot[slot];
     endfunction
@@ -58,9 +71,12 @@ module pdu_reorder_return (
     // landing skid, with e_cor_ready from its own flop
     logic        landing_valid;
     logic [32:0] landing_beat;
+    logic [22:0] landing_rows;
+    logic [3:0]  landing_lanes;
     logic        skid_valid;
     logic [32:0] skid_beat;
     logic [32:0] arriving_beat;
+    logic [32:0] loading_beat;
     logic        landing_pop;
     logic        accept;
     logic        landing_valid_next;
@@ -70,6 +86,7 @@ module pdu_reorder_return (
     assign arriving_beat = {e_cor_data[47:34], e_cor_data[25:19], e_cor_data[11:0]};
     assign accept = e_cor_valid & e_cor_ready;
     assign landing_pop = landing_valid & (~head_valid | take);
+    assign loading_beat = skid_valid ? skid_beat : arriving_beat;
 
     always_comb begin
         landing_valid_next = landing_valid;
@@ -96,7 +113,9 @@ module pdu_reorder_return (
 
     always_ff @(posedge clk) begin
         if ((!landing_valid || landing_pop) && (skid_valid || accept)) begin
-            landing_beat <= skid_valid ? skid_beat : arriving_beat;
+            landing_beat <= loading_beat;
+            landing_rows <= row_lines(loading_beat[17:13]);
+            landing_lanes <= lane_lines(loading_beat[18], loading_beat[12]);
         end
         if (landing_valid && !landing_pop && accept) begin
             skid_beat <= arriving_beat;
@@ -200,7 +219,7 @@ module pdu_reorder_return (
                 head_slot <= prepare_slot;
                 head_address <= prepare_address;
                 head_open_stored <= prepare_open[landing_kind];
-                head_dirty_stored <= dirty_bit(dirty, prepare_slot, landing_basis, landing_row, landing_half);
+                head_dirty_stored <= dirty_bit(dirty, prepare_slot, landing_rows, landing_lanes);
             end
         end else begin
             head_open_stored <= head_open;
