@@ -378,7 +378,13 @@ module pdu_reorder (
     end
 
     // scan for the next dirty word of the releasing slot, leaving out the word read at this edge
+    // Both scans run beside the release decision, so that release_wants only picks one of them.
     logic [WORDS-1:0] release_vector;
+    logic [WORDS-1:0] release_rest;
+    logic             stay_found;
+    logic [6:0]       stay_word;
+    logic             rest_found;
+    logic [6:0]       rest_word;
     logic             scan_found;
     logic [6:0]       scan_word;
 
@@ -390,18 +396,26 @@ module pdu_reorder (
             3'd3:    release_vector = dirty[3*WORDS +: WORDS];
             default: release_vector = dirty[4*WORDS +: WORDS];
         endcase
-        if (release_wants) begin
-            release_vector[release_word] = 1'b0;
-        end
-        scan_found = 1'b0;
-        scan_word = 7'd0;
+        release_rest = release_vector;
+        release_rest[release_word] = 1'b0;
+        stay_found = 1'b0;
+        stay_word = 7'd0;
+        rest_found = 1'b0;
+        rest_word = 7'd0;
         for (int w = WORDS - 1; w >= 0; w--) begin
             if (release_vector[w]) begin
-                scan_found = 1'b1;
-                scan_word = 7'(w);
+                stay_found = 1'b1;
+                stay_word = 7'(w);
+            end
+            if (release_rest[w]) begin
+                rest_found = 1'b1;
+                rest_word = 7'(w);
             end
         end
     end
+
+    assign scan_found = release_wants ? rest_found : stay_found;
+    assign scan_word = release_wants ? rest_word : stay_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
