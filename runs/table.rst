@@ -26,6 +26,19 @@ top-trial-c      pdu_top     place    -0.621      -60.95       +0.065       n/a 
 top-trial-c      pdu_top     cts      -0.528      -208.21      +0.100       n/a         n/a    n/a           trial
 top-trial-c      pdu_top     grt      -1.038      -495.89      +0.100       not read    n/a    n/a           trial
 top-trial-c      pdu_top     route    -1.275      -553.93      +0.028       n/a         n/a    n/a           trial
+quad-place-fix   pdu_quad    place    +0.870      0            -0.020       n/a         n/a    n/a           13ba693
+quad-place-fix   pdu_quad    route    +0.294      0            +0.103       n/a         n/a    n/a           13ba693
+top-place-fix    pdu_top     place    -0.860      -45.27       +0.062       n/a         n/a    n/a           13ba693
+top-reset        pdu_top     place    -0.233      -1.21        +0.042       n/a         n/a    n/a           14e8163
+top-reset        pdu_top     cts      -0.206      -27.39       +0.100       n/a         n/a    n/a           14e8163
+top-reset        pdu_top     grt      -1.274      -518.19      -0.084       not read    n/a    n/a           14e8163
+top-reset        pdu_top     route    -1.240      -475.03      -0.062       n/a         n/a    n/a           14e8163
+top-reorder      pdu_top     place    +0.016      0            +0.042       n/a         n/a    n/a           19d4347
+top-reorder      pdu_top     cts      -0.019      -0.07        +0.100       n/a         n/a    n/a           19d4347
+top-reorder      pdu_top     grt      -1.797      -35.11       +0.059       not read    n/a    n/a           19d4347
+top-reorder      pdu_top     route    -1.406      -50.66       +0.043       n/a         n/a    n/a           19d4347
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
+
+Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
 
 Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f.
