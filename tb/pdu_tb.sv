@@ -2399,16 +2399,31 @@ module pdu_tb;
     send_plan();
 
     // isolated pairs three sites apart over the patch, whose corrections leave all four
-    // partitions at once and meet in the reorder
-    next_round_index(base);
-    for (int i = 0; i < 7; i++)
-      for (int j = 0; j < 7; j++) begin
-        plan_event(1 + 3 * i, 1 + 3 * j, 2);
-        plan_event(2 + 3 * i, 2 + 3 * j, 2);
-        plan_expect(1'b1, base, 1 + 3 * i, 1 + 3 * j, 2, 0);
-        plan_expect(1'b1, base, 2 + 3 * i, 2 + 3 * j, 2, 0);
-      end
-    send_plan();
+    // partitions at once and meet in the reorder. Both diagonals at all nine offsets set each
+    // local flip of the four partitions at least once.
+    for (int k = 0; k < 18; k++) begin
+      next_round_index(base);
+      for (int i = 0; i < 8; i++)
+        for (int j = 0; j < 8; j++) begin
+          int x;
+          int y;
+          int ax;
+          int bx;
+          x = k % 3 + 3 * i;
+          y = (k / 3) % 3 + 3 * j;
+          if (x > 22 || y > 22)
+            continue;
+          ax = (k < 9) ? x : x + 1;
+          bx = (k < 9) ? x + 1 : x;
+          plan_event(ax, y, 2);
+          plan_event(bx, y + 1, 2);
+          if (present(ax, y) && present(bx, y + 1) && owner_of(ax, y) == owner_of(bx, y + 1)) begin
+            plan_expect(1'b1, base, ax, y, 2, 0);
+            plan_expect(1'b1, base, bx, y + 1, 2, 0);
+          end
+        end
+      send_plan();
+    end
 
     // events on positions that hold no stabilizer: the pair (6, 0) and (7, 1), and lone events on
     // (0, 23) and (11, 23) beside the SE halo. The repeat seven rounds later clears them again.
