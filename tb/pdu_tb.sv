@@ -1744,6 +1744,46 @@ module pdu_tb;
     return f;
   endfunction
 
+  function automatic bit clear_around(frame_t f, int x, int y);
+    int nx[5];
+    int ny[5];
+    neighbourhood(x, y, nx, ny);
+    for (int i = 0; i < 5; i++)
+      if (event_at(f, nx[i], ny[i]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // one isolated space-like pair for each owned data row and basis where one fits, 21 a quadrant,
+  // so that the chosen partitions send long runs of local records from the same round
+  function automatic frame_t dense_corrections(bit [3:0] quadrants);
+    frame_t f;
+    f = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (!quadrants[q])
+        continue;
+      for (int j = 12 * (q / 2); j < 12 * (q / 2) + 11; j++)
+        for (int b = 0; b < 2; b++)
+          for (int i = 12 * (q % 2); i < 12 * (q % 2) + 11; i++) begin
+            int ax;
+            int ay;
+            int bx;
+            int by;
+            ax = (((i + j) % 2) == b) ? i : i + 1;
+            ay = j;
+            bx = (((i + j) % 2) == b) ? i + 1 : i;
+            by = j + 1;
+            if (present(ax, ay) && present(bx, by) && owner_of(ax, ay) == q && owner_of(bx, by) == q &&
+                clear_around(f, ax, ay) && clear_around(f, bx, by)) begin
+              f[site(ax, ay)] = 1'b1;
+              f[site(bx, by)] = 1'b1;
+              break;
+            end
+          end
+    end
+    return f;
+  endfunction
+
   // directed cancel cases around an anchor a = (ax, ay), decided round t = block start + 2
   function automatic void plan_event(int x, int y, int offset);
     int p;
@@ -2551,6 +2591,19 @@ module pdu_tb;
     $display("FIGURE split_round_cycles %0d", figure);
     if (figure > 110)
       fail($sformatf("NW 100 and SE 100 events at the 2 us decoder: %0d cycles a round, above 110", figure));
+
+    // local records of three partitions in one round and no returned record, so that the three
+    // meet only each other at the write port, with each partition left out once. All their
+    // records must issue and the round must leave.
+    send_empty(W);
+    wait_quiet(15000);
+    repeat_pct = 0;
+    for (int q = 0; q < 4; q++) begin
+      send_round(dense_corrections(~(4'b0001 << q)));
+      send_empty(W);
+      wait_quiet(3000);
+    end
+    repeat_pct = 10;
   endtask
 
   task automatic test_seams();
