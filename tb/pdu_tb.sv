@@ -1744,6 +1744,46 @@ module pdu_tb;
     return f;
   endfunction
 
+  function automatic bit clear_around(frame_t f, int x, int y);
+    int nx[5];
+    int ny[5];
+    neighbourhood(x, y, nx, ny);
+    for (int i = 0; i < 5; i++)
+      if (event_at(f, nx[i], ny[i]))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // one isolated space-like pair for each owned data row and basis where one fits, 21 a quadrant,
+  // so that the chosen partitions send long runs of local records from the same round
+  function automatic frame_t dense_corrections(bit [3:0] quadrants);
+    frame_t f;
+    f = '0;
+    for (int q = 0; q < 4; q++) begin
+      if (!quadrants[q])
+        continue;
+      for (int j = 12 * (q / 2); j < 12 * (q / 2) + 11; j++)
+        for (int b = 0; b < 2; b++)
+          for (int i = 12 * (q % 2); i < 12 * (q % 2) + 11; i++) begin
+            int ax;
+            int ay;
+            int bx;
+            int by;
+            ax = (((i + j) % 2) == b) ? i : i + 1;
+            ay = j;
+            bx = (((i + j) % 2) == b) ? i + 1 : i;
+            by = j + 1;
+            if (present(ax, ay) && present(bx, by) && owner_of(ax, ay) == q && owner_of(bx, by) == q &&
+                clear_around(f, ax, ay) && clear_around(f, bx, by)) begin
+              f[site(ax, ay)] = 1'b1;
+              f[site(bx, by)] = 1'b1;
+              break;
+            end
+          end
+    end
+    return f;
+  endfunction
+
   // directed cancel cases around an anchor a = (ax, ay), decided round t = block start + 2
   function automatic void plan_event(int x, int y, int offset);
     int p;
@@ -2399,16 +2439,31 @@ module pdu_tb;
     send_plan();
 
     // isolated pairs three sites apart over the patch, whose corrections leave all four
-    // partitions at once and meet in the reorder
-    next_round_index(base);
-    for (int i = 0; i < 7; i++)
-      for (int j = 0; j < 7; j++) begin
-        plan_event(1 + 3 * i, 1 + 3 * j, 2);
-        plan_event(2 + 3 * i, 2 + 3 * j, 2);
-        plan_expect(1'b1, base, 1 + 3 * i, 1 + 3 * j, 2, 0);
-        plan_expect(1'b1, base, 2 + 3 * i, 2 + 3 * j, 2, 0);
-      end
-    send_plan();
+    // partitions at once and meet in the reorder. Both diagonals at all nine offsets set each
+    // local flip of the four partitions at least once.
+    for (int k = 0; k < 18; k++) begin
+      next_round_index(base);
+      for (int i = 0; i < 8; i++)
+        for (int j = 0; j < 8; j++) begin
+          int x;
+          int y;
+          int ax;
+          int bx;
+          x = k % 3 + 3 * i;
+          y = (k / 3) % 3 + 3 * j;
+          if (x > 22 || y > 22)
+            continue;
+          ax = (k < 9) ? x : x + 1;
+          bx = (k < 9) ? x + 1 : x;
+          plan_event(ax, y, 2);
+          plan_event(bx, y + 1, 2);
+          if (present(ax, y) && present(bx, y + 1) && owner_of(ax, y) == owner_of(bx, y + 1)) begin
+            plan_expect(1'b1, base, ax, y, 2, 0);
+            plan_expect(1'b1, base, bx, y + 1, 2, 0);
+          end
+        end
+      send_plan();
+    end
 
     // events on positions that hold no stabilizer: the pair (6, 0) and (7, 1), and lone events on
     // (0, 23) and (11, 23) beside the SE halo. The repeat seven rounds later clears them again.
@@ -2536,6 +2591,19 @@ module pdu_tb;
     $display("FIGURE split_round_cycles %0d", figure);
     if (figure > 110)
       fail($sformatf("NW 100 and SE 100 events at the 2 us decoder: %0d cycles a round, above 110", figure));
+
+    // local records of three partitions in one round and no returned record, so that the three
+    // meet only each other at the write port, with each partition left out once. All their
+    // records must issue and the round must leave.
+    send_empty(W);
+    wait_quiet(15000);
+    repeat_pct = 0;
+    for (int q = 0; q < 4; q++) begin
+      send_round(dense_corrections(~(4'b0001 << q)));
+      send_empty(W);
+      wait_quiet(3000);
+    end
+    repeat_pct = 10;
   endtask
 
   task automatic test_seams();
