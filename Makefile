@@ -128,7 +128,9 @@ signoff:
 	$(MAKE) NUM_THREADS=$(NUM_THREADS) pdu_quad-gds pdu_quad-abstract pdu_top-gds
 	-signoff run signoff/pdu_quad.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/pdu_quad
 	-signoff run signoff/pdu_top.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/pdu_top
-	-$(MAKE) NUM_THREADS=$(NUM_THREADS) flat-timing budgets clock-report
+	-$(MAKE) NUM_THREADS=$(NUM_THREADS) flat-timing
+	-$(MAKE) NUM_THREADS=$(NUM_THREADS) budgets
+	-$(MAKE) NUM_THREADS=$(NUM_THREADS) clock-report
 	-python3 tests/scan_check.py pdu_quad --flow-build $(BUILD)
 	-python3 tests/scan_check.py pdu_top --flow-build $(BUILD)
 	-python3 tests/latency_check.py
@@ -174,6 +176,13 @@ flat-timing: $(FLAT_SESSIONS:%=$(BUILD)/flat/%.done)
 			value["setup_boundary_wns_ns"], value["hold_boundary_wns_ns"] }' $(BUILD)/flat/$$session/summary.txt; \
 	done
 	@echo "paths: $(BUILD)/flat/MODE.CORNER/{setup,hold,boundary_setup,boundary_hold}.rpt"
+	@missed=0; for session in $(FLAT_SESSIONS); do \
+		awk '($$1 == "setup_wns_ns" || $$1 == "hold_wns_ns") && $$2 !~ /^[-+]?[0-9.]+$$/ { bad = 1 } \
+			($$1 == "setup_wns_ns" || $$1 == "hold_wns_ns") && $$2 < 0 { bad = 1 } \
+			$$1 == "setup_wns_ns" { setup = 1 } $$1 == "hold_wns_ns" { hold = 1 } \
+			END { exit (bad || !setup || !hold) }' $(BUILD)/flat/$$session/summary.txt || missed=1; \
+	done; \
+	if [ $$missed -ne 0 ]; then echo "flat timing: setup or hold missed, or a figure is missing"; exit 1; fi
 
 budgets: $(FLAT_SESSIONS:%=$(BUILD)/flat/%.done)
 	python3 scripts/partition_budgets.py --flat $(BUILD)/flat
