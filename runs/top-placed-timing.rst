@@ -49,3 +49,13 @@ The top is placed with positive slack at the slow corner and the partition at +0
 The routed top still misses.
 Total negative slack at routing fell from -475.03 to -50.66 ns with the reorder change, but the worst paths now come from the clock tree: after global routing, the tree of the tracker map's gated clock and the leaves of the bin writers arrive 0.8 to 1.2 ns after the registers that capture from them, against a balanced tree at the clock-tree stage.
 The clock nets grow about 2.5 times in capacitance between the clock-tree estimate and global routing (for example ``clknet_2_0_0__01074_``, 0.16 to 0.40 pF), since the trunks run round the partitions and SRAMs, which the estimate does not see.
+
+Flow trial after the RTL changes, not kept
+==========================================
+
+A flow trial on the same RTL (built at 4 threads in a build of its own) repaired setup without cell moves after the tree and after global routing, repaired slew and load again after the tree's hold repair at 10% margins, and lowered the top's global-route layer adjustments (met1 0.5, met2 0.3, met3 0.1, met4 0.1, met5 0.05, against 0.6, 0.45, 0.2, 0.15, 0.1), since nets with pins on both sides of an SRAM row took routes four to seven times their half-perimeter round gcells that the adjustments had filled.
+Its stages read place +0.178, cts -0.327, grt -1.587 / -252.83, route -0.802 / -155.74 ns.
+``signoff run --only clocks,electrical,slack`` on it gave setup -0.751 ns with 505 endpoints (105.1 ns in all), hold -0.029 ns at ff on three endpoints, 458 slew pins over at ss and clock-pin slew 213 ps at tt on ten pins.
+Against the main flow at the same commit (setup -1.685 ns, 224 endpoints, 34.58 ns in all, hold met, 454 slew pins, 171 ps), it moved the worst path but not the total and broke hold, so it was not kept.
+A ``repair_design`` after global routing, with or without margins, buffered 20,000 to 49,000 nets and left setup at -44 to -72 ns, and was dropped in that trial.
+Post-route repair of the routed database (resizing and buffering on extracted wires, and evening out the routed clock tree) was also tried on the top-reorder layout: it gained nothing on the worst path (-1.406 to -1.411 ns) in 10 minutes, and the tree repair undid its own round for core_clk.

@@ -59,3 +59,9 @@ Repair without cell moves (``-skip_cell_moves``) at that stage should keep them 
 
 The slew misses (453 pins) come after the tree: slew and load are not repaired again once the 1,179 hold buffers and the rebuffering sit on long channel wires (63 misses after the tree, 549 after global routing).
 A ``repair_design`` with margins after hold repair was tried and resized 29,996 instances, so its effect on setup was not judged.
+
+Correction
+==========
+
+A later look at the stages (runs/top-placed-timing.rst, flow trial) found the clock-edge cause above wrong: no register moved more than 49 um at global routing.
+The registers are moved at the clock-tree stage, when its setup repair upsizes them (``sedfxtp_1`` to ``_2``) where the rows are full and legalization puts them up to 450 um away; repair without cell moves does not prevent it, since the upsized cell itself no longer fits.

@@ -8,44 +8,47 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-first-signoff (design inputs of commit add319f), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-signoff-2 (commit 49cdb71), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit add319f, rebuilt from an empty build folder (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
+The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit 49cdb71 in the build of `make signoff` (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
 The top `pdu_top`, and so the design, is **not signed off**.
-Its whole sign-off run, on the same build, passed 25 checks and failed on setup timing, slew, the clock edge of one gate leaf and the proof that the partition inside is clean (`runs/top-first-signoff.rst`).
+Its whole sign-off run on the same build passed 25 checks and left setup timing, slew and the clock-pin slew of ten registers open (`runs/top-signoff-2.rst`); it also failed on two pending rows that now pass (the partition's proof inside the top's LVS, and the levels check), which are removed, and on record figures that the RTL change moved, which were renewed with `--record`.
+The layouts of commit 49cdb71 are those of the final commit: only testbench runs, records and documents changed after it.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 103 cycles | testbench, test=workload (sign-off, add319f) |
-| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (66d4cb0) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.535 / +0.093 ns | partition sign-off (add319f) |
-| partition static IR drop (share 1.0%) | pass | pass, 3.76 mW | partition sign-off (add319f) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (add319f) |
-| mutants, all / control, partition and top | 85% / 70% | pass at both levels | sign-off (add319f) |
-| top setup, slow corner, func | >= 0 ns | -1.127 ns | top-first-signoff (add319f) |
-| top hold, fast corner | >= 0 ns | +0.081 ns | top-first-signoff (add319f) |
-| top static IR drop (share 2.0%), DRC, routing | pass | pass, 157.7 mW; DRC pass; 0 violations | top-first-signoff (add319f) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -1.025 / +0.051 ns | top-freeze (add319f) |
-| partition port budgets in all four placements | within budget | 240 pin figures over | top-freeze (add319f) |
+| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-signoff-2, 49cdb71) |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-signoff-2) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (49cdb71) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (49cdb71) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (49cdb71) |
+| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 90% / 95% | sign-off (49cdb71) |
+| placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.016 ns | quad-place-fix, top-reorder |
+| top setup, slow corner, func | >= 0 ns | -1.685 ns | top-signoff-2 (49cdb71) |
+| top hold, fast corner | >= 0 ns | +0.053 ns | top-signoff-2 (49cdb71) |
+| top static IR drop (share 2.0%), DRC, routing | pass | pass, 0.39%, 173.4 mW; DRC pass; 0 violations | top-signoff-2 (49cdb71) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -1.408 / -0.006 ns | top-signoff-2 (49cdb71) |
+| partition port budgets in all four placements | within budget | 250 pin figures over | top-signoff-2 (49cdb71) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,207 | top-first-signoff |
-| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-freeze |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-signoff-2 (49cdb71) |
+| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-signoff-2 |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
-| top utilization | 55% at the start | 55.6% at the floorplan, 94.8% after placement (check limit 70%) | top-freeze |
+| top utilization | 55% at the start | 55.6% at the floorplan, 93.7% after placement (check limit 70%) | top-reorder |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, and at the top: equivalence with the RTL, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, placed timing at both levels within the specification's 5% of the period, and at the top: equivalence with the RTL, LVS with the partition inside, the levels check, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
 
-Open, each in `signoff/pending` with its figure: the top's setup timing (the tracker's crossing term and the reorder's release and dirty-bit logic are too deep, and the reset reaches the partitions late), slew on the top's long channel wires, one clock-gate leaf's clock edge, the top's utilization after placement, the partition port budgets seen from the top (the top has logic before its first register on the partition streams), and the proof of the partition inside the top's LVS.
-An RTL trial after the first sign-off run (release registers for the reset, a registered crossing term in the tracker, skid registers in front of the reorder) brought placed slack from -7.06 to -0.62 ns but routed slack to -1.28 ns and the top's mutation score to 83%, so it did not land; `runs/top-timing-trial.rst` gives its figures and the causes found for the slew and clock-edge items.
+Open, each in `signoff/pending` with its figure: the top's routed setup timing, whose worst paths now come from the routed clock tree (its trunks run round the partitions and SRAM rows, which the tree's estimate does not see, and some launching leaves arrive up to 1.2 ns after their capture registers); slew on the top's long wires, which is not repaired after global routing; the clock-pin slew of ten registers that the tree stage's setup repair moved away from their leaf buffer; the top's utilization after placement; flat timing (setup as at the top, and one input path 6 ps short of hold at the fast corner); and the partition port budgets seen from the top.
+`runs/top-placed-timing.rst` records the RTL changes that brought placed timing within the target and the flow trial that was not kept; the clock-edge cause given in `runs/top-timing-trial.rst` was found wrong and is corrected there.
+Two mutants of the top's default draw survive with no port that can show them (a bin writer's third-lane term, a partition's room term before its window fills), and one more, a skid register that is never reset, changes nothing while the unit's reset holds; `runs/top-signoff-2.rst` gives the reasons.
 The late ECO on the partition (the hook neighbour of the cancel rule) has not started, so nothing of it is listed yet.
 The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
 
-RTL freeze is declared at commit 1879bf7, the last RTL change; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um at 55.6% of the placeable area).
-Any later RTL change names its reason from a report, a review or a failing test.
+RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um at 55.6% of the placeable area).
+Later RTL changes, each with its reason from a placed timing report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), and the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995).
 
 ## Building and testing
 
