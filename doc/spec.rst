@@ -264,7 +264,7 @@ It sends the 13 rows of a frame to all four partitions in step, one row a cycle,
 A round starts only in a cycle in which all four ``syn_ready`` are high, and the partitions then keep ``syn_ready`` high up to row 12.
 The distributor decides to offer a row from the four readies of the cycle before, a register away from the partitions' far corners.
 This is safe because a partition lowers ``syn_ready`` only after it has taken row 12, and the next round's row 0 is offered two cycles after that at the earliest.
-An assertion in the distributor checks, in every simulation, that a row offered meets four readies; with the register taken out (rows offered on the delayed copy's place by ``row_valid`` alone) it fails the testbench in its first runs.
+An assertion in the distributor checks, in every simulation, that a row offered meets four readies; on a copy that offered rows on ``row_valid`` alone it stopped four of the testbench's runs.
 The cycle in which the first row of a real round is taken is the round boundary, at which the core applies new control values.
 
 Real round n pushes round n - W out of the windows once its rows are all in.
