@@ -2,7 +2,7 @@
 Both levels: second whole sign-off
 ===================================
 
-``make signoff`` at commit 49cdb71 (6 threads for the sign-off runs; the layouts were those of runs top-reorder and its partition, built at 8 threads), on the RTL with the reset release registers, the delayed row handshake and the reorder's one-hot lookup.
+``make signoff`` first at commit 49cdb71, then again at 6e17f01 on the same layouts (6 threads for the sign-off runs; the layouts were those of runs top-reorder and its partition, built at 8 threads), on the RTL with the reset release registers, the delayed row handshake and the reorder's one-hot lookup.
 Excerpts of both runs are in ``runs/excerpts/``; figures of the partition in ``runs/signoff.csv``.
 
 Partition
@@ -52,3 +52,12 @@ Three survive, with no test at the ports that can show them:
   The unit's reset stays low for at least two clock edges, at which ``landing_valid`` is held at 0, so the next state clears ``skid_valid`` anyway; a test with a reset while the skid is full passes with the mutant.
 
 A draw with ``--seed 2`` (before the new tests) gave 28 of 30 and 17 of 20; its survivors are of the same kinds (registers that the next edge inside a reset clears, a presence signal bounded only loosely by the interface, and timing-only changes), and it was not run again after the tests.
+
+Repeated at 6e17f01
+===================
+
+``make signoff`` was run again on the same build at commit 6e17f01, after the testbench's new tests, the renewed record figures, the corrected pending rows and the flat-timing target's verdict.
+The partition gave SIGNOFF PASS again with the same figures (mutants 96.7% / 95%; its survivors this time a window register that is never reset and an emit buffer's room term stuck at 0, both inside the 4 of 30 and 6 of 20 that the bars allow).
+The top gave SIGNOFF OPEN: 28 checks passed, and slack, electrical and clocks are open on their pending rows with the figures above; mutants 93.3% (the two survivors above) and 100% in control logic.
+Flat timing, budgets and the clock report gave the figures above; the flat-timing target now fails on its miss, which ``signoff/pending`` lists under ``flat_timing``.
+The excerpts in ``runs/excerpts/`` are of this run.

@@ -8,32 +8,32 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-signoff-2 (commit 49cdb71), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-signoff-2 (commit 6e17f01, layout of 49cdb71), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit 49cdb71 in the build of `make signoff` (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
+The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit 6e17f01 in the build of `make signoff` (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
 The top `pdu_top`, and so the design, is **not signed off**.
-Its whole sign-off run on the same build passed 25 checks and left setup timing, slew and the clock-pin slew of ten registers open (`runs/top-signoff-2.rst`); it also failed on two pending rows that now pass (the partition's proof inside the top's LVS, and the levels check), which are removed, and on record figures that the RTL change moved, which were renewed with `--record`.
-The layouts of commit 49cdb71 are those of the final commit: only testbench runs, records and documents changed after it.
+Its whole sign-off run on the same build gave SIGNOFF OPEN: 28 checks passed, and setup timing, slew and the clock-pin slew of ten registers are open, each on its row of `signoff/pending` (`runs/top-signoff-2.rst`; excerpt in `runs/excerpts/pdu_top-signoff.txt`).
+The layouts of that run are those of commit 49cdb71 (run top-reorder): later commits changed only testbench runs, records, documents and the flat-timing target's verdict.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-signoff-2, 49cdb71) |
+| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-signoff-2, 6e17f01) |
 | isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-signoff-2) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (49cdb71) |
-| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (49cdb71) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (49cdb71) |
-| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 90% / 95% | sign-off (49cdb71) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (6e17f01) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (6e17f01) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (6e17f01) |
+| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (6e17f01) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.016 ns | quad-place-fix, top-reorder |
-| top setup, slow corner, func | >= 0 ns | -1.685 ns | top-signoff-2 (49cdb71) |
-| top hold, fast corner | >= 0 ns | +0.053 ns | top-signoff-2 (49cdb71) |
-| top static IR drop (share 2.0%), DRC, routing | pass | pass, 0.39%, 173.4 mW; DRC pass; 0 violations | top-signoff-2 (49cdb71) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -1.408 / -0.006 ns | top-signoff-2 (49cdb71) |
-| partition port budgets in all four placements | within budget | 250 pin figures over | top-signoff-2 (49cdb71) |
+| top setup, slow corner, func | >= 0 ns | -1.685 ns | top-signoff-2 (6e17f01) |
+| top hold, fast corner | >= 0 ns | +0.053 ns | top-signoff-2 (6e17f01) |
+| top static IR drop (share 2.0%), DRC, routing | pass | pass, 0.39%, 173.4 mW; DRC pass; 0 violations | top-signoff-2 (6e17f01) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -1.408 / -0.006 ns | top-signoff-2 (6e17f01) |
+| partition port budgets in all four placements | within budget | 250 pin figures over | top-signoff-2 (6e17f01) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-signoff-2 (49cdb71) |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-signoff-2 (6e17f01) |
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-signoff-2 |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
@@ -43,7 +43,7 @@ Closed: the specification and interface documents, the protocol models (`make mo
 
 Open, each in `signoff/pending` with its figure: the top's routed setup timing, whose worst paths now come from the routed clock tree (its trunks run round the partitions and SRAM rows, which the tree's estimate does not see, and some launching leaves arrive up to 1.2 ns after their capture registers); slew on the top's long wires, which is not repaired after global routing; the clock-pin slew of ten registers that the tree stage's setup repair moved away from their leaf buffer; the top's utilization after placement; flat timing (setup as at the top, and one input path 6 ps short of hold at the fast corner); and the partition port budgets seen from the top.
 `runs/top-placed-timing.rst` records the RTL changes that brought placed timing within the target and the flow trial that was not kept; the clock-edge cause given in `runs/top-timing-trial.rst` was found wrong and is corrected there.
-Two mutants of the top's default draw survive with no port that can show them (a bin writer's third-lane term, a partition's room term before its window fills), and one more, a skid register that is never reset, changes nothing while the unit's reset holds; `runs/top-signoff-2.rst` gives the reasons.
+Two mutants of the top's draw survive with no port that can show them (a bin writer's third-lane term, and a partition's room term before its window fills); `runs/top-signoff-2.rst` gives the reasons.
 The late ECO on the partition (the hook neighbour of the cancel rule) has not started, so nothing of it is listed yet.
 The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
 
