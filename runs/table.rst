@@ -37,6 +37,7 @@ top-reorder      pdu_top     place    +0.016      0            +0.042       n/a 
 top-reorder      pdu_top     cts      -0.019      -0.07        +0.100       n/a         n/a    n/a           19d4347
 top-reorder      pdu_top     grt      -1.797      -35.11       +0.059       not read    n/a    n/a           19d4347
 top-reorder      pdu_top     route    -1.406      -50.66       +0.043       n/a         n/a    n/a           19d4347
+top-reorder      pdu_top     final    -1.408      -50.62       +0.043       n/a         0      494,637       19d4347
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
