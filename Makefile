@@ -33,7 +33,7 @@ BLOCK_VIEWS_pdu_top = $(PARTITION_VIEWS) $(SRAM_VIEW) $(SRAM_LEF_VIEW)
 
 help:
 	@echo "make LEVEL-STAGE, with LEVEL in $(LEVELS)"
-	@echo "  stages: synth floorplan place cts grt route final gds eco abstract equiv floorplan-check"
+	@echo "  stages: synth floorplan place cts grt route repair final gds eco abstract equiv floorplan-check"
 	@echo "make flat-timing budgets clock-report, across both final levels"
 	@echo "  BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)"
 
@@ -44,6 +44,7 @@ help:
 %-cts: $(BUILD)/%/4_cts.odb ;
 %-grt: $(BUILD)/%/5_1_grt.odb ;
 %-route: $(BUILD)/%/5_2_route.odb ;
+%-repair: $(BUILD)/%/5_3_repair.odb ;
 %-final: $(BUILD)/%/6_final.odb ;
 %-gds: $(BUILD)/%/6_final.gds ;
 %-eco: $(BUILD)/%/6_eco.odb ;
@@ -80,12 +81,15 @@ $(BUILD)/%/5_1_grt.sum: $(BUILD)/%/4_cts.odb $(FLOW_COMMON) flow/lib/global_rout
 $(BUILD)/%/5_2_route.sum: $(BUILD)/%/5_1_grt.odb $(FLOW_COMMON) flow/lib/detail_route.tcl \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
-$(BUILD)/%/6_final.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/finish.tcl \
+$(BUILD)/%/5_3_repair.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/route_repair.tcl \
+		flow/lib/reports.tcl FORCE
+	$(checksum)
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/lib/finish.tcl \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/gds.sum: $(BUILD)/%/6_final.def scripts/gds_merge.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE
 	$(checksum)
-$(BUILD)/%/6_eco.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/$$*/eco.tcl $$(wildcard $$(ECO_PATCH)) \
+$(BUILD)/%/6_eco.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/$$*/eco.tcl $$(wildcard $$(ECO_PATCH)) \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/lib/abstract.tcl FORCE

@@ -359,51 +359,58 @@ their long nets. The channels between the partitions hold no rows at all.
 Strips and utilization
 ----------------------
 
-Each strip has rows next to the SRAM pins that it serves and a routing band for the
-buses that run along it, sized from its busiest east-west cut at 2.55 tracks per um.
-The bands hold no rows. The heights below are those after the SRAM edges are snapped to
-their grid.
+Each strip is rows over its whole height, next to the SRAM pins that it serves, and the
+buses that run along it cross those rows on met3 and met5. The heights below are those
+after the SRAM edges are snapped to their grid, with the busiest east-west cut of each
+at 2.55 tracks per um.
 
 .. list-table:: Strips
    :header-rows: 1
 
    * - strip
      - height (um)
-     - rows (um)
      - busiest east-west cut
      - tracks needed
    * - north
      - 97.92
-     - 48.96 over the block, 10.88 over the columns
      - rows to both channels, scan, read data of ``u_bin0`` and ``u_bin2``
      - about 150
    * - merge
      - 192.84
-     - 87.04
      - streams from both channels (2 x 210), merged records (137), writes, read data of ``u_bin1`` and ``u_bin3``
      - about 440
    * - read
      - 142.36
-     - 62.56
      - read data of the six row SRAMs and of the four column SRAMs
      - about 250
    * - south
      - 104.68
-     - 43.52
      - writes of ``u_bin6`` and ``u_bin7``, corrections, returns, released records
      - about 250
 
+Until run top-strips of the run table, each strip held rows only next to its SRAMs
+(48.96, 87.04, 62.56 and 43.52 um) and kept the rest as a routing band without rows,
+sized for a starting utilization of 55% of the placeable area. Timing repair then
+filled those rows to 93.7%, and placement spread the merge strip's logic into the read
+and south strips, across an SRAM row: one net from the read strip to a chip select
+of ``u_bin4`` took 3.3 mm of wire round the row for 0.56 mm of height, and the clock
+tree followed the registers there. With rows over the whole strip, the same netlist
+placed at 36% with the logic beside its SRAMs, and the setup slack at global routing
+rose from -1.797 to -0.326 ns at the slow corner. The top's outline is set by its
+macros and channels, not by its logic, so its starting utilization is now well under
+the 55% from which the freeze derived it.
+
 Top utilization is the top's standard-cell area over the placeable area, which is the
-core less the macros, their halos, the channels and the routing bands. The strips' rows
-are sized for a starting utilization of 55% with the scan flops counted, and the
-floorplan step prints the figure.
+core less the macros, their halos, the channels and the channels' soft blockages. The
+floorplan step prints the starting figure, and the floorplan check fails a placed top
+above 70%.
 
 ======================================================  =================
 Quantity                                                Value
 ======================================================  =================
-placeable area (rows outside macros, halos, blockages)  539,888 um2
-cell area after synthesis, scan flops counted           296,378 um2
-starting utilization                                    54.9%
+placeable area (rows outside macros, halos, blockages)  1,381,030 um2
+cell area after synthesis, scan flops counted           301,629 um2
+starting utilization                                    21.8%
 ======================================================  =================
 
 ==========================================  =============
@@ -411,11 +418,10 @@ Share of the die                            Area (mm2)
 ==========================================  =============
 four partitions                             0.873
 ten SRAMs                                   2.845
-placeable rows                              0.540
+placeable rows                              1.381
 north-south channels                        1.020
-routing bands in the strips                 0.867
 channels between the partitions             0.039
-halos and row ends                          0.111
+halos and row ends                          0.137
 margin outside the core                     0.154
 total                                       6.449
 ==========================================  =============
@@ -495,10 +501,41 @@ ungated registers joins that leaf net, and a pin farther away gets a buffer of i
 beside it, a copy of the nearest such leaf driver on that driver's input net, so that
 every SRAM is clocked with the registers around it. ``ring_clk`` gets a tree of its own for the ring node.
 
+Repair on the routed layout
+---------------------------
+
+The top's routes run round SRAM rows and partitions, which the estimates of placement
+and of the tree do not see, so slew, load and timing are repaired twice after
+placement. At global routing, slew and load are repaired on the global routes ahead
+of setup and hold. After detailed routing, a scripted stage (``5_3_repair``) works on the routed
+database, timed on its extracted wires, in up to six rounds:
+
+* each register clock pin whose edge at the slow corner is slower than 0.22 ns gets a
+  leaf driver one size larger (sign-off holds the clock-pin slew to 150 ps at the
+  typical corner, where these edges take about three fifths of the time; the worst
+  pins of run top-strips stood at 0.256 ns slow and 152 ps typical), and so does each
+  clock buffer whose own edge is slower than 0.4 ns, such as a leaf driver that also
+  feeds an SRAM's clock buffer far away,
+* a register that misses setup, while the paths that it launches keep 0.4 ns in hand,
+  gets its clock one buffer later (a ``clkbuf_4`` between its leaf net and its clock
+  pin, shared by such registers of one leaf net, once only), which the hold repair
+  then covers,
+* slew and load are repaired with 5% of the limit in hand, since sign-off's own
+  extraction read up to 8 ps more on repaired nets, then setup with a margin of
+  0.1 ns and hold without a margin, since the margin that placement keeps for routing
+  is spent by then,
+* only new and resized cells are legalized, the rest locked in place, and only the
+  nets whose pins changed or moved are routed again,
+* the new wires are extracted and timed, and a further round follows while any slew,
+  load, setup or hold miss is left and the round before changed the figures.
+
+The partition met timing and its limits when routed, so it passes this stage
+unchanged.
+
 Top finishing
 -------------
 
-The top is finished like the partition, from its routed database, with one addition.
+The top is finished like the partition, from its repaired database, with one addition.
 A net into an SRAM input that reaches the pin from a met5 hop through via4 carries
 only that pin's gate when via4 is etched. The pins on the short edges of the SRAMs
 in the outer columns and at the outer ends of the rows face the die margin, where no

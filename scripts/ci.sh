@@ -85,16 +85,16 @@ background function_top signoff run signoff/pdu_top.toml --only lock,design,benc
 background function_quad signoff run signoff/pdu_quad.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_quad_function
 
 # both levels at full size through detailed routing, the partition to its final views first
-step flow_quad make NUM_THREADS="$threads" pdu_quad-route pdu_quad-abstract
-step flow_top make NUM_THREADS="$threads" pdu_top-route
+step flow_quad make NUM_THREADS="$threads" pdu_quad-repair pdu_quad-abstract
+step flow_top make NUM_THREADS="$threads" pdu_top-repair
 
 # constraints and taps on the placed layouts, the floorplan targets, scan chains and equivalence
 step early_quad signoff run signoff/pdu_quad.toml --early build/pdu_quad/3_place.def -j "$threads" --out build/signoff/ci_quad_early
 step early_top signoff run signoff/pdu_top.toml --early build/pdu_top/3_place.def -j "$threads" --out build/signoff/ci_top_early
 own_step floorplan_pdu_quad python3 scripts/check_floorplan.py pdu_quad --def build/pdu_quad/3_place.def
 own_step floorplan_pdu_top python3 scripts/check_floorplan.py pdu_top --def build/pdu_top/3_place.def
-step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/5_2_route.v
-step scan_top python3 tests/scan_check.py pdu_top --netlist build/pdu_top/5_2_route.v --partition-netlist build/pdu_quad/6_final.v
+step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/5_3_repair.v
+step scan_top python3 tests/scan_check.py pdu_top --netlist build/pdu_top/5_3_repair.v --partition-netlist build/pdu_quad/6_final.v
 step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
 step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
 step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top

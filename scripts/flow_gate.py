@@ -6,8 +6,8 @@ import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-STAGES = ["6_final", "5_2_route", "5_1_grt", "4_cts", "3_place"]
-LOGS = {"6_final": "final", "5_2_route": "route", "5_1_grt": "grt", "4_cts": "cts", "3_place": "place"}
+STAGES = ["6_final", "5_3_repair", "5_2_route", "5_1_grt", "4_cts", "3_place"]
+LOGS = {"6_final": "final", "5_3_repair": "repair", "5_2_route": "route", "5_1_grt": "grt", "4_cts": "cts", "3_place": "place"}
 
 
 def pending_keys(path):

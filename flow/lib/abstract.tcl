@@ -2,7 +2,7 @@ source flow/lib/database.tcl
 set corner $::env(CORNER)
 set source $::env(ABSTRACT_SOURCE)
 load_stage $source 1
-if {$source in {5_2_route 6_final 6_eco}} {
+if {$source in {5_2_route 5_3_repair 6_final 6_eco}} {
     extract_corners $source
 } else {
     estimate_parasitics -placement

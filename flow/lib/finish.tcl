@@ -1,6 +1,6 @@
 source flow/lib/database.tcl
 source flow/lib/reports.tcl
-load_stage 5_2_route 1
+load_stage 5_3_repair 1
 set block [ord::get_db_block]
 
 # antennas left by the router

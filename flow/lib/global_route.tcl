@@ -10,8 +10,12 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $reports/5_1_grt.congestion.rpt
 estimate_parasitics -global_routing
 
-# repair against routed wires, rerouting what it changes
+# repair against routed wires, rerouting what it changes; a level whose routes run
+# round macros repairs slew and load on them first
 global_route -start_incremental
+if {[info exists grt_repair_design] && $grt_repair_design} {
+    repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,8 +1,8 @@
 source flow/lib/database.tcl
 source flow/lib/reports.tcl
-load_stage 5_2_route 1
+load_stage 5_3_repair 1
 foreach corner $loaded_corners {
-    read_spef -corner $corner $results/5_2_route.$corner.spef
+    read_spef -corner $corner $results/5_3_repair.$corner.spef
 }
 
 proc net_terms {net} {

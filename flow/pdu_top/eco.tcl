@@ -3,9 +3,9 @@ source flow/lib/reports.tcl
 
 # The partitions' views are the changed ones: their outline and pins stay, so the top
 # is timed again on its routed layout and repaired in place.
-load_stage 5_2_route 1
+load_stage 5_3_repair 1
 foreach corner $loaded_corners {
-    read_spef -corner $corner $results/5_2_route.$corner.spef
+    read_spef -corner $corner $results/5_3_repair.$corner.spef
 }
 
 proc net_terms {net} {

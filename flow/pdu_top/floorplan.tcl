@@ -135,23 +135,14 @@ set sram_right [expr {$west_x + $sram_width}]
 set block_right [expr {$block_x + $block_width}]
 set core_right [expr {$margin_x + $core_width}]
 set middle_right [expr {$middle_x + $sram_width}]
-set merge_y [expr {$upper_top + ($merge_strip - $merge_rows) / 2}]
-set read_y [expr {$lower_top + ($read_strip - $read_rows) / 2}]
 
-# The channels between the partitions and the strips' routing bands hold no rows. Each
-# strip keeps rows for placement next to the SRAM pins that it serves, and the rest of
-# it is a band for the buses that run along it.
+# The channels between the partitions hold no rows, nor does the north strip above the
+# rows that serve it. The other strips are rows over their whole height, so that the
+# logic of each strip stands next to the SRAM pins that it serves and its repeaters find
+# room along the buses that run through it.
 set routing_only [list \
     [list [expr {$block_x + $partition_width}] $band_y [expr {$block_x + $partition_width + $partition_channel}] $band_top] \
-    [list $block_x [expr {$band_y + $partition_height}] $block_right [expr {$band_y + $partition_height + $partition_channel}]] \
-    [list $margin_x [expr {$band_top + $column_rows}] $block_x $core_top] \
-    [list $block_x [expr {$band_top + $north_rows}] $block_right $core_top] \
-    [list $block_right [expr {$band_top + $column_rows}] $core_right $core_top] \
-    [list $margin_x $upper_top $core_right $merge_y] \
-    [list $margin_x [expr {$merge_y + $merge_rows}] $core_right $band_y] \
-    [list $margin_x $lower_top $core_right $read_y] \
-    [list $margin_x [expr {$read_y + $read_rows}] $core_right $upper_y] \
-    [list $margin_x $margin_y $core_right [expr {$lower_y - $south_rows}]]]
+    [list $block_x [expr {$band_y + $partition_height}] $block_right [expr {$band_y + $partition_height + $partition_channel}]]]
 foreach box $routing_only {
     remove_rows $box
 }

@@ -42,12 +42,12 @@ set merge_strip 190.4
 set read_strip 136.0
 set south_strip 97.92
 
-# rows open to placement in each strip; the rest of it is a routing band
+# The north strip serves the distributor over the block and the read ports of u_bin0
+# and u_bin2 over the columns; above these rows it is a routing band, so that no logic
+# of the merge strip drifts there through the channels.
 set north_rows 48.96
 set column_rows 10.88
-set merge_rows 87.04
-set read_rows 62.56
-set south_rows 43.52
+
 set macro_halo 5.0
 
 # Each SRAM has a slot and an orientation. Its read port (top and right edges at R0)
@@ -109,11 +109,23 @@ set place_density 0.62
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 
-# repair
+# repair; on the routed database only real hold misses are repaired, since the
+# margin that placement keeps for routing is spent by then
 set setup_margin 0.05
 set hold_margin 0.1
+set route_repair 1
+set route_repair_rounds 6
+set clock_pin_slew_slow 0.22
+set clock_net_slew_slow 0.4
+set clock_skew_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_skew_room 0.4
+set route_setup_margin 0.1
+set route_hold_margin 0.0
+set route_slew_margin 5
 
-# routing
+# routing; the top's long routes round the SRAM rows get slew and load repaired again
+# on the global routes
+set grt_repair_design 1
 set layer_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15 met5 0.1}
 set diode_cell sky130_fd_sc_hd__diode_2
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

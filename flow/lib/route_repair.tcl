@@ -1,0 +1,216 @@
+source flow/lib/database.tcl
+source flow/lib/reports.tcl
+
+# The last violations are repaired on the routed database, timed on its extracted
+# wires: slow clock edges and late capture registers first, then slew and load, then
+# setup and hold. Only new and resized cells move, and only the nets whose pins
+# changed or moved are routed again. The new wires are extracted and timed again, and
+# a further round follows while slew, load, setup or hold still fail and the round
+# before changed the figures, up to the level's number of rounds.
+load_stage 5_2_route 1
+foreach corner $loaded_corners {
+    read_spef -corner $corner $results/5_2_route.$corner.spef
+}
+
+# A level that met timing and its limits when routed, such as the signed-off
+# partition, sets no route_repair and passes through unchanged.
+if {![info exists route_repair] || !$route_repair} {
+    puts "route repair: none at this level"
+    save_stage 5_3_repair
+    extract_corners 5_3_repair
+    report_stage 5_3_repair
+    exit
+}
+
+proc net_terms {net} {
+    lsort [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
+}
+
+proc misses {} {
+    list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+        [format %.3f [sta::worst_slack -max]] [format %.3f [sta::worst_slack -min]]
+}
+
+proc driver_of {pin} {
+    set found {}
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        lappend found [get_full_name [get_cells -of_objects $driver]]
+    }
+    return $found
+}
+
+# Clock buffers whose edge is slow get the next size up the level's list of clock
+# buffers: those that drive a register clock pin slower than clock_pin_slew_slow at the
+# slow corner (sign-off holds the clock-pin slew at the typical corner, where the same
+# edges take about three fifths of the time), and those whose own output is slower
+# than clock_net_slew_slow, such as a leaf's driver that also feeds an SRAM's buffer.
+proc sharpen_clock {} {
+    global clock_buffers clock_pin_slew_slow clock_net_slew_slow
+    set drivers {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property $pin slew_max] > $clock_pin_slew_slow} {
+            foreach name [driver_of $pin] {
+                if {$name ni $drivers} {
+                    lappend drivers $name
+                }
+            }
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set name [$inst getName]
+        if {[get_property [get_pins $name/X] slew_max] > $clock_net_slew_slow && $name ni $drivers} {
+            lappend drivers $name
+        }
+    }
+    set sharpened 0
+    foreach name $drivers {
+        set next [lsearch -exact $clock_buffers [get_property [get_cells $name] ref_name]]
+        if {$next >= 0 && $next + 1 < [llength $clock_buffers]} {
+            replace_cell $name [lindex $clock_buffers [expr {$next + 1}]]
+            incr sharpened
+        }
+    }
+    puts "route repair: [llength $drivers] clock drivers with slow edges, $sharpened made stronger"
+}
+
+# Useful skew: a register that misses setup as an endpoint, while the paths that it
+# launches keep clock_skew_room in hand, gets its clock later by one clock buffer
+# between its leaf net and its clock pin, shared by such registers of one leaf net,
+# and only once. The hold repair that follows covers the paths into them.
+proc delay_captures {round} {
+    global clock_skew_buffer clock_skew_room
+    set leaves [dict create]
+    foreach pin [all_registers -data_pins -edge_triggered] {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= 0} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        set launched 1e9
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set out_slack [get_property $output slack_max]
+            if {$out_slack ne "" && $out_slack < $launched} {
+                set launched $out_slack
+            }
+        }
+        if {$launched < $clock_skew_room} {
+            continue
+        }
+        set clock [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+        if {[llength $clock] != 1} {
+            continue
+        }
+        set leaf [get_full_name [get_nets -of_objects $clock]]
+        if {[string match skew_net_* $leaf]} {
+            continue
+        }
+        if {![dict exists $leaves $leaf] || [get_full_name $clock] ni [dict get $leaves $leaf]} {
+            dict lappend leaves $leaf [get_full_name $clock]
+        }
+    }
+    set index 0
+    dict for {leaf pins} $leaves {
+        insert_buffer -buffer_cell $clock_skew_buffer -net $leaf -load_pins [get_pins $pins] \
+            -buffer_name skew_${round}_$index -net_name skew_net_${round}_$index
+        incr index
+    }
+    set registers [llength [join [dict values $leaves]]]
+    puts "route repair: $index skew buffers before $registers register clock pins"
+}
+
+proc repair_round {round} {
+    global npc_padded_cells route_setup_margin route_hold_margin route_slew_margin
+    global routing_layers reports
+    set block [ord::get_db_block]
+    set standing [dict create]
+    foreach inst [$block getInsts] {
+        dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set wiring [dict create]
+    foreach net [$block getNets] {
+        dict set wiring [$net getName] [net_terms $net]
+    }
+
+    global_route -start_incremental
+    sharpen_clock
+    delay_captures $round
+    repair_design -slew_margin $route_slew_margin
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $route_hold_margin
+
+    set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $standing $name] && [lindex [dict get $standing $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set_placement_padding -masters $npc_padded_cells -left 0 -right 0
+
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $standing $name]} {
+            incr added
+        } elseif {[lindex [dict get $standing $name] 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        }
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set changed [expr {![dict exists $wiring $name] || [dict get $wiring $name] ne [net_terms $net]}]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set was [expr {[dict exists $standing [$inst getName]] ? [dict get $standing [$inst getName]] : {}}]
+            if {$was eq "" || [lindex $was 1] ne [$inst getLocation]} {
+                set changed 1
+            }
+        }
+        if {$changed && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "route repair: round $round, $added cells added, $resized resized, wires taken off $rerouted nets"
+    global_route -end_incremental
+    lassign [split $routing_layers -] bottom_layer top_layer
+    detailed_route -output_drc $reports/5_3_repair.drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+}
+
+remove_fillers
+set last [misses]
+puts "route repair: before, [join $last {, }] (slew pins, load pins, setup WNS, hold WNS)"
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    repair_round $round
+    extract_corners 5_3_repair
+    set now [misses]
+    puts "route repair: after round $round, [join $now {, }] (slew pins, load pins, setup WNS, hold WNS)"
+    lassign $now slews loads setup hold
+    if {($slews == 0 && $loads == 0 && $setup >= 0 && $hold >= 0) || $now eq $last} {
+        break
+    }
+    set last $now
+}
+check_antennas -report_file $reports/5_3_repair.antenna.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage 5_3_repair
+extract_corners 5_3_repair
+report_stage 5_3_repair
