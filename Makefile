@@ -84,7 +84,7 @@ $(BUILD)/%/5_2_route.sum: $(BUILD)/%/5_1_grt.odb $(FLOW_COMMON) flow/lib/detail_
 $(BUILD)/%/5_3_repair.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/route_repair.tcl \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
-$(BUILD)/%/6_final.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/lib/finish.tcl \
+$(BUILD)/%/6_final.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/lib/finish.tcl $$(LAYOUT_HOOKS) \
 		flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/gds.sum: $(BUILD)/%/6_final.def scripts/gds_merge.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE

@@ -3,6 +3,18 @@ source flow/lib/reports.tcl
 load_stage 5_3_repair 1
 set block [ord::get_db_block]
 
+# The tool layer gives route_between, wiring_faults and routed_repair.
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+    error "finish: no layout hooks (LAYOUT_HOOKS) to route, check and repair with"
+}
+source $::env(LAYOUT_HOOKS)
+
+# A level that repairs its routed layout also gets the layout tool's own repair of a
+# routed design, on the saved database of the repair stage.
+if {[info exists route_repair] && $route_repair} {
+    routed_repair [dict get $rc_rules slow]
+}
+
 # antennas left by the router
 set antennas [check_antennas -report_file $reports/6_final.antenna_routed.rpt]
 if {$antennas > 0} {
@@ -26,7 +38,7 @@ if {$antennas > 0} {
     global_route -start_incremental
     foreach name $names {
         set net [$block findNet $name]
-        set_net_routing -layers $bottom_layer-[$below getName] [get_nets $name]
+        route_between $name $bottom_layer [$below getName]
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
@@ -43,7 +55,7 @@ global_connect
 check_placement
 
 # final checks on the routed wires
-set faults [check_wiring]
+set faults [wiring_faults]
 set antennas [check_antennas -report_file $reports/6_final.antenna.rpt]
 drt::check_drc -output_file $reports/6_final.drc.rpt
 if {$faults > 0 || $antennas > 0 || [file size $reports/6_final.drc.rpt] > 0} {
