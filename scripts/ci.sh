@@ -97,10 +97,11 @@ step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/5_3
 step scan_top python3 tests/scan_check.py pdu_top --netlist build/pdu_top/5_3_repair.v --partition-netlist build/pdu_quad/6_final.v
 step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
 step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
-step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
 
-# both levels timed flat, and the partition's budgets in its four placements
+# the top's final stage, whose routed repair ends the flow, then the flow's figures and
+# both levels timed flat, with the partition's budgets in its four placements
 step flow_final make NUM_THREADS="$threads" pdu_top-final
+step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
 own_step flat_timing make NUM_THREADS="$threads" flat-timing
 own_step budgets_pdu_quad make NUM_THREADS="$threads" budgets
 
