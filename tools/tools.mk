@@ -69,13 +69,13 @@ EQUIVALENCE_JOB_pdu_quad = "golden_x: free" "budget_wall_s: 1200"
 # row counter never reaches, and that x may take any value.
 EQUIVALENCE_JOB_pdu_top = "golden_x: dont_care" "control_rule: off" "budget_wall_s: 300"
 
-$(BUILD)/%/equiv.done: $(BUILD)/%/5_3_repair.odb $(SRAM_VIEW)
+$(BUILD)/%/equiv.done: $(BUILD)/%/6_final.odb $(SRAM_VIEW)
 	@rm -rf $(BUILD)/$*/equiv && mkdir -p $(BUILD)/$*/equiv/in
 	@$(call timed,$*,equiv_reference,$(SYNTHESIS) ref --top $* --lib $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
 		--lib $(SRAM_VIEW) --blackbox sky130_sram_2kbyte_1rw1r_32x512_8 $(addprefix --blackbox ,$(BLACKBOXES_$*)) \
 		--remove-port scan_out --findings $(BUILD)/$*/equiv/in/findings.txt -o $(BUILD)/$*/equiv/in/ref.v $(RTL_$*))
 	@sed -e '/^ *scan_out,$$/d' -e 's/^\( *\)output \(\[[0-9]*:0\]\) scan_out;/\1wire \2 scan_out_unused;/' \
-		-e 's/(scan_out\[/(scan_out_unused[/' $(BUILD)/$*/5_3_repair.v > $(BUILD)/$*/equiv/in/net.v
+		-e 's/(scan_out\[/(scan_out_unused[/' $(BUILD)/$*/6_final.v > $(BUILD)/$*/equiv/in/net.v
 	@cp -r $(BUILD)/$*/synth_stages $(BUILD)/$*/equiv/in/stages
 	@for stage in $(BUILD)/$*/equiv/in/stages/*.v; do cat $(BUILD)/$*/equiv/in/ref.v.boxes >> $$stage; done
 	@printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
