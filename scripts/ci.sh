@@ -88,20 +88,21 @@ background function_quad signoff run signoff/pdu_quad.toml --only lock,design,be
 step flow_quad make NUM_THREADS="$threads" pdu_quad-repair pdu_quad-abstract
 step flow_top make NUM_THREADS="$threads" pdu_top-repair
 
-# constraints and taps on the placed layouts, the floorplan targets, scan chains and equivalence
+# constraints and taps on the placed layouts and the floorplan targets
 step early_quad signoff run signoff/pdu_quad.toml --early build/pdu_quad/3_place.def -j "$threads" --out build/signoff/ci_quad_early
 step early_top signoff run signoff/pdu_top.toml --early build/pdu_top/3_place.def -j "$threads" --out build/signoff/ci_top_early
 own_step floorplan_pdu_quad python3 scripts/check_floorplan.py pdu_quad --def build/pdu_quad/3_place.def
 own_step floorplan_pdu_top python3 scripts/check_floorplan.py pdu_top --def build/pdu_top/3_place.def
-step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/5_3_repair.v
-step scan_top python3 tests/scan_check.py pdu_top --netlist build/pdu_top/5_3_repair.v --partition-netlist build/pdu_quad/6_final.v
-step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
-step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
 
-# the top's final stage, whose routed repair ends the flow, then the flow's figures and
-# both levels timed flat, with the partition's budgets in its four placements
+# the top's final stage, whose routed repair ends the flow; then the flow's figures,
+# scan chains and equivalence on the final netlists, and both levels timed flat, with
+# the partition's budgets in its four placements
 step flow_final make NUM_THREADS="$threads" pdu_top-final
 step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
+step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/6_final.v
+step scan_top python3 tests/scan_check.py pdu_top --netlist build/pdu_top/6_final.v --partition-netlist build/pdu_quad/6_final.v
+step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
+step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
 own_step flat_timing make NUM_THREADS="$threads" flat-timing
 own_step budgets_pdu_quad make NUM_THREADS="$threads" budgets
 
