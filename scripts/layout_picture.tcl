@@ -9,7 +9,7 @@ read_lef $build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 if {$level eq "pdu_top"} {
     read_lef $build/pdu_quad/pdu_quad.lef
 }
-read_def $build/$level/5_3_repair.def
+read_def $build/$level/6_final.def
 
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
