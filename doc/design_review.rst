@@ -73,7 +73,8 @@ The counterexamples of the protocol models are not listed as findings, because e
      - With the die set by the macros, top utilization over all free area was about 20%, so 55% could not be the starting point.
      - serious
      - Top utilization is measured over the placeable area, and routing-only channels are placement blockages.
-     - the floorplan check script's utilization figure at each placement, and the first top placement
+       The strips first held rows only beside their SRAMs, sized for 55%, which repair filled to 93.7%; since run top-strips they are rows over their whole height, and the top places at about 36%.
+     - the floorplan check script's utilization figure at each placement, the first top placement, and run top-strips
    * - R9
      - A bin has one write port, and events for one bin that cross a word boundary in one cycle needed two writes.
        NW with 110 events and SW with 90 took 120 cycles against 110.

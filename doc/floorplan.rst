@@ -529,8 +529,19 @@ database, timed on its extracted wires, in up to six rounds:
 * the new wires are extracted and timed, and a further round follows while any slew,
   load, setup or hold miss is left and the round before changed the figures.
 
-The partition met timing and its limits when routed, so it passes this stage
-unchanged.
+The final stage then opens, at the top only, with the router's own repair of a routed
+design on the stage's saved database (named in ``tools/``, with its cures against
+switching neighbours, which no limit asks for, turned off and its antenna repair left
+to the final stage's routing below met5). On run top-strips it took setup from -0.107
+to +0.028 ns as the flow reads it.
+
+The flow times the port paths against the mean clock arrival of its own session, and
+sign-off against its own, which came out 0.16 ns later on the same layout; an input
+path that the flow reads at +0.028 ns, ``scan_in[11]`` to ``u_quad_sw/scan_in[3]``,
+read -0.072 ns at sign-off.
+
+The partition met timing and its limits when routed, so it passes the repair stage
+unchanged and its final stage runs no repair.
 
 Top finishing
 -------------

@@ -232,7 +232,7 @@ The Liberty views of the partition are written from its constraints without inpu
 Measured figures
 ================
 
-The partition figures come from its sign-off run at commit add319f, the top figures from the top's build and first whole sign-off run at the same commit (runs top-freeze and top-first-signoff).
+Both levels' figures come from the build and whole sign-off runs of ``make signoff`` at commit 3e7fba9 (run top-strips).
 Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::
@@ -243,31 +243,31 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - measured
    * - cells per partition
      - about 21,000 (estimate)
-     - 8,645 after synthesis, 9,787 after routing
+     - 8,645 after synthesis, 9,750 placed after routing
    * - cells at the top
      - about 20,000 (estimate)
-     - 22,207 after synthesis, 48,278 after routing (buffers and taps included)
+     - 22,442 after synthesis, 46,045 placed after routing (buffers included, taps and fillers not)
    * - outline area
      - at most 7 mm2, about 6.3 mm2 estimated
      - 6.45 mm2 (2745.74 x 2348.56 um)
    * - ``core_clk`` insertion delay at the partition registers, partition alone
      -
-     - 1.97 ns (ss), 0.71 ns (ff)
+     - 2.08 ns (ss), 0.76 ns (ff)
    * - ``core_clk`` insertion delay at the registers, flat
      -
-     - top 4.98 ns (ss) and 1.80 ns (ff), partitions 4.56 to 4.65 ns (ss) and 1.67 to 1.70 ns (ff)
+     - top 4.79 ns (ss) and 1.73 ns (ff), partitions 4.42 to 4.50 ns (ss) and 1.61 to 1.64 ns (ff), means over the registers
    * - ``ring_clk`` insertion delay
      -
-     - 0.99 ns (ss), 0.37 ns (ff)
+     - 0.72 ns (ss), 0.28 ns (ff)
    * - port-register skew per interface
      - the sign-off limit
-     - partition 0.064 ns; the top passes its clocks check for port registers
+     - partition 0.091 ns, top 0.391 ns; both pass their clocks check for port registers
    * - setup and hold slack, both modes
      - 0 ns or more
-     - partition setup 0.535 ns, hold 0.093 ns (sign-off, all corners and modes); top setup -1.127 ns (func, ss), hold 0.081 ns
+     - partition setup 0.455 ns, hold 0.098 ns (sign-off, all corners and modes); top setup -0.072 ns (func, ss, one endpoint), hold 0.074 ns
    * - static IR drop, partition and top
      - 1.0% and 2.0%
-     - both pass sign-off's IR check (partition 3.76 mW, top 157.7 mW)
+     - both pass sign-off's IR check (partition 3.80 mW and 0.02%, top 173.6 mW and 0.38%)
    * - scan chain lengths
      -
-     - partition 710 and 711 flops; top core chains 1434 and 1435, ring chain 141
+     - partition 710 and 711 flops; top core chains 1473 and 1474, ring chain 141

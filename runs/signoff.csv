@@ -19,16 +19,16 @@ pdu_top,bench_dense_round_cycles,100
 pdu_top,bench_round_cycles,103
 pdu_top,bench_slow_round_cycles,139
 pdu_top,bench_split_round_cycles,100
-pdu_top,cell_area_um2,494637
-pdu_top,core_area_um2,5.98966e+06
+pdu_top,cell_area_um2,497324
+pdu_top,core_area_um2,6.29135e+06
 pdu_top,die_area_um2,6.44854e+06
 pdu_top,excepted_endpoints,176
 pdu_top,exceptions,14
-pdu_top,hold_slack_ns,0.053414
+pdu_top,hold_slack_ns,0.074416
 pdu_top,max_delays_ns,9
 pdu_top,period_ns,9.09
 pdu_top,power_mw,173.41
-pdu_top,setup_slack_ns,-1.68528
+pdu_top,setup_slack_ns,-0.072446
 pdu_top,synth_cells,22207
 pdu_top,timed_endpoints,32469
-pdu_top,wire_length_um,5.16197e+06
+pdu_top,wire_length_um,4.05347e+06

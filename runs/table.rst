@@ -38,8 +38,23 @@ top-reorder      pdu_top     cts      -0.019      -0.07        +0.100       n/a 
 top-reorder      pdu_top     grt      -1.797      -35.11       +0.059       not read    n/a    n/a           19d4347
 top-reorder      pdu_top     route    -1.406      -50.66       +0.043       n/a         n/a    n/a           19d4347
 top-reorder      pdu_top     final    -1.408      -50.62       +0.043       n/a         0      494,637       19d4347
+top-strips-a     pdu_top     place    +0.125      0            +0.036       n/a         n/a    n/a           trial
+top-strips-a     pdu_top     cts      -0.023      -0.03        +0.100       n/a         n/a    n/a           trial
+top-strips-a     pdu_top     grt      -0.326      -15.39       +0.105       not read    n/a    n/a           trial
+top-strips-n     pdu_top     place    +0.094      0            +0.044       n/a         n/a    n/a           trial
+top-strips-n     pdu_top     cts      -0.238      -4.87        +0.100       n/a         n/a    n/a           trial
+top-strips-n     pdu_top     grt      -0.662      -16.41       +0.103       not read    n/a    n/a           trial
+top-strips-n     pdu_top     route    -1.264      -41.90       +0.095       n/a         n/a    n/a           trial
+top-strips-f     pdu_top     place    -1.065      -286.41      +0.022       n/a         n/a    n/a           trial
+top-strips       pdu_top     place    +0.125      0            +0.036       n/a         n/a    n/a           eef670b
+top-strips       pdu_top     cts      -0.023      -0.03        +0.100       n/a         n/a    n/a           eef670b
+top-strips       pdu_top     grt      -0.332      -8.67        +0.101       not read    n/a    n/a           eef670b
+top-strips       pdu_top     route    -0.251      -5.74        +0.093       n/a         0      n/a           eef670b
+top-strips       pdu_top     repair   -0.107      -0.48        +0.075       n/a         0      n/a           eef670b
+top-strips       pdu_top     final    +0.028      0            +0.075       n/a         0      497,324       3f77e67
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
 
-Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f.
+Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f, and, for the runs named top-strips-*, from the floorplan trials of ``runs/top-strips.rst`` on the netlist of 727d2af (a: rows over every strip; n: the north strip in its old rows, 7 threads; f: with a region for the reorder).
+Run top-strips is at 8 threads; its stages up to the repair stage are those of commit eef670b, and its final stage, with the router's routed repair, that of 3f77e67.

@@ -1,0 +1,99 @@
+==========================================
+Top: rows over the strips, routed repair
+==========================================
+
+Runs top-strips-a to top-strips of the run table, all on the top's netlist of commit 727d2af (the synthesis of run top-reorder, which none of them changed) and the partition of that build, at 8 threads unless a row says otherwise.
+Setup slack is at the slow corner as the flow reads it.
+
+What the routed top of run top-reorder showed
+==============================================
+
+* Utilization: timing repair filled the strips' rows to 93.7% of the placeable area (44,615 cells against 22,442 from synthesis; 18,908 of them setup repair's buffers).
+* Spread: placement put part of the merge strip's logic into the read and south strips, across the upper SRAM row.
+  The register ``u_bin_writer4.pointer[0]`` stood at (22.5, 92.5) um in the south strip; the net from the inverter at (137, 582) in the read strip to the chip select of ``u_bin4`` took 3,300 um of wire round the SRAM row for 566 um of height, and its last driver took 1.91 ns.
+* The clock tree followed the registers there: a leaf in the read strip fed registers in the south strip through 1,962 um of wire.
+
+Runs
+====
+
+==================  =====================================================================  ==============================================
+run                 change                                                                 result
+==================  =====================================================================  ==============================================
+top-strips-a        rows over the whole height of every strip (trial)                      place +0.125, cts -0.023, grt -0.326 / -15.39
+top-strips-north    as a, but the north strip only in its old rows (trial, 7 threads)      grt -0.662 / -16.41, route -1.264 / -41.90
+top-strips-fence    as north, with the reorder's registers in a region at the east ends    place -1.065 / -286.41 (legalization moved cells
+                    of the read and south strips (trial)                                   up to 1,430 um)
+top-strips          as a, with slew and load repaired on the global routes, and the       grt -0.332 / -8.67, route -0.251 / -5.74,
+                    routed repair stage (commit eef670b)                                   repair -0.107 / -0.48, no slew miss
+==================  =====================================================================  ==============================================
+
+Top-strips-a placed the same netlist at 36.4% of the larger placeable area (check limit 70%) and kept the logic beside its SRAMs: the SRAM chip-select path and the tracker's crossing paths left the worst list.
+Keeping the north strip to its old rows moved the merge network's streams and the reorder's local skids elsewhere, and made global routing worse (-0.662 against -0.326), so it was not kept.
+A region for the reorder's registers kept them in place, but the dispatcher then moved into the merge strip and legalization moved cells up to 1.43 mm, so it was not kept either.
+
+A run in which the partition went through the new stage as well (its repair added 149 buffers and changed its timing views slightly) synthesized the top anew from those views, and the same floorplan then gave -1.171 ns at global routing and -1.201 ns after routing, with the reorder's dirty-bit lookups spread over the merge strip.
+The partition therefore passes the stage unchanged, and its views stay those of its sign-off.
+
+Routed repair
+=============
+
+The stage's rounds on run top-strips (``logs/repair.log``), as slew pins, load pins, setup WNS and hold WNS over both corners:
+
+=================  ===========  ==========  ===========  ==========
+step               slew pins    load pins   setup (ns)   hold (ns)
+=================  ===========  ==========  ===========  ==========
+routed             88           0           -0.251       +0.093
+round 1            25           0           -0.292       +0.077
+round 2            9            0           -0.150       +0.075
+round 3            0            0           -0.106       +0.075
+=================  ===========  ==========  ===========  ==========
+
+Round 1 made seven slow clock drivers stronger and put 53 clock buffers before 82 late capture registers.
+The misses left were the return port's data into the reorder's landing registers (``e_cor_data[20]`` to ``landing_rows``, whose clock arrives 0.64 ns before the mean), and ``scan_in[11]`` to the south-west partition's ``scan_in[3]``, a wire of about 2.6 mm round the block.
+
+``signoff run --only slack,electrical,clocks`` on earlier states of the stage (build of the trials):
+
+=====================================  ==================================  ============================  ==================================
+stage state                            setup at ss, func                   slew at ss                    clock-pin slew at tt
+=====================================  ==================================  ============================  ==================================
+one round, no clock or slew margin     -0.105 ns, 20 endpoints, 0.75 ns    47 pins, worst 0.759 ns       152.12 ps on 8 pins (limit 150)
+three rounds, stronger leaf drivers    -0.080 ns, 4 endpoints, 0.12 ns     8 pins, worst 0.508 ns        pass
+=====================================  ==================================  ============================  ==================================
+
+Sign-off's extraction read up to 8 ps more slew on repaired nets than the flow's, hence the 5% slew margin of the stage.
+The worst path of the second line was ``scan_in[11]`` into the south-west partition: the locked port budget of 4.5 ns and the partition's view leave 2.27 ns for the wire, which took 2.35 ns.
+
+The router's own repair in the final stage
+==========================================
+
+The router's repair of a routed design (named in ``tools/``) was first called at the end of the repair stage, after its own rounds: it undid its only round there.
+Called on the stage's saved database, as the final stage now does, it kept one round (setup -0.107 to +0.028 ns as the flow reads it, hold +0.075 ns).
+With its own antenna repair, two nets into address pins of the reorder SRAM were left breaking the antenna rule, which the final stage's routing below met5 cleared once that repair was left out; with a setup margin of 0.15 ns and rounds for any gain it gained nothing and left seven such nets, so neither was kept.
+
+The flow reads ``scan_in[11]`` to ``u_quad_sw/scan_in[3]`` at +0.028 ns and sign-off at -0.072 ns.
+Sign-off counts the port budget from ``u_reorder_logic.u_return.head_address[1]``, whose clock arrives at 5.188 ns, and the flow from a register at 5.027 ns; reading the constraints again on extracted wires, as sign-off does, moved the flow's reference by nothing and was not kept.
+The wire takes 2.35 ns: four inverters that placement left near the port (0.55 ns) and three ``buf_16`` repeaters of about 0.4 ns each, by way of the north strip and the west channel.
+
+Whole sign-off
+==============
+
+``make signoff`` at commit 3e7fba9 (8 threads; layouts of run top-strips, with the final stage of 3f77e67), excerpts in ``runs/excerpts/``.
+A whole run at eef670b, before the router's repair in the final stage, gave the same verdicts and the same setup miss (-0.072 ns on the same endpoint); flat timing then read -0.124 ns on six endpoints.
+
+Partition: SIGNOFF PASS, 28 checks, as before (setup +0.455 ns, hold +0.098 ns, 3.80 mW, mutants 96.7% / 95%).
+
+Top: 29 checks passed; record failed on the three figures that the layout moved (core area, setup slack, wire length), which were renewed with ``signoff run --only slack,placement,parasitics --record`` and ``--only routing --record`` on the same build; slack is open.
+
+* slack: setup -0.072 ns at ss in func on one of 14,698 endpoints (``scan_in[11]`` to ``u_quad_sw/scan_in[3]``, above); every other endpoint meets.
+  Setup per corner, func / shift, ns: ss -0.072 / +4.142, tt +1.204 / +6.589, ff +1.898 / +7.618.
+  Hold, both modes: ss +0.313, tt +0.151, ff +0.074.
+* electrical and clocks pass (clock-pin slew 121.7 ps at tt, limit 150; skew 0.667 ns, port skew 0.391 ns).
+* power 173.6 mW (126.2 mW of it in the SRAMs), static IR drop 0.38% (6.8 mV), DRC 0, router violations 0, wire 4.05 m (was 5.16 m).
+* mutants 93.3% / 100%, lines 99.4%, branches 99.1%, with the same two survivors as before.
+
+Project checks of the same run:
+
+* Flat timing: func slow setup -0.019 ns on three ``e_job_data`` outputs (TNS -0.035 ns), where the partitions' registers, whose clock arrives about 0.3 ns before the top's own, pull the mean arrival earlier; hold +0.050 ns at the fast corner; shift +4.038 ns.
+* Partition budgets in the four placements: 183 pin figures over (was 250), worst ``u_quad_sw/scan_out[3]`` 7.20 ns against 3.0 ns.
+* Clock insertion at ss: top registers 4.54 to 5.21 ns (mean 4.79), partition registers 4.36 to 4.57 ns, SRAM clock pins 4.57 to 4.96 ns; skew over all 17,261 register pins 0.847 ns (was 1.233 ns). At ff 1.58 to 1.86 ns, skew 0.277 ns.
+* Scan shift on the final netlists of both levels, latency (9 cycles, bound 11) and the four-state check pass; equivalence of both final netlists with the RTL passes.

@@ -8,46 +8,52 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-signoff-2 (commit 6e17f01, layout of 49cdb71), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-strips (commit 3e7fba9), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit 6e17f01 in the build of `make signoff` (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
+The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit 3e7fba9 in the build of `make signoff` (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
 The top `pdu_top`, and so the design, is **not signed off**.
-Its whole sign-off run on the same build gave SIGNOFF OPEN: 28 checks passed, and setup timing, slew and the clock-pin slew of ten registers are open, each on its row of `signoff/pending` (`runs/top-signoff-2.rst`; excerpt in `runs/excerpts/pdu_top-signoff.txt`).
-The layouts of that run are those of commit 49cdb71 (run top-reorder): later commits changed only testbench runs, records, documents and the flat-timing target's verdict.
+Its whole sign-off run on the same build passed 29 checks; setup timing is open on one of 14,698 endpoints, by 0.072 ns (`scan_in[11]` into the south-west partition's `scan_in[3]`, in the functional mode), and the record check failed only on the three figures that the new layout moved, which were then renewed with `--record` (`runs/top-strips.rst`; excerpt in `runs/excerpts/pdu_top-signoff.txt`).
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-signoff-2, 6e17f01) |
-| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-signoff-2) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (6e17f01) |
-| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (6e17f01) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (6e17f01) |
-| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (6e17f01) |
-| placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.016 ns | quad-place-fix, top-reorder |
-| top setup, slow corner, func | >= 0 ns | -1.685 ns | top-signoff-2 (6e17f01) |
-| top hold, fast corner | >= 0 ns | +0.053 ns | top-signoff-2 (6e17f01) |
-| top static IR drop (share 2.0%), DRC, routing | pass | pass, 0.39%, 173.4 mW; DRC pass; 0 violations | top-signoff-2 (6e17f01) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -1.408 / -0.006 ns | top-signoff-2 (6e17f01) |
-| partition port budgets in all four placements | within budget | 250 pin figures over | top-signoff-2 (6e17f01) |
+| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-strips, 3e7fba9) |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-strips) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (3e7fba9) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (3e7fba9) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (3e7fba9) |
+| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (3e7fba9) |
+| placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
+| top setup, slow corner, func | >= 0 ns | -0.072 ns on one endpoint (flow: +0.028 ns) | top-strips (3e7fba9) |
+| top hold, fast corner | >= 0 ns | +0.074 ns | top-strips (3e7fba9) |
+| top slew, load, clock-pin slew | sign-off limits | pass (clock-pin slew 121.7 ps at tt) | top-strips (3e7fba9) |
+| top static IR drop (share 2.0%), DRC, routing | pass | pass, 0.38%, 173.6 mW; DRC pass; 0 violations | top-strips (3e7fba9) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.019 / +0.050 ns | top-strips (3e7fba9) |
+| partition port budgets in all four placements | within budget | 183 pin figures over | top-strips (3e7fba9) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-signoff-2 (6e17f01) |
-| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-signoff-2 |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-strips (3e7fba9) |
+| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-strips |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
-| top utilization | 55% at the start | 55.6% at the floorplan, 93.7% after placement (check limit 70%) | top-reorder |
+| top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, placed timing at both levels within the specification's 5% of the period, and at the top: equivalence with the RTL, LVS with the partition inside, the levels check, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, and at the top: equivalence with the RTL, LVS with the partition inside, the levels check, slew, load and clock-pin slew, hold, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
 
-Open, each in `signoff/pending` with its figure: the top's routed setup timing, whose worst paths now come from the routed clock tree (its trunks run round the partitions and SRAM rows, which the tree's estimate does not see, and some launching leaves arrive up to 1.2 ns after their capture registers); slew on the top's long wires, which is not repaired after global routing; the clock-pin slew of ten registers that the tree stage's setup repair moved away from their leaf buffer; the top's utilization after placement; flat timing (setup as at the top, and one input path 6 ps short of hold at the fast corner); and the partition port budgets seen from the top.
-`runs/top-placed-timing.rst` records the RTL changes that brought placed timing within the target and the flow trial that was not kept; the clock-edge cause given in `runs/top-timing-trial.rst` was found wrong and is corrected there.
+Open, each in `signoff/pending` with its figure:
+
+* the top's setup timing on `scan_in[11]` into `u_quad_sw/scan_in[3]` (-0.072 ns at ss in the functional mode): the scan input port's locked budget of 4.5 ns leaves 2.27 ns for a wire of about 2.6 mm round the block, which takes 2.35 ns; the flow reads +0.028 ns on it, because its reference register for port budgets, chosen with both corners loaded, arrives 0.16 ns before sign-off's;
+* flat timing (-0.019 ns on three `e_job_data` outputs, whose budget counts from a mean clock arrival that the partitions' earlier registers pull down in the flat netlist);
+* the partition port budgets seen from the top (183 pin figures over, most of them scan pins that carry the top's locked 4.5 ns port budget and a wire round the block).
+
+The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
+`runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
 Two mutants of the top's draw survive with no port that can show them (a bin writer's third-lane term, and a partition's room term before its window fills); `runs/top-signoff-2.rst` gives the reasons.
 The late ECO on the partition (the hook neighbour of the cancel rule) has not started, so nothing of it is listed yet.
 The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
 
-RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um at 55.6% of the placeable area).
+RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um).
 Later RTL changes, each with its reason from a placed timing report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), and the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995).
 
 ## Building and testing
@@ -56,7 +62,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the partition against the model, the latency and four-state checks, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
+It runs the reference model's self-test, the partition against the model, the latency and four-state checks, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
 
 Other targets:
 
@@ -64,7 +70,7 @@ Other targets:
 |---|---|
 | `make pdu_quad-gds pdu_quad-abstract` | the partition's final layout, GDS and its views (LEF, Liberty per corner) |
 | `make pdu_top-route` | the top through detailed routing, the partition first |
-| `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, final, gds, equiv |
+| `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, repair, final, gds, equiv |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make signoff` | both levels to GDS, then the sign-off command at each level and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
