@@ -72,7 +72,7 @@ With its own antenna repair, two nets into address pins of the reorder SRAM were
 
 The flow reads ``scan_in[11]`` to ``u_quad_sw/scan_in[3]`` at +0.028 ns and sign-off at -0.072 ns.
 Sign-off counts the port budget from ``u_reorder_logic.u_return.head_address[1]``, whose clock arrives at 5.188 ns, and the flow from a register at 5.027 ns; reading the constraints again on extracted wires, as sign-off does, moved the flow's reference by nothing and was not kept.
-The wire takes 2.35 ns: four inverters that placement left near the port (0.55 ns) and three ``buf_16`` repeaters of about 0.4 ns each, by way of the north strip and the west channel.
+The wire takes 2.35 ns: six inverters in series that placement left within 300 um of the port (0.67 ns) and three ``buf_16`` repeaters of about 0.4 ns each, by way of the north strip and the west channel.
 A trial of the repair stage that also took out pairs of single-fanout inverters on every path under its setup margin (52 inverters in round 1, 88 in all) left the stage at -0.186 ns instead of -0.107 ns as the flow reads it, since slew repair then buffered the longer nets again more slowly, so it was not kept.
 
 Whole sign-off
