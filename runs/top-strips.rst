@@ -73,7 +73,7 @@ With its own antenna repair, two nets into address pins of the reorder SRAM were
 The flow reads ``scan_in[11]`` to ``u_quad_sw/scan_in[3]`` at +0.028 ns and sign-off at -0.072 ns.
 Sign-off counts the port budget from ``u_reorder_logic.u_return.head_address[1]``, whose clock arrives at 5.188 ns, and the flow from a register at 5.027 ns; reading the constraints again on extracted wires, as sign-off does, moved the flow's reference by nothing and was not kept.
 The wire takes 2.35 ns: six inverters in series that placement left within 300 um of the port (0.67 ns) and three ``buf_16`` repeaters of about 0.4 ns each, by way of the north strip and the west channel.
-A trial of the repair stage that also took out pairs of single-fanout inverters on every path under its setup margin (52 inverters in round 1, 88 in all) left the stage at -0.186 ns instead of -0.107 ns as the flow reads it, since slew repair then buffered the longer nets again more slowly, so it was not kept.
+A trial of the repair stage that also took out pairs of single-fanout inverters on every path under its setup margin (52 inverters in round 1, 88 in all) left the stage at -0.186 ns instead of -0.107 ns as the flow reads it, since slew repair then buffered the longer nets again more slowly, so it was not kept. The same removal limited to paths from input ports (14 inverters in all) took the stage to -0.084 ns and the final stage to -0.007 ns as the flow reads them, and sign-off's setup check then passed; but one net of that repair, into an SRAM pin, was routed again below met5 by the final stage for the antenna rule and broke the slew limit at two pins (0.563 ns against 0.5 at ss), so that trial was not kept either.
 
 Whole sign-off
 ==============
