@@ -31,6 +31,31 @@ proc misses {} {
         [format %.3f [sta::worst_slack -max]] [format %.3f [sta::worst_slack -min]]
 }
 
+# The tool layer gives route_between, which the antenna routing below needs.
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+    error "route repair: no layout hooks (LAYOUT_HOOKS) to route with"
+}
+source $::env(LAYOUT_HOOKS)
+
+# Nets that break the antenna rule as routed, all into SRAM pins that face the die
+# margin, where no row can take a diode, are routed again below the top layer within
+# the round, as the final stage would, so that the round's own slew repair sees the
+# longer and slower wires that result.
+proc antenna_nets {} {
+    global reports
+    set names {}
+    if {[check_antennas -report_file $reports/5_3_repair.antenna_round.rpt] > 0} {
+        set report [open $reports/5_3_repair.antenna_round.rpt]
+        foreach line [split [read $report] \n] {
+            if {[regexp {^Net: (\S+)} $line -> name]} {
+                lappend names $name
+            }
+        }
+        close $report
+    }
+    return $names
+}
+
 proc driver_of {pin} {
     set found {}
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -123,10 +148,80 @@ proc delay_captures {round} {
     puts "route repair: $index skew buffers before $registers register clock pins"
 }
 
+# Pairs of inverters in series, each driving the next alone, on the worst path from an
+# input port into an endpoint that misses the repair's setup margin, are taken out,
+# and the net before the pair takes the loads after it. Placement left such chains
+# behind input buffers (six inverters within 300 um of scan_in[11], 0.67 ns). Paths
+# between registers keep theirs: taken out there as well, they left the top 0.08 ns
+# worse after slew repair.
+proc inverter_pairs {} {
+    global route_setup_margin
+    set block [ord::get_db_block]
+    set pairs {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $route_setup_margin] {
+        set start [get_full_name [get_property $path startpoint]]
+        if {[llength [get_ports -quiet $start]] == 0} {
+            continue
+        }
+        set chain {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set name [get_full_name [get_cells -of_objects $pin]]
+            set inst [$block findInst $name]
+            set net NULL
+            if {$inst ne "NULL" && [regexp {__(clk)?inv_[0-9]+$} [[$inst getMaster] getName]]} {
+                set net [[$inst findITerm Y] getNet]
+            }
+            if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0
+                    && [$net getSigType] eq "SIGNAL"} {
+                lappend chain $name
+            } else {
+                set chain {}
+            }
+            if {[llength $chain] == 2} {
+                if {[lindex $chain 0] ni [join $pairs] && [lindex $chain 1] ni [join $pairs]} {
+                    lappend pairs $chain
+                }
+                set chain {}
+            }
+        }
+    }
+    set removed 0
+    foreach pair $pairs {
+        lassign [lmap name $pair {$block findInst $name}] first second
+        if {$first eq "NULL" || $second eq "NULL"} {
+            continue
+        }
+        set before [[$first findITerm A] getNet]
+        set between [[$first findITerm Y] getNet]
+        set after [[$second findITerm Y] getNet]
+        if {$before eq "NULL" || [[$second findITerm A] getNet] ne $between} {
+            continue
+        }
+        foreach term [$after getITerms] {
+            if {[$term getInst] ne $second} {
+                $term disconnect
+                $term connect $before
+            }
+        }
+        odb::dbInst_destroy $first
+        odb::dbInst_destroy $second
+        odb::dbNet_destroy $between
+        odb::dbNet_destroy $after
+        incr removed 2
+    }
+    puts "route repair: [expr {2 * [llength $pairs]}] inverters in pairs on late paths from inputs, $removed taken out"
+}
+
 proc repair_round {round} {
     global npc_padded_cells route_setup_margin route_hold_margin route_slew_margin
     global routing_layers reports
     set block [ord::get_db_block]
+    set antennas [antenna_nets]
     set standing [dict create]
     foreach inst [$block getInsts] {
         dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -139,6 +234,7 @@ proc repair_round {round} {
     global_route -start_incremental
     sharpen_clock
     delay_captures $round
+    inverter_pairs
     repair_design -slew_margin $route_slew_margin
     repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $route_hold_margin
@@ -185,7 +281,21 @@ proc repair_round {round} {
             incr rerouted
         }
     }
-    puts "route repair: round $round, $added cells added, $resized resized, wires taken off $rerouted nets"
+    lassign [split $routing_layers -] bottom_layer top_layer
+    set below [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+    set below [[[[ord::get_db] getTech] findRoutingLayer [expr {$below - 1}]] getName]
+    foreach name $antennas {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        route_between $name $bottom_layer $below
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "route repair: round $round, $added cells added, $resized resized, [llength $antennas] antenna nets below $top_layer, wires taken off $rerouted nets"
     global_route -end_incremental
     lassign [split $routing_layers -] bottom_layer top_layer
     detailed_route -output_drc $reports/5_3_repair.drc.rpt \
