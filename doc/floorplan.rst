@@ -520,6 +520,13 @@ database, timed on its extracted wires, in up to six rounds:
   gets its clock one buffer later (a ``clkbuf_4`` between its leaf net and its clock
   pin, shared by such registers of one leaf net, once only), which the hold repair
   then covers,
+* pairs of inverters in series, each driving the next alone, on the worst path from an
+  input port into an endpoint under the stage's setup margin are taken out (placement
+  left six within 300 um of ``scan_in[11]``, 0.67 ns); on paths between registers they
+  stay, since taking them out there too left the stage 0.08 ns worse,
+* nets that break the antenna rule as routed, all into SRAM pins that face the die
+  margin, are routed below met5 within the round, so that the next round's slew
+  repair sees their longer wires,
 * slew and load are repaired with 5% of the limit in hand, since sign-off's own
   extraction read up to 8 ps more on repaired nets, then setup with a margin of
   0.1 ns and hold without a margin, since the margin that placement keeps for routing
@@ -532,13 +539,14 @@ database, timed on its extracted wires, in up to six rounds:
 The final stage then opens, at the top only, with the router's own repair of a routed
 design on the stage's saved database (named in ``tools/``, with its cures against
 switching neighbours, which no limit asks for, turned off and its antenna repair left
-to the final stage's routing below met5). On run top-strips it took setup from -0.107
-to +0.028 ns as the flow reads it.
+to the final stage's routing below met5). On run top-strips-2 it took setup from -0.088
+to +0.024 ns as the flow reads it.
 
-The flow times the port paths against the mean clock arrival of its own session, and
-sign-off against its own, which came out 0.16 ns later on the same layout; an input
-path that the flow reads at +0.028 ns, ``scan_in[11]`` to ``u_quad_sw/scan_in[3]``,
-read -0.072 ns at sign-off.
+The flow times the port paths against a register at the mean clock arrival, chosen
+with both corners loaded, and sign-off against its own, chosen at each corner alone,
+which came out 0.16 ns later at the slow corner on the same layout. Before the
+inverter pairs were taken out, an input path that the flow read at +0.028 ns,
+``scan_in[11]`` to ``u_quad_sw/scan_in[3]``, read -0.072 ns at sign-off.
 
 The partition met timing and its limits when routed, so it passes the repair stage
 unchanged and its final stage runs no repair.

@@ -232,7 +232,7 @@ The Liberty views of the partition are written from its constraints without inpu
 Measured figures
 ================
 
-Both levels' figures come from the build and whole sign-off runs of ``make signoff`` at commit 3e7fba9 (run top-strips).
+Both levels' figures come from the build and whole sign-off runs of ``make signoff`` at commit 9688b1f (run top-strips-2).
 Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::
@@ -246,7 +246,7 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 8,645 after synthesis, 9,750 placed after routing
    * - cells at the top
      - about 20,000 (estimate)
-     - 22,442 after synthesis, 46,045 placed after routing (buffers included, taps and fillers not)
+     - 22,442 after synthesis, 46,029 placed after routing (buffers included, taps and fillers not)
    * - outline area
      - at most 7 mm2, about 6.3 mm2 estimated
      - 6.45 mm2 (2745.74 x 2348.56 um)
@@ -261,13 +261,13 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 0.72 ns (ss), 0.28 ns (ff)
    * - port-register skew per interface
      - the sign-off limit
-     - partition 0.091 ns, top 0.391 ns; both pass their clocks check for port registers
+     - partition 0.091 ns, top 0.390 ns; both pass their clocks check for port registers
    * - setup and hold slack, both modes
      - 0 ns or more
-     - partition setup 0.455 ns, hold 0.098 ns (sign-off, all corners and modes); top setup -0.072 ns (func, ss, one endpoint), hold 0.074 ns
+     - partition setup 0.455 ns, hold 0.098 ns (sign-off, all corners and modes); top setup 0.023 ns, hold 0.074 ns (sign-off, all corners and modes)
    * - static IR drop, partition and top
      - 1.0% and 2.0%
-     - both pass sign-off's IR check (partition 3.80 mW and 0.02%, top 173.6 mW and 0.38%)
+     - both pass sign-off's IR check (partition 3.80 mW and 0.02%, top 173.6 mW and 0.38%; the SRAMs' power is an estimate from their typical view)
    * - scan chain lengths
      -
      - partition 710 and 711 flops; top core chains 1473 and 1474, ring chain 141

@@ -52,9 +52,12 @@ top-strips       pdu_top     grt      -0.332      -8.67        +0.101       not 
 top-strips       pdu_top     route    -0.251      -5.74        +0.093       n/a         0      n/a           eef670b
 top-strips       pdu_top     repair   -0.107      -0.48        +0.075       n/a         0      n/a           eef670b
 top-strips       pdu_top     final    +0.028      0            +0.075       n/a         0      497,324       3f77e67
+top-strips-2     pdu_top     repair   -0.088      -0.46        +0.072       n/a         0      n/a           9688b1f
+top-strips-2     pdu_top     final    +0.024      0            +0.073       n/a         0      497,117       9688b1f
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
 
 Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f, and, for the runs named top-strips-*, from the floorplan trials of ``runs/top-strips.rst`` on the netlist of 727d2af (a: rows over every strip; n: the north strip in its old rows, 7 threads; f: with a region for the reorder).
 Run top-strips is at 8 threads; its stages up to the repair stage are those of commit eef670b, and its final stage, with the router's routed repair, that of 3f77e67.
+Run top-strips-2 repeats its repair and final stages with the repair stage of commit 9688b1f, on the same routed layout.

@@ -73,28 +73,32 @@ With its own antenna repair, two nets into address pins of the reorder SRAM were
 The flow reads ``scan_in[11]`` to ``u_quad_sw/scan_in[3]`` at +0.028 ns and sign-off at -0.072 ns.
 Sign-off counts the port budget from ``u_reorder_logic.u_return.head_address[1]``, whose clock arrives at 5.188 ns, and the flow from a register at 5.027 ns; reading the constraints again on extracted wires, as sign-off does, moved the flow's reference by nothing and was not kept.
 The wire takes 2.35 ns: six inverters in series that placement left within 300 um of the port (0.67 ns) and three ``buf_16`` repeaters of about 0.4 ns each, by way of the north strip and the west channel.
-A trial of the repair stage that also took out pairs of single-fanout inverters on every path under its setup margin (52 inverters in round 1, 88 in all) left the stage at -0.186 ns instead of -0.107 ns as the flow reads it, since slew repair then buffered the longer nets again more slowly, so it was not kept. The same removal limited to paths from input ports (14 inverters in all) took the stage to -0.084 ns and the final stage to -0.007 ns as the flow reads them, and sign-off's setup check then passed; but one net of that repair, into an SRAM pin, was routed again below met5 by the final stage for the antenna rule and broke the slew limit at two pins (0.563 ns against 0.5 at ss), so that trial was not kept either.
+A trial of the repair stage that also took out pairs of single-fanout inverters on every path under its setup margin (52 inverters in round 1, 88 in all) left the stage at -0.186 ns instead of -0.107 ns as the flow reads it, since slew repair then buffered the longer nets again more slowly, so it was not kept. The same removal limited to paths from input ports (14 inverters in all) took the stage to -0.084 ns and the final stage to -0.007 ns as the flow reads them, and sign-off's setup check then passed; but one net of that repair, into an SRAM pin, was routed again below met5 by the final stage for the antenna rule and broke the slew limit at two pins (0.563 ns against 0.5 at ss).
+
+Run top-strips-2 (commit 9688b1f) keeps the removal on paths from input ports and also routes the nets that break the antenna rule below met5 inside the stage's rounds, so that the next round's slew repair sees their longer wires.
+Its rounds: 88 slew pins and -0.251 ns after routing; 14 inverters and five antenna nets in round 1; -0.088 ns and no slew or load miss after round 4; +0.024 ns after the final stage, which routed two more nets below met5.
+``signoff run --only slack,electrical,clocks`` on it passed all three checks.
 
 Whole sign-off
 ==============
 
-``make signoff`` at commit 3e7fba9 (8 threads; layouts of run top-strips, with the final stage of 3f77e67), excerpts in ``runs/excerpts/``.
-A whole run at eef670b, before the router's repair in the final stage, gave the same verdicts and the same setup miss (-0.072 ns on the same endpoint); flat timing then read -0.124 ns on six endpoints.
+``make signoff`` at commit 9688b1f (8 threads; layouts of run top-strips-2), excerpts in ``runs/excerpts/``.
 
-Partition: SIGNOFF PASS, 28 checks, as before (setup +0.455 ns, hold +0.098 ns, 3.80 mW, mutants 96.7% / 95%).
+Partition: SIGNOFF PASS, 28 checks, as before (setup +0.455 ns, hold +0.098 ns, 3.80 mW, IR drop 0.02%, mutants 96.7% / 95%).
 
-Top: 29 checks passed; record failed on the three figures that the layout moved (core area, setup slack, wire length), which were renewed with ``signoff run --only slack,placement,parasitics --record`` and ``--only routing --record`` on the same build; slack is open.
+Top: SIGNOFF PASS, 31 checks, the record check included.
 
-* slack: setup -0.072 ns at ss in func on one of 14,698 endpoints (``scan_in[11]`` to ``u_quad_sw/scan_in[3]``, above); every other endpoint meets.
-  Setup per corner, func / shift, ns: ss -0.072 / +4.142, tt +1.204 / +6.589, ff +1.898 / +7.618.
-  Hold, both modes: ss +0.313, tt +0.151, ff +0.074.
-* electrical and clocks pass (clock-pin slew 121.7 ps at tt, limit 150; skew 0.667 ns, port skew 0.391 ns).
-* power 173.6 mW (126.2 mW of it in the SRAMs), static IR drop 0.38% (6.8 mV), DRC 0, router violations 0, wire 4.05 m (was 5.16 m).
+* slack: setup at ss +0.023 ns in func, +4.142 ns in shift; tt +1.189 / +6.589 ns; ff +1.903 / +7.618 ns.
+  Hold, both modes: ss +0.313, tt +0.151, ff +0.074 ns.
+* electrical and clocks: no slew or load miss; clock-pin slew 122.4 ps at tt (limit 150), skew 0.715 ns, port skew 0.390 ns.
+* power 173.6 mW (126.2 mW of it in the SRAMs, whose figures are estimates from their typical view), static IR drop 0.38% (6.8 mV), DRC 0, router violations 0, LVS with the partition inside, wire 4.05 m (was 5.16 m at run top-reorder).
 * mutants 93.3% / 100%, lines 99.4%, branches 99.1%, with the same two survivors as before.
 
 Project checks of the same run:
 
-* Flat timing: func slow setup -0.019 ns on three ``e_job_data`` outputs (TNS -0.035 ns), where the partitions' registers, whose clock arrives about 0.3 ns before the top's own, pull the mean arrival earlier; hold +0.050 ns at the fast corner; shift +4.038 ns.
-* Partition budgets in the four placements: 183 pin figures over (was 250), worst ``u_quad_sw/scan_out[3]`` 7.20 ns against 3.0 ns.
-* Clock insertion at ss: top registers 4.54 to 5.21 ns (mean 4.79), partition registers 4.36 to 4.57 ns, SRAM clock pins 4.57 to 4.96 ns; skew over all 17,261 register pins 0.847 ns (was 1.233 ns). At ff 1.58 to 1.86 ns, skew 0.277 ns.
-* Scan shift on the final netlists of both levels, latency (9 cycles, bound 11) and the four-state check pass; equivalence of both final netlists with the RTL passes.
+* Flat timing: func slow setup -0.062 ns on four ``e_job_data`` outputs (TNS -0.095 ns), where the partitions' registers, whose clock arrives about 0.3 ns before the top's own, pull the mean arrival earlier; hold +0.050 ns at the fast corner; shift +4.038 ns.
+* Partition budgets in the four placements: 183 pin figures over (250 at run top-reorder), worst ``u_quad_sw/scan_out[3]`` 7.20 ns against 3.0 ns.
+* Clock insertion at ss: top registers 4.54 to 5.27 ns (mean 4.79), partition registers 4.36 to 4.57 ns, SRAM clock pins 4.56 to 4.96 ns; skew over all 17,261 register pins 0.910 ns (1.233 ns at run top-reorder). At ff 1.58 to 1.88 ns, skew 0.295 ns.
+* Scan shift on the final netlists of both levels, latency (9 cycles, bound 11) and the four-state check pass.
+
+The whole run at 3e7fba9 (run top-strips, before the inverter pairs and the antenna routing in the rounds) had passed 29 checks with setup open by 0.072 ns on ``scan_in[11]`` into ``u_quad_sw/scan_in[3]``, and flat timing at -0.019 ns; its record figures were renewed on that build with ``signoff run --only slack,placement,parasitics --record`` and ``--only routing --record``.

@@ -8,44 +8,41 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-strips (commit 3e7fba9), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-strips-2 (commit 9688b1f), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The partition `pdu_quad` is signed off: `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS at commit 3e7fba9 in the build of `make signoff` (28 checks, the record check included; excerpt in `runs/excerpts/pdu_quad-signoff.txt`, figures in `runs/signoff.csv`).
-The top `pdu_top`, and so the design, is **not signed off**.
-Its whole sign-off run on the same build passed 29 checks; setup timing is open on one of 14,698 endpoints, by 0.072 ns (`scan_in[11]` into the south-west partition's `scan_in[3]`, in the functional mode), and the record check failed only on the three figures that the new layout moved, which were then renewed with `--record` (`runs/top-strips.rst`; excerpt in `runs/excerpts/pdu_top-signoff.txt`).
+Both levels are signed off: in the build of `make signoff` at commit 9688b1f, `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml`, with the partition inside, gave SIGNOFF PASS (31 checks), the record check included at both (`runs/top-strips.rst`; excerpts in `runs/excerpts/`, figures in `runs/signoff.csv`).
+Two of the project's own checks are open, flat timing and the partition budgets seen from the top, and the late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-strips, 3e7fba9) |
-| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-strips) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (3e7fba9) |
-| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (3e7fba9) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (3e7fba9) |
-| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (3e7fba9) |
+| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-strips-2, 9688b1f) |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-strips-2) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (9688b1f) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (9688b1f) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (9688b1f) |
+| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (9688b1f) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
-| top setup, slow corner, func | >= 0 ns | -0.072 ns on one endpoint (flow: +0.028 ns) | top-strips (3e7fba9) |
-| top hold, fast corner | >= 0 ns | +0.074 ns | top-strips (3e7fba9) |
-| top slew, load, clock-pin slew | sign-off limits | pass (clock-pin slew 121.7 ps at tt) | top-strips (3e7fba9) |
-| top static IR drop (share 2.0%), DRC, routing | pass | pass, 0.38%, 173.6 mW; DRC pass; 0 violations | top-strips (3e7fba9) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.019 / +0.050 ns | top-strips (3e7fba9) |
-| partition port budgets in all four placements | within budget | 183 pin figures over | top-strips (3e7fba9) |
+| top setup / hold, all corners, both modes | >= 0 ns | +0.023 / +0.074 ns | top sign-off (9688b1f) |
+| top slew, load, clock-pin slew | sign-off limits | pass (clock-pin slew 122.4 ps at tt) | top sign-off (9688b1f) |
+| top static IR drop (share 2.0%), DRC, LVS, routing | pass | pass, 0.38%, 173.6 mW (SRAM power estimated); DRC pass; LVS pass; 0 violations | top sign-off (9688b1f) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.062 / +0.050 ns | top-strips-2 (9688b1f) |
+| partition port budgets in all four placements | within budget | 183 pin figures over | top-strips-2 (9688b1f) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-strips (3e7fba9) |
-| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-strips |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-strips-2 (9688b1f) |
+| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-strips-2 |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
 | top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, the partition's sign-off, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, and at the top: equivalence with the RTL, LVS with the partition inside, the levels check, slew, load and clock-pin slew, hold, routing, antenna, macros, grid, power, IR drop, DRC and gate simulation.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, and the sign-off of both levels.
 
 Open, each in `signoff/pending` with its figure:
 
-* the top's setup timing on `scan_in[11]` into `u_quad_sw/scan_in[3]` (-0.072 ns at ss in the functional mode): the scan input port's locked budget of 4.5 ns leaves 2.27 ns for a wire of about 2.6 mm round the block, which takes 2.35 ns; the flow reads +0.028 ns on it, because its reference register for port budgets, chosen with both corners loaded, arrives 0.16 ns before sign-off's;
-* flat timing (-0.019 ns on three `e_job_data` outputs, whose budget counts from a mean clock arrival that the partitions' earlier registers pull down in the flat netlist);
-* the partition port budgets seen from the top (183 pin figures over, most of them scan pins that carry the top's locked 4.5 ns port budget and a wire round the block).
+* flat timing across both levels: -0.062 ns on four `e_job_data` outputs, whose budget counts from a mean clock arrival that the partitions' registers, clocked about 0.3 ns before the top's own, pull earlier in the flat netlist; at the top alone, as sign-off times it, these outputs meet;
+* the partition port budgets seen from the top: 183 pin figures over, most of them scan pins, which carry the top's locked 4.5 ns port budget and a wire round the block, and the events and corrections outputs and the rows and control inputs, which have long channel wires and logic at the top before its first register.
 
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
