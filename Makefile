@@ -23,7 +23,8 @@ EQUIV_CLOCKS_pdu_quad = 'core_clk'
 EQUIV_CLOCKS_pdu_top = 'core_clk', 'ring_clk'
 VIEWS_pdu_top = $(BUILD)/pdu_quad/pdu_quad_slow.lib
 PARTITION_VIEWS = $(BUILD)/pdu_quad/pdu_quad.lef $(BUILD)/pdu_quad/pdu_quad_slow.lib \
-	$(BUILD)/pdu_quad/pdu_quad_typical.lib $(BUILD)/pdu_quad/pdu_quad_fast.lib
+	$(BUILD)/pdu_quad/pdu_quad_typical.lib $(BUILD)/pdu_quad/pdu_quad_fast.lib \
+	$(BUILD)/pdu_quad/pdu_quad_slow.insertion
 BLOCK_VIEWS_pdu_top = $(PARTITION_VIEWS) $(SRAM_VIEW) $(SRAM_LEF_VIEW)
 
 .DEFAULT_GOAL := help
@@ -82,7 +83,7 @@ $(BUILD)/%/5_2_route.sum: $(BUILD)/%/5_1_grt.odb $(FLOW_COMMON) flow/lib/detail_
 		flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/5_3_repair.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/route_repair.tcl \
-		flow/lib/reports.tcl FORCE
+		$$(wildcard flow/$$*/balance.tcl) flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/6_final.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/lib/finish.tcl $$(LAYOUT_HOOKS) \
 		flow/lib/reports.tcl FORCE

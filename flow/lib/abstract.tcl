@@ -13,3 +13,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $results/$
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $results/$design.lef
 }
+
+# mean insertion delay of the block's registers, which the top's tree balances against
+set out [open $results/${design}_$corner.insertion w]
+puts $out [format %.6f [mean_register_arrival core_clk $corner]]
+close $out

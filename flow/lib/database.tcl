@@ -59,3 +59,30 @@ proc extract_corners {stage} {
         read_spef -corner $corner $results/$stage.$corner.spef
     }
 }
+
+# arrival of a clock's rising edge at a pin at one corner, midway between early and late
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.]+):(\[-0-9.]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin] at the $corner corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+# mean arrival over the level's own register clock pins, clock gates aside
+proc mean_register_arrival {clock corner} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        set total [expr {$total + [clock_arrival $pin $clock $corner]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "no register clocked by $clock"
+    }
+    expr {$total / $count}
+}

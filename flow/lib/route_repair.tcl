@@ -232,6 +232,9 @@ proc repair_round {round} {
     }
 
     global_route -start_incremental
+    if {$round == 1 && [info exists ::block_balance]} {
+        uplevel #0 [list source $::block_balance]
+    }
     sharpen_clock
     delay_captures $round
     inverter_pairs

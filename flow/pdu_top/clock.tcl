@@ -17,8 +17,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The partitions' views carry their own insertion delay at core_clk, which the tree
-# allows for, so their registers share one mean arrival with the top's.
+# The tree builder clocks the partitions' pins early by the insertion delay that it
+# reads from their views, on estimated wires. Routing then adds more to the top's own
+# branches, which the routed repair stage evens out.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size 24 -sink_clustering_max_diameter 60 -max_skew 0.25
 

@@ -119,6 +119,7 @@ set clock_pin_slew_slow 0.22
 set clock_net_slew_slow 0.4
 set clock_skew_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_skew_room 0.4
+set block_balance flow/pdu_top/balance.tcl
 set route_setup_margin 0.1
 set route_hold_margin 0.0
 set route_slew_margin 5
