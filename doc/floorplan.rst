@@ -96,12 +96,11 @@ Port budgets
 ------------
 
 The partition's port delays count from the mean clock arrival at its registers, as
-the top's do, so the insertion delay of either tree is not part of them. Every signal
-between the partition and the top passes a register on both sides, and the top's
-share is its clock-to-output time, a repeated wire of at most about 1.2 mm at the slow
-corner and its capture register. One set of delays holds for all four copies, because
-the pin plan keeps every copy's pins within one partition height and the channel of
-the strip that they serve.
+the top's do, so the insertion delay of either tree is not part of them. They were set
+before layout on the assumption that every signal between the partition and the top
+passes a register on both sides, so that the top's share is its clock-to-output time,
+a repeated wire of at most about 1.2 mm at the slow corner and its capture register,
+the same for all four copies.
 
 =============================================  =========  ==========  ==========
 Ports                                          Direction  -max (ns)   -min (ns)
@@ -122,7 +121,18 @@ every port in shift mode (40 ns)               both       12.0        0.0
 =============================================  =========  ==========  ==========
 
 ``syn_ready`` gets the larger outside share because the distributor combines the four
-readies before it advances, so most of that path lies at the top. In shift mode the
+readies before it advances, so most of that path lies at the top.
+
+The top does not keep to these delays (``make budgets`` on run top-balance: 205 pin
+figures over). The events and corrections pass logic at the top before its first
+register (the merge network's input buffers, the reorder's landing stage), which with
+the channel wires takes up to 5.8 ns for events and 6.3 ns for corrections. The scan
+pins carry the top's own 4.5 ns budget in functional mode and a wire to the north
+edge, up to 7.2 ns in all. The top is laid out against the partition's timing views,
+not against these delays, so nothing in its flow holds its share to them. Larger
+budgets on those ports, which the partition meets as it stands, mean laying out the
+partition and then the top again; the record ``runs/top-balance.rst`` gives the two
+attempts and why they were not kept. In shift mode the
 top's own scan ports have 10 ns outside, and the partition adds 2 ns for the top's
 wiring. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF, as at
 the top's ports.
@@ -492,10 +502,12 @@ Clock
 -----
 
 The tree is built from ``core_clk`` on the north edge by the tree builder, with a skew
-limit of 250 ps. The partitions' timing views carry their own insertion delay at
-``core_clk`` (``max_clock_tree_path``), which the builder takes into account, so the
-partitions' clock pins are reached that much earlier and their registers share one mean
-arrival with the top's. The SRAM clock pins leave their nets while the tree is built
+limit of 250 ps. The builder clocks the partitions' pins early by the insertion delay
+that it reads from their timing views, on estimated wires. Routing adds more delay to
+the top's own branches than to the short leaf nets of the partitions' pins, so that on
+run top-strips-2 the partitions' registers arrived 0.30 ns ahead of the top's mean at
+the slow corner (4.42 to 4.50 ns against 4.79 ns), and the spread over all registers
+was 0.91 ns. The routed repair stage therefore balances them (see below). The SRAM clock pins leave their nets while the tree is built
 and then join the register tree. A pin within 100 um of a leaf driver that clocks only
 ungated registers joins that leaf net, and a pin farther away gets a buffer of its own
 beside it, a copy of the nearest such leaf driver on that driver's input net, so that
@@ -520,6 +532,12 @@ database, timed on its extracted wires, in up to six rounds:
   gets its clock one buffer later (a ``clkbuf_4`` between its leaf net and its clock
   pin, shared by such registers of one leaf net, once only), which the hold repair
   then covers,
+* in the first round only, each partition's clock pin gets clock buffers
+  (``clkbuf_4``) in front of it, one at a time, until its registers, at the mean
+  insertion delay of the partition's own tree (written with its slow timing view),
+  arrive within half a buffer's delay of the mean of the top's registers, both read
+  at the slow corner on the extracted wires; on run top-balance each partition took
+  one buffer of about 0.25 ns,
 * pairs of inverters in series, each driving the next alone, on the worst path from an
   input port into an endpoint under the stage's setup margin are taken out (placement
   left six within 300 um of ``scan_in[11]``, 0.67 ns); on paths between registers they

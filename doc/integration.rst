@@ -111,6 +111,7 @@ The least delay outside is 0 ns on all partition ports.
 The partition's timing views are written without input drivers, because the top's nets drive its pins.
 
 The top's clock tree is balanced to the partition's insertion delay at its ``core_clk`` pin, so the partition registers and the top registers share one mean arrival.
+The partition's build writes the mean insertion delay of its registers with each timing view (``pdu_quad_slow.insertion``), and the top's routed repair stage sets the clock buffers in front of each partition's clock pin from it.
 Flat timing across both levels, with the extracted parasitics of each, checks the budgets together.
 The insertion delays are listed under Measured figures.
 
@@ -232,7 +233,7 @@ The Liberty views of the partition are written from its constraints without inpu
 Measured figures
 ================
 
-Both levels' figures come from the build and whole sign-off runs of ``make signoff`` at commit 9688b1f (run top-strips-2).
+Both levels' figures come from the build and whole sign-off runs of ``make signoff`` at commit 45be3a3 (run top-balance).
 Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::
@@ -246,7 +247,7 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 8,645 after synthesis, 9,750 placed after routing
    * - cells at the top
      - about 20,000 (estimate)
-     - 22,442 after synthesis, 46,029 placed after routing (buffers included, taps and fillers not)
+     - 22,442 after synthesis, 46,049 placed after routing (buffers included, taps and fillers not)
    * - outline area
      - at most 7 mm2, about 6.3 mm2 estimated
      - 6.45 mm2 (2745.74 x 2348.56 um)
@@ -255,19 +256,19 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 2.08 ns (ss), 0.76 ns (ff)
    * - ``core_clk`` insertion delay at the registers, flat
      -
-     - top 4.79 ns (ss) and 1.73 ns (ff), partitions 4.42 to 4.50 ns (ss) and 1.61 to 1.64 ns (ff), means over the registers
+     - top 4.79 ns (ss) and 1.73 ns (ff), partitions 4.76 to 4.79 ns (ss) and 1.72 to 1.73 ns (ff), means over the registers; spread over all registers 0.73 ns (ss) and 0.23 ns (ff)
    * - ``ring_clk`` insertion delay
      -
      - 0.72 ns (ss), 0.28 ns (ff)
    * - port-register skew per interface
      - the sign-off limit
-     - partition 0.091 ns, top 0.390 ns; both pass their clocks check for port registers
+     - partition 0.091 ns, top 0.389 ns; both pass their clocks check for port registers
    * - setup and hold slack, both modes
      - 0 ns or more
-     - partition setup 0.455 ns, hold 0.098 ns (sign-off, all corners and modes); top setup 0.023 ns, hold 0.074 ns (sign-off, all corners and modes)
+     - partition setup 0.455 ns, hold 0.098 ns (sign-off, all corners and modes); top setup 0.037 ns, hold 0.072 ns (sign-off, all corners and modes)
    * - static IR drop, partition and top
      - 1.0% and 2.0%
-     - both pass sign-off's IR check (partition 3.80 mW and 0.02%, top 173.6 mW and 0.38%; the SRAMs' power is an estimate from their typical view)
+     - both pass sign-off's IR check (partition 3.80 mW and 0.02%, top 173.7 mW and 0.38%; the SRAMs' power is an estimate from their typical view)
    * - scan chain lengths
      -
      - partition 710 and 711 flops; top core chains 1473 and 1474, ring chain 141

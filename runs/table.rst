@@ -54,6 +54,22 @@ top-strips       pdu_top     repair   -0.107      -0.48        +0.075       n/a 
 top-strips       pdu_top     final    +0.028      0            +0.075       n/a         0      497,324       3f77e67
 top-strips-2     pdu_top     repair   -0.088      -0.46        +0.072       n/a         0      n/a           9688b1f
 top-strips-2     pdu_top     final    +0.024      0            +0.073       n/a         0      497,117       9688b1f
+top-balance      pdu_top     repair   -0.082      -0.43        +0.072       n/a         0      n/a           45be3a3
+top-balance      pdu_top     final    +0.025      0            +0.072       n/a         0      497,274       45be3a3
+top-ports-cts    pdu_top     cts      +0.067      0            +0.101       n/a         n/a    n/a           trial
+top-ports-cts    pdu_top     grt      -0.591      -3.22        +0.100       not read    n/a    n/a           trial
+top-ports-cts    pdu_top     route    -0.238      -4.03        +0.086       n/a         0      n/a           trial
+top-ports-cts    pdu_top     repair   -0.388      -0.96        +0.105       n/a         0      n/a           trial
+top-ports-cts    pdu_top     final    -0.389      -1.14        +0.105       n/a         0      n/a           trial
+top-budgets-1    pdu_quad    final    +0.606      0            +0.105       n/a         0      n/a           trial
+top-budgets-1    pdu_top     place    +0.032      0            +0.039       n/a         n/a    n/a           trial
+top-budgets-1    pdu_top     cts      -0.190      -4.44        +0.068       n/a         n/a    n/a           trial
+top-budgets-1    pdu_top     grt      -1.382      -56.34       +0.106       not read    n/a    n/a           trial
+top-budgets-1    pdu_top     route    -1.624      -80.48       +0.098       n/a         0      n/a           trial
+top-budgets-2    pdu_top     place    +0.098      0            +0.035       n/a         n/a    n/a           trial
+top-budgets-2    pdu_top     cts      -0.057      -0.61        +0.100       n/a         n/a    n/a           trial
+top-budgets-2    pdu_top     grt      -1.764      -50.47       +0.107       not read    n/a    n/a           trial
+top-budgets-2    pdu_top     route    -1.555      -113.23      +0.068       n/a         n/a    n/a           trial
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -61,3 +77,7 @@ Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the pa
 Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f, and, for the runs named top-strips-*, from the floorplan trials of ``runs/top-strips.rst`` on the netlist of 727d2af (a: rows over every strip; n: the north strip in its old rows, 7 threads; f: with a region for the reorder).
 Run top-strips is at 8 threads; its stages up to the repair stage are those of commit eef670b, and its final stage, with the router's routed repair, that of 3f77e67.
 Run top-strips-2 repeats its repair and final stages with the repair stage of commit 9688b1f, on the same routed layout.
+
+Runs top-balance to top-budgets-2 are recorded in ``runs/top-balance.rst``.
+Top-balance repeats the stages of top-strips-2 up to detailed routing unchanged; its rows and those of top-ports-cts are at 8 and 6 threads, top-budgets-1 at 8 and top-budgets-2 at 6.
+Top-ports-routed stopped in the second round of its repair stage and has no row.

@@ -8,31 +8,32 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-strips-2 (commit 9688b1f), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-balance (commit 45be3a3), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-Both levels are signed off: in the build of `make signoff` at commit 9688b1f, `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml`, with the partition inside, gave SIGNOFF PASS (31 checks), the record check included at both (`runs/top-strips.rst`; excerpts in `runs/excerpts/`, figures in `runs/signoff.csv`).
+Both levels are signed off: in the build of `make signoff` at commit 45be3a3, `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml`, with the partition inside, gave SIGNOFF PASS (31 checks), the record check included at both (`runs/top-balance.rst`; excerpts in `runs/excerpts/`, figures in `runs/signoff.csv`).
 Two of the project's own checks are open, flat timing and the partition budgets seen from the top, and the late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-strips-2, 9688b1f) |
-| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-strips-2) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (9688b1f) |
-| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (9688b1f) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (9688b1f) |
-| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (9688b1f) |
+| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-balance, 45be3a3) |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-balance) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (45be3a3) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (45be3a3) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (45be3a3) |
+| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (45be3a3) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
-| top setup / hold, all corners, both modes | >= 0 ns | +0.023 / +0.074 ns | top sign-off (9688b1f) |
-| top slew, load, clock-pin slew | sign-off limits | pass (clock-pin slew 122.4 ps at tt) | top sign-off (9688b1f) |
-| top static IR drop (share 2.0%), DRC, LVS, routing | pass | pass, 0.38%, 173.6 mW (SRAM power estimated); DRC pass; LVS pass; 0 violations | top sign-off (9688b1f) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.062 / +0.050 ns | top-strips-2 (9688b1f) |
-| partition port budgets in all four placements | within budget | 183 pin figures over | top-strips-2 (9688b1f) |
+| top setup / hold, all corners, both modes | >= 0 ns | +0.037 / +0.072 ns | top sign-off (45be3a3) |
+| top slew, load, clock-pin slew | sign-off limits | pass (clock-pin slew 122.3 ps at tt) | top sign-off (45be3a3) |
+| top static IR drop (share 2.0%), DRC, LVS, routing | pass | pass, 0.38%, 173.7 mW (SRAM power estimated); DRC pass; LVS pass; 0 violations | top sign-off (45be3a3) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.078 / +0.072 ns | top-balance (45be3a3) |
+| top tree balanced to the partitions' insertion delay | one mean arrival | partitions 4.76 to 4.79 ns, top 4.79 ns (ss); spread 0.73 ns | `make clock-report` (top-balance) |
+| partition port budgets in all four placements | within budget | 205 pin figures over | top-balance (45be3a3) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-strips-2 (9688b1f) |
-| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-strips-2 |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-balance (45be3a3) |
+| die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-balance |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
 | top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
@@ -41,8 +42,10 @@ Closed: the specification and interface documents, the protocol models (`make mo
 
 Open, each in `signoff/pending` with its figure:
 
-* flat timing across both levels: -0.062 ns on four `e_job_data` outputs, whose budget counts from a mean clock arrival that the partitions' registers, clocked about 0.3 ns before the top's own, pull earlier in the flat netlist; at the top alone, as sign-off times it, these outputs meet;
-* the partition port budgets seen from the top: 183 pin figures over, most of them scan pins, which carry the top's locked 4.5 ns port budget and a wire round the block, and the events and corrections outputs and the rows and control inputs, which have long channel wires and logic at the top before its first register.
+* flat timing across both levels: -0.078 ns on four `e_job_data` outputs, whose registers stand about 1.2 mm from the east pins and meet the top's own sign-off by 0.02 to 0.04 ns, so that the reference register at the mean clock arrival decides them; moving them beside the pins mended these outputs but, by changing the top's placement, left the reorder's release scan 0.39 ns short;
+* the partition port budgets seen from the top: 205 pin figures over; the scan pins carry the top's locked 4.5 ns port budget and a wire to the north edge, the events and corrections outputs pass logic at the top before its first register, and the top is laid out against the partition's timing views rather than these budgets; two trials with larger budgets, which laid out both levels again, missed the top's timing by 1.4 to 1.8 ns at global routing.
+
+`runs/top-balance.rst` records the clock balance that landed and the trials for both open items.
 
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
