@@ -61,6 +61,11 @@ top-ports-cts    pdu_top     grt      -0.591      -3.22        +0.100       not 
 top-ports-cts    pdu_top     route    -0.238      -4.03        +0.086       n/a         0      n/a           trial
 top-ports-cts    pdu_top     repair   -0.388      -0.96        +0.105       n/a         0      n/a           trial
 top-ports-cts    pdu_top     final    -0.389      -1.14        +0.105       n/a         0      n/a           trial
+top-ports-cts-2  pdu_top     cts      +0.027      0            +0.100       n/a         n/a    n/a           trial
+top-ports-cts-2  pdu_top     grt      -0.640      -7.58        +0.103       not read    n/a    n/a           trial
+top-ports-cts-2  pdu_top     route    -0.899      -6.96        +0.097       n/a         0      n/a           trial
+top-chains       pdu_top     repair   -0.518      -2.67        +0.078       n/a         0      n/a           trial
+top-chains       pdu_top     final    -0.641      -6.92        +0.078       n/a         0      n/a           trial
 top-budgets-1    pdu_quad    final    +0.606      0            +0.105       n/a         0      n/a           trial
 top-budgets-1    pdu_top     place    +0.032      0            +0.039       n/a         n/a    n/a           trial
 top-budgets-1    pdu_top     cts      -0.190      -4.44        +0.068       n/a         n/a    n/a           trial
@@ -80,4 +85,4 @@ Run top-strips-2 repeats its repair and final stages with the repair stage of co
 
 Runs top-balance to top-budgets-2 are recorded in ``runs/top-balance.rst``.
 Top-balance repeats the stages of top-strips-2 up to detailed routing unchanged; its rows and those of top-ports-cts are at 8 and 6 threads, top-budgets-1 at 8 and top-budgets-2 at 6.
-Top-ports-routed stopped in the second round of its repair stage and has no row.
+Top-ports-routed stopped in the second round of its repair stage and has no row; top-ports-cts-2 (the repeat of top-ports-cts in the record) is at 5 and 6 threads, top-chains at 5.

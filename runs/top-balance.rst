@@ -37,8 +37,11 @@ top-balance         the partitions' clock pins balanced on the routed layout, in
                     first round of the routed repair stage                                  sign-off PASS, setup +0.037, flat -0.078
 top-ports-cts       as top-balance, and the 49 job registers moved beside their port        cts +0.067, grt -0.591, route -0.238,
                     buffers before the tree (trial)                                         repair -0.388, final -0.389 (reorder release)
-top-ports-routed    as top-balance, with the same move on the routed layout (trial)        round 1: 492 slew pins, setup -32.9 ns, router
+top-ports-routed    as top-balance, with the same move on the routed layout (trial)         round 1: 492 slew pins, setup -32.9 ns, router
                                                                                             shorts at the east pins; stopped after round 2
+top-chains          as top-balance, with the repeaters between each job register            repair -0.518 / -2.67, final -0.641 / -6.92
+                    and its port buffer taken out on the routed layout, for the             on the job outputs
+                    round's repair to buffer the wire anew (trial)
 top-budgets-1       larger partition budgets, the partitions' scan ends moved to the west   grt -1.382 / -56.34, route -1.624 / -80.48;
                     and east edges beside the merge strip, balance (trial, 8 threads)       repair stopped at extraction on 22 faults (RCX-0577)
 top-budgets-2       as 1, with the south pair's scan ends over the side channels, and the   grt -1.764 / -50.47, route -1.555 / -113.23;
@@ -75,8 +78,13 @@ East port registers
 
 Moved beside their port buffers before the tree, with the repeaters between them taken out and the registers' other loads (the next scan flop) behind a buffer of their own, the job registers gained 0.6 ns on the outputs (worst ``e_job_data`` +0.62 ns, ``e_job_valid`` +1.16 ns, enable from ``e_job_ready`` +0.19 ns after repair).
 The move changed the rest of the placement from the clock stage on, and the reorder's release scan, from ``release_slot`` through about 25 levels of logic to ``release_word`` with 0.45 ns of clock skew against it, ended at -0.389 ns, which neither the routed repair nor the final stage mended.
+A repeat that also took out the repeaters left without a load beside the kept scan branch (119 cells against 49) came out at -0.640 ns after global routing and -0.899 ns after routing, on the reorder's return landing and release scan, and was stopped.
 On the routed layout the same move left 49 long data, enable and clock nets to route at once beside the east pins; the router's shorts there and the resulting parasitics gave -32.9 ns after round 1.
 Neither was kept.
+
+Taking out only the repeaters between each job register and its port buffer, on the routed layout, left the wires to the round's repair.
+Its slew repair, with 5% of the limit in hand, strung seven buffers of sizes 6 to 12 on each of those 1.2 mm wires (2.25 ns from the register's output to the pin), and the outputs ended at -0.518 ns after four rounds and -0.641 ns after the final stage, against +0.025 ns with placement's repeaters.
+It was not kept.
 
 Partition budgets
 =================
@@ -108,7 +116,7 @@ The top synthesized without the partition's view (second trial) gave 22,250 cell
 What stays open
 ===============
 
-* Flat timing: -0.078 ns on four job outputs.
+* Flat timing: -0.078 ns on four job outputs, after four attempts (the clock balance, the job registers moved before the tree and on the routed layout, the job wires buffered anew).
   The job registers beside the east pins mend it (top-ports-cts), but any change to the top's placement leaves the reorder's release scan to chance, about 8 ns of logic in a 9.09 ns cycle at the slow corner.
 * The partition budgets: 205 pin figures over.
   Budgets that both sides meet need the top laid out against them, not against the partition's own timing, and a top whose placement does not move the release scan past its limit.
