@@ -121,3 +121,5 @@ What stays open
 * The partition budgets: 205 pin figures over.
   Budgets that both sides meet need the top laid out against them, not against the partition's own timing, and a top whose placement does not move the release scan past its limit.
 * Both remedies reach into the top's layout at large, so they were not taken further here.
+  On the final layout of top-balance the reorder's endpoints keep little in hand as the flow reads them: ``release_word`` +0.038 ns, ``release_found`` +0.072 ns, the dirty bits +0.035 ns, the return's head registers +0.052 ns (the dispatcher's buffer +0.164 ns).
+  A layout that moves them does not close without more room on these paths, which is a change to the reorder's logic, not to the layout.
