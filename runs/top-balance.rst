@@ -86,6 +86,9 @@ Taking out only the repeaters between each job register and its port buffer, on 
 Its slew repair, with 5% of the limit in hand, strung seven buffers of sizes 6 to 12 on each of those 1.2 mm wires (2.25 ns from the register's output to the pin), and the outputs ended at -0.518 ns after four rounds and -0.641 ns after the final stage, against +0.025 ns with placement's repeaters.
 It was not kept.
 
+Sizing alone was tried in a session on the final layout of top-balance, with its extracted wires and without routing again: port buffers of ``buf_8`` on the job outputs and every inverter on their worst paths one or two sizes up (105 cells) took the worst job output from +0.025 to +0.102 ns as the flow reads it.
+Flat timing reads these outputs about 0.1 ns worse than the flow, so that would have left them at about 0 ns; it was not made a stage.
+
 Partition budgets
 =================
 
