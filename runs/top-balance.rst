@@ -3,7 +3,7 @@ Top: partition clock balance, east port registers
 =====================================================
 
 Runs top-balance to top-budgets-2 of the run table.
-Top-balance, top-ports-routed and top-chains repeat the stages of run top-strips-2 up to detailed routing unchanged (the same synthesis and partition; 5, 6 and 8 threads gave the same routed DEF), and top-ports-cts repeats them up to placement.
+Top-balance, top-ports-routed and top-chains repeat the stages of run top-strips-2 up to detailed routing unchanged (the same synthesis and partition; 6 and 8 threads gave the same routed DEF, and top-chains, at 5 threads, began its repair stage from the same figures), and top-ports-cts repeats them up to placement.
 The budget trials laid out the partition and then the top anew.
 Setup slack is at the slow corner as the flow reads it unless a line names sign-off or flat timing.
 
