@@ -84,11 +84,13 @@ k + 2  The mask is XORed into the word and written. The word is the last write i
 =====  ==============================================================================
 edge   release read issued at edge k
 =====  ==============================================================================
-k      The first dirty word at or after the scan pointer is read and its dirty bit
-       cleared.
+k      The first word of the release's copy of the slot's dirty bits, as the scan
+       registered it at edge k - 1, is read and cleared in the copy. The slot must
+       have been live and complete two edges back, with no record of it in the issue
+       or write stage at edge k.
 k + 1  The data is caught, and a non-zero word enters the south buffer.
 later  With no dirty word left and the last data queued, the round-end record is
-       queued and the slot and tag are freed.
+       queued, the slot's dirty bits are cleared, and the slot and tag are freed.
 =====  ==============================================================================
 
 The arbiter may pick any beat, and may give the read port to the release or to a record, but it
@@ -120,6 +122,11 @@ The model checks the following:
   leave in allocation order.
 * Ownership. Every issued beat finds a live tag and the slot of its own round, and a slot is
   allocated only with all its dirty bits clear.
+* Completion and copy. The release scans its own copy of the slot's dirty bits, taken at every
+  edge until its first read, and the scan's result is registered, as in the design. The slot's
+  completion (live, all last marks, done) is therefore taken two edges late. A slot seen complete
+  is still complete at every later edge until its release ends, and at every release read the
+  copy equals the slot's dirty bits for the words not yet read.
 * Deadlock. No reachable state is left without progress. Without a release, the model can do only
   a bounded amount of work, so a round that can never be released ends in a state that the check
   reports. A liveness property was left out to keep the run under five minutes.
@@ -158,7 +165,10 @@ The models hold with the following rules, which the RTL keeps. Rules 3, 6 and 7 
 #. Round-last beats and job-done beats count, and job done clears its open bit, when the arbiter
    issues the beat, not when its port accepts it. A release starts only when no record of its slot
    is in the issue or write stage, so its first read comes at least one edge after the round's last
-   write.
+   write. The release scans its own copy of the slot's dirty bits, taken at every edge until its
+   first read, and registers the scan's result, so whether the slot is live and complete is taken
+   from registers two edges late, which are cleared when a release ends. With that lag the wait for
+   records in flight can no longer bind; the design keeps it as a guard.
 #. A record to a dirty word and a release read never share an edge, as both use the read port.
 #. A release read is issued only if the south buffer will have room for its data.
 #. The slot and its tag are freed when the round-end record is queued, and a slot is allocated
@@ -231,12 +241,25 @@ last column.
        write instead of the second's, so the second record is lost.
      - ``dense``: pattern w w w above.
    * - release waits for writes (10)
-     - The partition's round-last beat and the round's last job done both carry a record to one
-       word and issue on consecutive edges. A release read on the next edge meets the first
-       record's write and misses the second.
+     - With the completion taken at the current edge, as the model first had it: the partition's
+       round-last beat and the round's last job done both carry a record to one word and issue on
+       consecutive edges, and a release read on the next edge meets the first record's write and
+       misses the second. With the completion taken two edges late the rule can no longer bind,
+       the run finds no trace, and ``make -C model counterexamples`` leaves it out.
      - ``slow_decoder``: the decoder's last answer of a round is a job done that carries a
        record, sent after all four partitions have marked the round's end. The word it touches
        must leave with that record included.
+   * - completion cleared at the end of a release (10)
+     - Without the clear, the registers still hold the released slot's completion after its
+       round-end record, and the next slot, not yet complete, is taken as complete.
+     - ``stalls``: rounds release back to back, and each must leave with all of its corrections
+       and only those.
+   * - completion two edges late (10)
+     - With the completion one edge late, a round completed by a job done that carries a record
+       starts its release from a copy taken before that record's dirty bit was set, and the word
+       is skipped.
+     - ``slow_decoder``: the round's last answer is a job done that carries a record, and the word
+       it touches must leave with that record included.
    * - release credit (12)
      - ``s_cor_ready`` stays low while two rounds release back to back, and the second round's read
        is issued into a full south buffer.
@@ -252,10 +275,10 @@ thread for the counterexample runs.
 =========  ============  ============  =========
 model      states        rules fired   run time
 =========  ============  ============  =========
-protocol   1,442,024     35,425,620    184 s
-reorder    25,385,904    83,671,734    159 s
+protocol   1,442,024     35,425,620    212 s
+reorder    31,679,712    104,449,950   220 s
 =========  ============  ============  =========
 
-Each of the ten counterexample runs ends in an error trace within 10 s, and ``make model``
-takes about six minutes in all. The round-tag model spends about two thirds of its time on the
+Each of the eleven counterexample runs ends in an error trace within 10 s, and ``make model``
+takes about eight minutes in all. The round-tag model spends about two thirds of its time on the
 liveness property.

@@ -385,11 +385,16 @@ A record to a clean word reads nothing and ignores the bypass.
 A partition's correction last mark and a job-done return count when the arbiter issues their beat, behind the records of the same stream, and job done clears its job's open bit at that edge.
 A beat that still waits in an input or skid register has not counted.
 A round is released, in round order, once all four partitions have sent its correction last mark, its jobs-sent flag is set and none of its jobs is open.
-The release starts only when no record of its slot is in the issue or write stage, judged from registered state, so its first read comes at least one edge after the round's last write.
+The release works on its own copy of the slot's dirty bits, which it takes from the slot at every edge until its first read, so that its scan loop holds no multiplexer over the slots.
+The first dirty word of the copy is found by a scan whose result is registered.
+The copy and the scan result each lag the dirty bits by one edge, so whether the slot is live and complete (all last marks, jobs sent, no job open) is taken from registers two edges late, which are cleared when a release ends: the release starts two edges after the slot is complete, when the copy holds every dirty bit of the round.
+A live slot stays complete until its release ends, which the reorder model asserts, so the late view never starts a release early.
+The release also starts only when no record of its slot is in the issue or write stage, judged from registered state, so its first read comes at least one edge after the round's last write; with the two-edge lag this can no longer bind, and it stays as a guard.
 
-The release reads the slot's dirty words in word order, each time the first dirty word at or after its scan pointer, and clears each dirty bit at its read.
+The release reads the slot's dirty words in word order, each time the first word left in its copy, and clears that word in the copy at its read.
 A word whose records have cancelled to zero is dropped, and the others leave on the south port as correction records.
-Once no dirty word is left and the last read's data is queued, the round-end record is queued, and at that edge the slot and its tag are freed.
+Once no dirty word is left and the last read's data is queued, the round-end record is queued, and at that edge the slot's dirty bits are cleared and the slot and its tag are freed.
+No record can reach a word of a complete slot, so the dirty bits that stay set during the release are never read by a record.
 A release read is issued only when the south buffer will have room for its data one edge later, counting the queued entries and the read in flight.
 A record to a dirty word and a release read both need the read port, so they never issue at the same edge, while a record to a clean word may issue beside a release read.
 Any priority between them is correct as long as the arbiter does not idle with work.
@@ -408,7 +413,7 @@ These rules of Dispatcher and Reorder are binding for the RTL:
 * a job cut by a core reset is never resumed,
 * a return is checked for its generation before its tag is looked up, and job done is the last return of a job,
 * the edges of the record pipeline, with the dirty bit read and set at issue and a bypass of the last two writes in which the newer wins,
-* correction last marks and job-done returns count at issue, and a release waits until no record of its slot is in the issue or write stage,
+* correction last marks and job-done returns count at issue, a release takes the slot's completion two edges late from a copy of its dirty bits, and it waits until no record of its slot is in the issue or write stage,
 * a record to a dirty word and a release read never share an edge, and a release read needs room in the south buffer,
 * the slot and its tag are freed when the round-end record is queued, and ``alloc_ready`` comes from registered state.
 

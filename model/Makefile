@@ -8,8 +8,10 @@ CFLAGS ?= -O2 -mcx16
 MODELS := protocol reorder
 PROTOCOL_VARIANTS := DISCARD_OLD_ANSWERS NEW_JOB_ON_GENERATION OPEN_AT_FIRST_BEAT \
                      RELEASE_AFTER_JOBS_SENT OUTER_TAG_SELECTS_SLOT
+# RELEASE_WAITS_FOR_WRITES stays in the model as in the design, but with the completion
+# taken two edges late it can no longer bind, and its run finds no trace
 REORDER_VARIANTS := DIRTY_AT_ISSUE BYPASS_BOTH_WRITES BYPASS_NEWEST_FIRST \
-                    RELEASE_WAITS_FOR_WRITES RELEASE_NEEDS_CREDIT
+                    RELEASE_NEEDS_CREDIT READY_CLEARED_AT_RELEASE_END READY_TWO_EDGES_LATE
 
 .PHONY: all counterexamples clean
 .SECONDARY:

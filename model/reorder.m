@@ -15,6 +15,8 @@ const
   BYPASS_NEWEST_FIRST : true;
   RELEASE_WAITS_FOR_WRITES : true;
   RELEASE_NEEDS_CREDIT : true;
+  READY_CLEARED_AT_RELEASE_END : true;
+  READY_TWO_EDGES_LATE : true;
 
   UNDEFINED : 2;
 
@@ -74,6 +76,18 @@ var
   older_write : write_t;
 
   release_word : 0..WORDS;
+  -- The release scans its own copy of the releasing slot's dirty bits, taken at every edge
+  -- until its first read and cleared word by word as it reads; the slot's dirty bits are
+  -- cleared when the release ends. The copy lags the dirty bits by one edge, so the slot's
+  -- completion (live, local last, done) is taken two edges late: release_seen holds it from
+  -- the edge before and release_ready from the one before that, and both are cleared when a
+  -- release ends.
+  release_bits : array [word_t] of boolean;
+  -- the lowest word of the copy, registered: WORDS when the copy was empty at the edge before
+  release_scan : 0..WORDS;
+  release_started : boolean;
+  release_seen : boolean;
+  release_ready : boolean;
   release_read : write_t;
   south_count : 0..SOUTH_DEPTH;
 
@@ -138,7 +152,7 @@ function release_eligible() : boolean;
 var s : slot_t;
 begin
   s := release_slot;
-  if !(slot_state[s].live & slot_state[s].local_last & slot_state[s].done) then
+  if !release_ready then
     return false;
   end;
   if RELEASE_WAITS_FOR_WRITES then
@@ -152,15 +166,10 @@ begin
   return true;
 end;
 
--- WORDS when no dirty word is left in the releasing slot
+-- the registered scan of the release's copy; WORDS when no dirty word is left
 function next_dirty_word() : 0..WORDS;
 begin
-  for w : word_t do
-    if w >= release_word & dirty[address_of(release_slot, w)] then
-      return w;
-    end;
-  end;
-  return WORDS;
+  return release_scan;
 end;
 
 function release_can_read() : boolean;
@@ -233,6 +242,13 @@ startstate "power up"
     clear_write(last_write);
     clear_write(older_write);
     release_word := 0;
+    for w : word_t do
+      release_bits[w] := false;
+    end;
+    release_scan := WORDS;
+    release_started := false;
+    release_seen := false;
+    release_ready := false;
     clear_write(release_read);
     south_count := 0;
     for s : slot_t do
@@ -350,13 +366,25 @@ ruleset pick : 0..2; read_release : boolean do
       s : slot_t;
       w : 0..WORDS;
       was_eligible : boolean;
+      ready_before : boolean;
+      seen_before : boolean;
+      releasing : slot_t;
+      finished : boolean;
       read_pending : boolean;
       dirty_before : array [address_t] of boolean;
   begin
+    -- completion is taken one edge late, which holds only if it lasts until the release ends
+    assert !release_ready | (slot_state[release_slot].live & slot_state[release_slot].local_last
+                             & slot_state[release_slot].done) "a slot seen complete is no longer complete";
+    ready_before := slot_state[release_slot].live & slot_state[release_slot].local_last
+                    & slot_state[release_slot].done;
+    seen_before := release_seen;
+    releasing := release_slot;
+    finished := false;
     was_eligible := release_eligible();
     read_pending := release_read.valid;
     dirty_before := dirty;
-    cover "release waits for a record in flight"
+    cover "release waits for its completion to be seen"
       slot_state[release_slot].live & slot_state[release_slot].local_last
       & slot_state[release_slot].done & !was_eligible;
     cover "release held by a full south buffer"
@@ -408,7 +436,13 @@ ruleset pick : 0..2; read_release : boolean do
     -- release read, or the round-end record once no dirty word is left
     s := release_slot;
     if read_release then
+      for v : word_t do
+        if v >= release_word then
+          assert release_bits[v] = dirty[address_of(s, v)] "the release's copy differs from the slot's dirty bits";
+        end;
+      end;
       w := next_dirty_word();
+      assert w >= release_word "words released out of order";
       for skipped : word_t do
         if skipped >= release_word & skipped < w then
           assert expected[address_of(s, skipped)] = 0 "word with records skipped by the release";
@@ -422,8 +456,8 @@ ruleset pick : 0..2; read_release : boolean do
       else
         release_read.data := memory[a];
       end;
-      -- the contents of a clean word are never used, so the model forgets them
-      dirty[a] := false;
+      -- the word is read once; its contents are never used again, so the model forgets them
+      release_bits[w] := false;
       memory[a] := UNDEFINED;
       release_word := w + 1;
     elsif was_eligible & !read_pending & next_dirty_word() = WORDS & south_count < SOUTH_DEPTH then
@@ -434,11 +468,15 @@ ruleset pick : 0..2; read_release : boolean do
       end;
       assert slot_state[s].round = next_release "rounds released out of order";
       push_south();
+      for v : word_t do
+        dirty[address_of(s, v)] := false;
+      end;
       tag_table[slot_state[s].round % TAGS].valid := false;
       undefine tag_table[slot_state[s].round % TAGS].slot;
       clear_slot(s);
       release_slot := (release_slot + 1) % SLOTS;
       release_word := 0;
+      finished := true;
       next_release := (next_release + 1) % ROUNDS;
     end;
 
@@ -487,5 +525,23 @@ ruleset pick : 0..2; read_release : boolean do
 
     write_stage := issue_stage;
     issue_stage := next_issue;
+    release_scan := WORDS;
+    for v : word_t do
+      if release_bits[v] & release_scan = WORDS then
+        release_scan := v;
+      end;
+    end;
+    if !read_release & !release_started then
+      for v : word_t do
+        release_bits[v] := dirty_before[address_of(releasing, v)];
+      end;
+    end;
+    release_started := (release_started | read_release) & !finished;
+    release_seen := ready_before & !(finished & READY_CLEARED_AT_RELEASE_END);
+    if READY_TWO_EDGES_LATE then
+      release_ready := seen_before & !(finished & READY_CLEARED_AT_RELEASE_END);
+    else
+      release_ready := ready_before & !(finished & READY_CLEARED_AT_RELEASE_END);
+    end;
   end;
 end;

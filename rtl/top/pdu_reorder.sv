@@ -59,6 +59,31 @@ module pdu_reorder (
         slot_after = (slot == 3'd4) ? 3'd0 : slot + 3'd1;
     endfunction
 
+    // {found, index} of the lowest set bit, merged pairwise in seven levels, so that the release
+    // scan's depth grows with the log of the slot's words and not with their number
+    function automatic logic [7:0] lowest_set(input logic [127:0] bits);
+        logic [127:0]      found;
+        logic [127:0][6:0] index;
+        for (int i = 0; i < 128; i++) begin
+            found[i] = bits[i];
+            index[i] = 7'd0;
+        end
+        for (int level = 0; level < 7; level++) begin
+            for (int i = 0; i < (64 >> level); i++) begin
+                index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | (7'd1 << level));
+                found[i] = found[2*i] | found[2*i+1];
+            end
+        end
+        lowest_set = {found[0], index[0]};
+    endfunction
+
+    // the lowest set bit of five as one-hot
+    function automatic logic [4:0] lowest_one(input logic [4:0] bits);
+        for (int i = 0; i < 5; i++) begin
+            lowest_one[i] = bits[i] & ~|(bits & ((5'd1 << i) - 5'd1));
+        end
+    endfunction
+
     // slots and tag table
     logic [SLOTS-1:0]      slot_live;
     logic [SLOTS-1:0][3:0] slot_tag;
@@ -169,8 +194,12 @@ module pdu_reorder (
     );
 
     // release
-    // The scan result lags the slot pointer by one cycle, so a new slot waits a cycle before it can start.
-    logic        release_fresh;
+    // The release works on its own copy of the slot's dirty bits, taken while it waits, so that
+    // its scan loop holds no slot multiplexer. The copy and the scan result each lag the dirty
+    // bits by one edge, so the slot's completion is taken two edges late.
+    logic [WORDS-1:0] release_bits;
+    logic        release_started;
+    logic        release_seen;
     logic        release_found;
     logic [6:0]  release_word;
     logic        release_read_valid;
@@ -186,6 +215,7 @@ module pdu_reorder (
 
     logic       release_live;
     logic       release_complete;
+    logic       release_ready;
 
     always_comb begin
         case (release_slot)
@@ -205,7 +235,10 @@ module pdu_reorder (
         end
     end
 
-    assign release_eligible = release_fresh & release_live & release_complete
+    // A slot that is live and complete stays so until its release ends, so its completion is
+    // taken from registers two edges late, cleared when a release ends; the check for records
+    // in flight stays current.
+    assign release_eligible = release_ready
                             & ~(issue_valid & (issue_slot == release_slot))
                             & ~(write_valid & (write_slot == release_slot));
     assign release_credit = ({1'b0, south_count} + {3'd0, release_read_valid} + {3'd0, release_data_valid})
@@ -233,19 +266,13 @@ module pdu_reorder (
         candidate[4] = return_valid & return_record & ~(return_dirty & release_wants);
     end
 
+    // round robin: the first candidate at or after rotate, else the first from 0
     always_comb begin
-        logic [9:0] doubled;
-        logic [9:0] picked;
-        doubled = {candidate, candidate} >> rotate;
-        picked = '0;
-        for (int i = 9; i >= 0; i--) begin
-            if (doubled[i]) begin
-                picked = '0;
-                picked[i] = 1'b1;
-            end
+        logic [4:0] ahead;
+        for (int i = 0; i < 5; i++) begin
+            ahead[i] = candidate[i] & (3'(i) >= rotate);
         end
-        picked = picked << rotate;
-        grant = picked[4:0] | picked[9:5];
+        grant = |ahead ? lowest_one(ahead) : lowest_one(candidate);
     end
 
     assign granted = |grant;
@@ -354,7 +381,7 @@ module pdu_reorder (
     assign sram_write_address = write_address;
     assign sram_write_data = {20'd0, write_value};
 
-    // dirty bits, set at issue and cleared by the release read
+    // dirty bits, set at issue and cleared for the whole slot when its release ends
     logic [WORDS*SLOTS-1:0] dirty_set;
     logic [WORDS*SLOTS-1:0] dirty_clear;
 
@@ -364,7 +391,7 @@ module pdu_reorder (
         end
         for (int slot = 0; slot < SLOTS; slot++) begin
             for (int w = 0; w < WORDS; w++) begin
-                dirty_clear[WORDS*slot + w] = release_wants & (release_slot == 3'(slot)) & (release_word == 7'(w));
+                dirty_clear[WORDS*slot + w] = release_finish & (release_slot == 3'(slot));
             end
         end
     end
@@ -377,8 +404,9 @@ module pdu_reorder (
         end
     end
 
-    // scan for the next dirty word of the releasing slot, leaving out the word read at this edge
-    // Both scans run beside the release decision, so that release_wants only picks one of them.
+    // scan for the next dirty word of the releasing slot's copy, leaving out the word read at
+    // this edge; both scans run beside the release decision, so that release_wants only picks one
+    // of them
     logic [WORDS-1:0] release_vector;
     logic [WORDS-1:0] release_rest;
     logic             stay_found;
@@ -387,6 +415,8 @@ module pdu_reorder (
     logic [6:0]       rest_word;
     logic             scan_found;
     logic [6:0]       scan_word;
+    logic [127:0]     stay_bits;
+    logic [127:0]     rest_bits;
 
     always_comb begin
         case (release_slot)
@@ -396,22 +426,12 @@ module pdu_reorder (
             3'd3:    release_vector = dirty[3*WORDS +: WORDS];
             default: release_vector = dirty[4*WORDS +: WORDS];
         endcase
-        release_rest = release_vector;
+        release_rest = release_bits;
         release_rest[release_word] = 1'b0;
-        stay_found = 1'b0;
-        stay_word = 7'd0;
-        rest_found = 1'b0;
-        rest_word = 7'd0;
-        for (int w = WORDS - 1; w >= 0; w--) begin
-            if (release_vector[w]) begin
-                stay_found = 1'b1;
-                stay_word = 7'(w);
-            end
-            if (release_rest[w]) begin
-                rest_found = 1'b1;
-                rest_word = 7'(w);
-            end
-        end
+        stay_bits = {36'd0, release_bits};
+        rest_bits = {36'd0, release_rest};
+        {stay_found, stay_word} = lowest_set(stay_bits);
+        {rest_found, rest_word} = lowest_set(rest_bits);
     end
 
     assign scan_found = release_wants ? rest_found : stay_found;
@@ -421,13 +441,23 @@ module pdu_reorder (
         if (!rst_n) begin
             release_found <= 1'b0;
             release_word <= 7'd0;
-            release_fresh <= 1'b0;
+            release_bits <= '0;
+            release_started <= 1'b0;
+            release_seen <= 1'b0;
+            release_ready <= 1'b0;
             release_read_valid <= 1'b0;
             release_data_valid <= 1'b0;
         end else begin
             release_found <= scan_found;
             release_word <= scan_word;
-            release_fresh <= ~release_finish;
+            if (release_wants) begin
+                release_bits <= release_rest;
+            end else if (!release_started) begin
+                release_bits <= release_vector;
+            end
+            release_started <= (release_started | release_wants) & ~release_finish;
+            release_seen <= release_live & release_complete & ~release_finish;
+            release_ready <= release_seen & ~release_finish;
             release_read_valid <= release_wants;
             release_data_valid <= release_read_valid;
         end
