@@ -153,7 +153,7 @@ Chains are stitched by location after the first global placement, so the scan po
    * - ``scan_in`` / ``scan_out`` bits
      - chains
    * - [3:0]
-     - ``u_quad_nw``, its ``scan_in[3:0]`` / ``scan_out[3:0]``
+     - ``u_quad_nw``, its ``scan_in[3:0]`` / ``scan_out[3:0]``, each behind a stage register of the top at either end
    * - [7:4]
      - ``u_quad_ne``
    * - [11:8]

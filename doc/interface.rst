@@ -167,7 +167,7 @@ Ports of pdu_top
      - out
      - 21
      -
-     - scan chain outputs
+     - scan chain outputs; [15:0] leave from the top's stage registers behind the partitions' chains
 
 
 Ports of pdu_quad

@@ -717,8 +717,10 @@ In ``shift`` ``scan_mode`` is high, which holds both resets inactive and opens a
 Both clocks run at 25 MHz in ``shift``, and capture uses the same clocks with ``scan_en`` low.
 
 The design has full scan.
-The flow swaps in the scan flops after the floorplan and stitches the chains by location after the first global placement, so the scan ports of the RTL are tied (``scan_out`` is 0).
+The flow swaps in the scan flops after the floorplan and stitches the chains by location after the first global placement, so the scan ports of the RTL are tied (a partition's ``scan_out`` is 0, and the top's ``scan_out[20:16]`` is 0).
 There are 21 chains, 4 in each partition, 4 in the core domain of the top and 1 in the ring domain.
+Each partition chain passes a stage register of the top on ``core_clk`` on its way in (``scan_in_stage``) and one on its way out (``scan_out_stage``), so that it is two flops longer at the top's ports than in the partition, and the wire between a partition and the north edge is timed from a register at either end.
+The stage registers hold no state of the design, have no reset and are not scan flops.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
 The SRAMs are not scanned.
 The chain order on ``scan_in`` and ``scan_out`` is given in the Massicot-PDU integration notes, Scan.

@@ -29,6 +29,7 @@ PARTITION_CHAINS = 4
 BUFFERS = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTERS = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATES = re.compile(r"sky130_fd_sc_hd__(sdlclkp|dlclkp)_\d+$")
+STAGE_FLOPS = re.compile(r"sky130_fd_sc_hd__dfxtp_\d+$")
 
 
 class CannotRun(Exception):
@@ -314,6 +315,11 @@ class Design:
     def is_scan_flop(self, instance):
         return "SCD" in self.pins_of(instance.master)
 
+    def is_stage_flop(self, instance):
+        # a plain rising-edge flop that a chain passes through its D pin, such as the top's
+        # scan stage registers in front of and behind each partition chain
+        return bool(STAGE_FLOPS.match(instance.master))
+
     def source(self, bit):
         # the first driver behind buffers and inverters, with the inversion on the way
         inverted = False
@@ -370,6 +376,7 @@ class Chain:
     def __init__(self, index):
         self.index = index
         self.flops = []
+        self.stages = []
         self.segments = []
         self.length = 0
         self.inverted = False
@@ -403,18 +410,23 @@ def trace_chain(design, index, partition_chains, clock_cache):
             chain.problems.append("loops back to %s" % instance.name)
             break
         seen.add(id(instance))
-        if design.is_scan_flop(instance) and pin in ("Q", "Q_N"):
+        stage = design.is_stage_flop(instance)
+        if (design.is_scan_flop(instance) or stage) and pin in ("Q", "Q_N"):
             chain.inverted ^= pin == "Q_N"
             clock_pin = "CLK_N" if "CLK_N" in design.pins_of(instance.master) else "CLK"
             port, falling, problem = design.clock_of(instance, clock_pin, clock_cache)
             if problem:
                 chain.problems.append(problem)
             path.append((instance, port, falling))
-            chain.flops.append(instance)
+            if stage:
+                chain.stages.append(instance)
+            else:
+                chain.flops.append(instance)
             chain.length += 1
-            bit = instance.pins.get("SCD")
+            data_pin = "D" if stage else "SCD"
+            bit = instance.pins.get(data_pin)
             if bit is None:
-                chain.problems.append("SCD of %s is unconnected" % instance.name)
+                chain.problems.append("%s of %s is unconnected" % (data_pin, instance.name))
                 break
             continue
         if instance.master in partition_chains and pin.startswith("scan_out["):
@@ -648,6 +660,8 @@ def set_lengths(level, chains, report, inner_report):
             if report is not None:
                 chain.reported = report.get(chain.index, 0)
         if chain.reported is not None:
+            # a stitch report counts scan flops only, so the stage registers come on top
+            chain.reported += len(chain.stages)
             chain.expected = chain.reported
         elif not chain.problems:
             chain.expected = chain.length
@@ -742,6 +756,8 @@ def main():
     for chain in chains:
         problems = judge(chain)
         path = ", ".join("%s chain %d" % segment for segment in chain.segments) or "own flops"
+        if chain.stages:
+            path += ", %d stage registers" % len(chain.stages)
         print("%-5d  %-6d  %-8s  %-8s  %-7d  %-6s  %s" % (
             chain.index, chain.length, "-" if chain.reported is None else chain.reported,
             ",".join(sorted(chain.clocks)) or "-", chain.falling, "fail" if problems else "pass", path))

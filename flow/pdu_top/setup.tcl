@@ -100,7 +100,7 @@ set met5_strap_pitch 54.4
 set scan_chains {core_clk {16 17 18 19} ring_clk {20}}
 set scan_enable scan_en
 set scan_band 20.0
-set scan_exclude {}
+set scan_exclude {scan_in_stage* scan_out_stage*}
 
 # placement
 set place_density 0.62

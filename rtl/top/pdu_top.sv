@@ -211,6 +211,21 @@ module pdu_top (
     logic [127:0] cor_data;
     logic [3:0]   cor_last;
 
+    // scan stage registers
+    // Each partition chain passes one register at the top on its way in and one on its way
+    // out, so that the wire between a partition and the north edge is timed from a register
+    // at either end. They hold no state of the design and stay out of the top's own chains.
+    logic [15:0] scan_in_stage;
+    logic [15:0] quad_scan_out;
+    logic [15:0] scan_out_stage;
+
+    always_ff @(posedge core_clk) begin
+        scan_in_stage <= scan_in[15:0];
+        scan_out_stage <= quad_scan_out;
+    end
+
+    assign scan_out[15:0] = scan_out_stage;
+
     pdu_quad u_quad_nw (
         .core_clk    (core_clk),
         .core_rst_n  (unit_reset_n[R_QUAD]),
@@ -233,8 +248,8 @@ module pdu_top (
         .cor_last    (cor_last[0]),
         .scan_en     (scan_en),
         .scan_mode   (scan_mode),
-        .scan_in     (scan_in[3:0]),
-        .scan_out    (scan_out[3:0])
+        .scan_in     (scan_in_stage[3:0]),
+        .scan_out    (quad_scan_out[3:0])
     );
 
     pdu_quad u_quad_ne (
@@ -259,8 +274,8 @@ module pdu_top (
         .cor_last    (cor_last[1]),
         .scan_en     (scan_en),
         .scan_mode   (scan_mode),
-        .scan_in     (scan_in[7:4]),
-        .scan_out    (scan_out[7:4])
+        .scan_in     (scan_in_stage[7:4]),
+        .scan_out    (quad_scan_out[7:4])
     );
 
     pdu_quad u_quad_sw (
@@ -285,8 +300,8 @@ module pdu_top (
         .cor_last    (cor_last[2]),
         .scan_en     (scan_en),
         .scan_mode   (scan_mode),
-        .scan_in     (scan_in[11:8]),
-        .scan_out    (scan_out[11:8])
+        .scan_in     (scan_in_stage[11:8]),
+        .scan_out    (quad_scan_out[11:8])
     );
 
     pdu_quad u_quad_se (
@@ -311,8 +326,8 @@ module pdu_top (
         .cor_last    (cor_last[3]),
         .scan_en     (scan_en),
         .scan_mode   (scan_mode),
-        .scan_in     (scan_in[15:12]),
-        .scan_out    (scan_out[15:12])
+        .scan_in     (scan_in_stage[15:12]),
+        .scan_out    (quad_scan_out[15:12])
     );
 
     // the top's own chains are stitched by the flow
