@@ -21,9 +21,10 @@ set_load 0.02 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# every port, scan chains included
+# every port, scan chains included; the top spends up to its own 10 ns port budget and
+# a wire across the die, and the partition's paths need far less than the rest
 set inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 12.0 $inputs
+set_input_delay {*}$outside -max 20.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max 12.0 [all_outputs]
+set_output_delay {*}$outside -max 20.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]

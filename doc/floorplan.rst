@@ -96,46 +96,49 @@ Port budgets
 ------------
 
 The partition's port delays count from the mean clock arrival at its registers, as
-the top's do, so the insertion delay of either tree is not part of them. They were set
-before layout on the assumption that every signal between the partition and the top
-passes a register on both sides, so that the top's share is its clock-to-output time,
-a repeated wire of at most about 1.2 mm at the slow corner and its capture register,
-the same for all four copies.
+the top's do, so the insertion delay of either tree is not part of them. A first set of
+3.0 ns on every port assumed that every signal between the partition and the top
+passes a register on both sides. The top does not work that way on every port: the
+events and corrections pass logic at the top before its first register (the merge
+network's input stage, the reorder's landing stage), and the scan pins were wired
+straight to the north edge with the top's own 4.5 ns port budget on top. With those
+budgets ``make budgets`` counted 205 pin figures over on run top-balance.
+
+The budgets below were set from both sides: each lies between the top's share in the
+four placements of runs top-strips-2 and top-balance and the time that the partition
+leaves (its 3.0 ns budget plus its sign-off slack on the port group), with room on
+both sides where the two allowed it. The scan pins did not: the top's share (up to
+7.2 ns on ``scan_out``) and the partition's room (7.45 ns) left no margin, so each
+partition chain now passes a stage register of the top on its way in and on its way
+out (Massicot-PDU specification, Modes and test), and the scan budget counts from those
+registers. ``quadrant`` is tied at the top and keeps 3.0 ns. In shift mode the top's
+own ports have 10 ns outside and a wire across the die, so the partition gives 20 ns.
 
 =============================================  =========  ==========  ==========
 Ports                                          Direction  -max (ns)   -min (ns)
 =============================================  =========  ==========  ==========
-``syn_valid``, ``syn_last``, ``syn_tag``,      input      3.0         0.0
-``syn_data``
+``syn_valid``, ``syn_last``                    input      3.8         0.0
+``syn_tag``, ``syn_data``                      input      5.2         0.0
 ``syn_ready``                                  output     4.5         0.0
-``evt_valid``, ``evt_keep``, ``evt_data``,     output     3.0         0.0
+``evt_valid``, ``evt_keep``, ``evt_data``,     output     6.6         0.0
 ``evt_last``
-``evt_ready``                                  input      3.0         0.0
-``cor_valid``, ``cor_keep``, ``cor_data``,     output     3.0         0.0
+``evt_ready``                                  input      4.0         0.0
+``cor_valid``, ``cor_keep``, ``cor_data``,     output     6.8         0.0
 ``cor_last``
-``cor_ready``                                  input      3.0         0.0
-``core_rst_n``, ``quadrant``, ``rule_enable``  input      3.0         0.0
-``scan_en``, ``scan_mode``, ``scan_in``        input      3.0         0.0
-``scan_out``                                   output     3.0         0.0
-every port in shift mode (40 ns)               both       12.0        0.0
+``cor_ready``                                  input      4.0         0.0
+``core_rst_n``, ``rule_enable``                input      5.8         0.0
+``quadrant``                                   input      3.0         0.0
+``scan_en``, ``scan_mode``, ``scan_in``        input      5.0         0.0
+``scan_out``                                   output     5.0         0.0
+every port in shift mode (40 ns)               both       20.0        0.0
 =============================================  =========  ==========  ==========
 
-``syn_ready`` gets the larger outside share because the distributor combines the four
-readies before it advances, so most of that path lies at the top.
-
-The top does not keep to these delays (``make budgets`` on run top-balance: 205 pin
-figures over). The events and corrections pass logic at the top before its first
-register (the merge network's input buffers, the reorder's landing stage), which with
-the channel wires takes up to 5.8 ns for events and 6.3 ns for corrections. The scan
-pins carry the top's own 4.5 ns budget in functional mode and a wire to the north
-edge, up to 7.2 ns in all. The top is laid out against the partition's timing views,
-not against these delays, so nothing in its flow holds its share to them. Larger
-budgets on those ports, which the partition meets as it stands, mean laying out the
-partition and then the top again; the record ``runs/top-balance.rst`` gives the two
-attempts and why they were not kept. In shift mode the
-top's own scan ports have 10 ns outside, and the partition adds 2 ns for the top's
-wiring. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF, as at
-the top's ports.
+``syn_ready`` gets a larger outside share because the distributor combines the four
+readies before it advances, so most of that path lies at the top. The partition is laid
+out against these budgets, and the top against the partition's timing views; the
+budget check (``make budgets``) holds the flat timing of the four placements to them.
+Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and outputs load 20 fF, as at the
+top's ports.
 
 Partition power grid
 --------------------
@@ -632,9 +635,8 @@ output            period plus the mean early clock arrival, less      mean late 
 
 Inputs are read at the first cell inside the partition and outputs at the cell that
 drives the pin, so the few picoseconds of wire inside the partition count on the
-top's side. The budgets are the partition's own (3.0 ns in and out, 4.5 ns out on
-``syn_ready``, 12 ns in shift, 0 ns at the earliest), taken from its sign-off
-configuration with the first matching entry binding. Pins without any timed path,
+top's side. The budgets are the partition's own (Port budgets above, 0 ns at the
+earliest), taken from its sign-off configuration with the first matching entry binding. Pins without any timed path,
 such as the constant ``quadrant`` ties, the record bits that the top does not read
 and, in functional mode, ``scan_en`` and ``scan_mode``, are listed apart.
 

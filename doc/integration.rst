@@ -49,9 +49,10 @@ Each port budget counts from the mean clock arrival at the registers on that por
 The registers on the port paths of one interface must stay within the skew limit of sign-off around that mean.
 The budgets of ``pdu_top`` are given in the Massicot-PDU specification, Port timing.
 
-The partition's budgets give each path between a top flop and a partition flop its share of the 8.79 ns that remain of the core period after 0.3 ns of uncertainty.
-The delay outside is the time that the top takes from its flop to the partition pin, or from the pin to its flop.
-One set holds in all four placements, because the top places its port flops next to the pins of each partition and the budgets do not depend on the path of the clock.
+The partition's budgets give each path between a top register and a partition register its share of the 8.79 ns that remain of the core period after 0.3 ns of uncertainty.
+The delay outside is the time that the top takes from its register to the partition pin, or from the pin to its register, logic included where the top has some before its first register (the merge network's input stage on the events, the reorder's landing stage on the corrections).
+Each partition scan chain passes a stage register of the top at either end, so the scan budget counts from those registers and not from the top's scan ports.
+One set holds in all four placements; the Massicot-PDU floorplan, Port budgets, gives how it was set, and ``make budgets`` checks it on the flat timing of the four placements.
 
 .. list-table:: Port budgets of pdu_quad
    :header-rows: 1
@@ -61,11 +62,16 @@ One set holds in all four placements, because the top places its port flops next
      - mode
      - delay outside
      - left inside
-   * - ``syn_valid``, ``syn_last``, ``syn_tag``, ``syn_data``
+   * - ``syn_valid``, ``syn_last``
      - in
      - func
-     - 3.0 ns
-     - 5.79 ns
+     - 3.8 ns
+     - 4.99 ns
+   * - ``syn_tag``, ``syn_data``
+     - in
+     - func
+     - 5.2 ns
+     - 3.59 ns
    * - ``syn_ready``
      - out
      - func
@@ -74,24 +80,29 @@ One set holds in all four placements, because the top places its port flops next
    * - ``evt_valid``, ``evt_keep``, ``evt_data``, ``evt_last``
      - out
      - func
-     - 3.0 ns
-     - 5.79 ns
+     - 6.6 ns
+     - 2.19 ns
    * - ``evt_ready``
      - in
      - func
-     - 3.0 ns
-     - 5.79 ns
+     - 4.0 ns
+     - 4.79 ns
    * - ``cor_valid``, ``cor_keep``, ``cor_data``, ``cor_last``
      - out
      - func
-     - 3.0 ns
-     - 5.79 ns
+     - 6.8 ns
+     - 1.99 ns
    * - ``cor_ready``
      - in
      - func
-     - 3.0 ns
-     - 5.79 ns
-   * - ``core_rst_n``, ``quadrant``, ``rule_enable``
+     - 4.0 ns
+     - 4.79 ns
+   * - ``core_rst_n``, ``rule_enable``
+     - in
+     - func
+     - 5.8 ns
+     - 2.99 ns
+   * - ``quadrant`` (tied at the top)
      - in
      - func
      - 3.0 ns
@@ -99,13 +110,13 @@ One set holds in all four placements, because the top places its port flops next
    * - ``scan_en``, ``scan_mode``, ``scan_in`` / ``scan_out``
      - in / out
      - func
-     - 3.0 ns
-     - 5.79 ns
+     - 5.0 ns
+     - 3.79 ns
    * - all
      - in and out
      - shift
-     - 12.0 ns
-     - 27.7 ns
+     - 20.0 ns
+     - 19.7 ns
 
 The least delay outside is 0 ns on all partition ports.
 The partition's timing views are written without input drivers, because the top's nets drive its pins.

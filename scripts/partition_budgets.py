@@ -11,13 +11,15 @@ import tomllib
 
 # port groups in the order of the partition's constraints
 GROUPS = [
-    ("rows", ["syn_valid", "syn_last", "syn_tag[*]", "syn_data[*]"]),
+    ("row control", ["syn_valid", "syn_last"]),
+    ("rows", ["syn_tag[*]", "syn_data[*]"]),
     ("row ready", ["syn_ready"]),
     ("events", ["evt_valid", "evt_keep[*]", "evt_data[*]", "evt_last"]),
     ("event ready", ["evt_ready"]),
     ("corrections", ["cor_valid", "cor_keep", "cor_data[*]", "cor_last"]),
     ("correction ready", ["cor_ready"]),
-    ("control", ["core_rst_n", "quadrant[*]", "rule_enable[*]"]),
+    ("control", ["core_rst_n", "rule_enable[*]"]),
+    ("quadrant", ["quadrant[*]"]),
     ("scan in", ["scan_en", "scan_mode", "scan_in[*]"]),
     ("scan out", ["scan_out[*]"]),
 ]

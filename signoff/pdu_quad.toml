@@ -19,6 +19,7 @@ name = "shift"
 sdc = ["constraints/pdu_quad_shift.sdc"]
 
 # partition port budgets, from the mean clock arrival; they hold in all four placements
+# (first match binds; the figures behind them are in the floorplan document, Port budgets)
 [[timing.port]]
 name = "syn_ready"
 modes = ["func"]
@@ -27,18 +28,81 @@ driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
-name = "*"
+name = "syn_valid"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "syn_last"
+modes = ["func"]
+input_ns = [0.0, 3.8]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "syn_*"
+modes = ["func"]
+input_ns = [0.0, 5.2]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "evt_ready"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [0.0, 6.6]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cor_ready"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cor_*"
+modes = ["func"]
+output_ns = [0.0, 6.8]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "quadrant*"
 modes = ["func"]
 input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 5.8]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
