@@ -70,7 +70,7 @@ $(BUILD)/%/synth.sum: $$(RTL_$$*) $$(VIEWS_$$*) $(SRAM_VIEW) constraints/$$*_fun
 $(BUILD)/%/2_floorplan.sum: $(BUILD)/%/1_synth.v $(FLOW_COMMON) flow/$$*/floorplan.tcl \
 		flow/lib/scan.tcl flow/lib/scan_swap.tcl FORCE
 	$(checksum)
-$(BUILD)/%/3_place.sum: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/lib/place.tcl \
+$(BUILD)/%/3_place.sum: $(BUILD)/%/2_floorplan.odb $(FLOW_COMMON) flow/lib/place.tcl flow/lib/port_registers.tcl \
 		flow/lib/scan.tcl flow/lib/scan_stitch.tcl flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/4_cts.sum: $(BUILD)/%/3_place.odb $(FLOW_COMMON) flow/lib/cts.tcl flow/$$*/clock.tcl \

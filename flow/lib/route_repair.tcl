@@ -102,16 +102,18 @@ proc sharpen_clock {} {
     puts "route repair: [llength $drivers] clock drivers with slow edges, $sharpened made stronger"
 }
 
-# Useful skew: a register that misses setup as an endpoint, while the paths that it
-# launches keep clock_skew_room in hand, gets its clock later by one clock buffer
-# between its leaf net and its clock pin, shared by such registers of one leaf net,
-# and only once. The hold repair that follows covers the paths into them.
+# Useful skew: a register that misses setup as an endpoint, or keeps less than the
+# level's clock_skew_margin (0 where unset), while the paths that it launches keep
+# clock_skew_room in hand, gets its clock later by one clock buffer between its leaf
+# net and its clock pin, shared by such registers of one leaf net, and only once. The
+# hold repair that follows covers the paths into them.
 proc delay_captures {round} {
     global clock_skew_buffer clock_skew_room
+    set margin [expr {[info exists ::clock_skew_margin] ? $::clock_skew_margin : 0.0}]
     set leaves [dict create]
     foreach pin [all_registers -data_pins -edge_triggered] {
         set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack >= 0} {
+        if {$slack eq "" || $slack >= $margin} {
             continue
         }
         set cell [get_cells -of_objects $pin]

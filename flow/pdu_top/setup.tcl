@@ -105,6 +105,14 @@ set scan_exclude {scan_in_stage* scan_out_stage*}
 # placement
 set place_density 0.62
 
+# The east outputs' registers, which placement would otherwise leave beside the dispatcher,
+# about 1.2 mm from their pins, are set beside the pins before global placement. The
+# returns' landing registers are not: held beside their pins in the south strip, they drew
+# the reorder's return logic after them and global routing failed in the read strip.
+set port_registers {e_job_valid e_job_data* e_cor_ready}
+set port_register_inset 2.0
+set port_register_depth 40.0
+
 # clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
@@ -119,6 +127,11 @@ set clock_pin_slew_slow 0.22
 set clock_net_slew_slow 0.4
 set clock_skew_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_skew_room 0.4
+# Flat timing reads input paths about 0.1 ns worse than the top alone, whose budgets count
+# from a reference register at the top's mean arrival rather than over both levels (run
+# top-reorder-2: returns' landing registers +0.036 ns alone, -0.065 ns flat), so a
+# capture register with less than this in hand gets the later clock as well.
+set clock_skew_margin 0.15
 set block_balance flow/pdu_top/balance.tcl
 set route_setup_margin 0.1
 set route_hold_margin 0.0
