@@ -75,6 +75,15 @@ top-budgets-2    pdu_top     place    +0.098      0            +0.035       n/a 
 top-budgets-2    pdu_top     cts      -0.057      -0.61        +0.100       n/a         n/a    n/a           trial
 top-budgets-2    pdu_top     grt      -1.764      -50.47       +0.107       not read    n/a    n/a           trial
 top-budgets-2    pdu_top     route    -1.555      -113.23      +0.068       n/a         n/a    n/a           trial
+quad-budgets     pdu_quad    place    +0.765      0            +0.064       n/a         n/a    n/a           5abd1a1
+quad-budgets     pdu_quad    final    +0.359      0            +0.110       0           0      137,278       5abd1a1
+top-reorder-1    pdu_top     grt      -0.501      -7.19        +0.104       not read    n/a    n/a           trial
+top-reorder-1    pdu_top     route    -0.706      -26.45       +0.094       n/a         0      n/a           trial
+top-reorder-2    pdu_top     place    -0.683      -1.11        +0.029       n/a         n/a    n/a           5abd1a1
+top-reorder-2    pdu_top     grt      -0.387      -1.36        +0.103       not read    n/a    n/a           5abd1a1
+top-reorder-2    pdu_top     final    +0.036      0            +0.087       n/a         n/a    n/a           5abd1a1
+top-skew         pdu_top     route    -0.389      -5.48        +0.099       n/a         0      n/a           8724e12
+top-skew         pdu_top     final    +0.098      0            +0.083       n/a         0      473,908       8724e12
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -86,3 +95,5 @@ Run top-strips-2 repeats its repair and final stages with the repair stage of co
 Runs top-balance to top-budgets-2 are recorded in ``runs/top-balance.rst``.
 Top-balance repeats the stages of top-strips-2 up to detailed routing unchanged; its rows and those of top-ports-cts are at 8 and 6 threads, top-budgets-1 at 8 and top-budgets-2 at 6.
 Top-ports-routed stopped in the second round of its repair stage and has no row; top-ports-cts-2 (the repeat of top-ports-cts in the record) is at 5 and 6 threads, top-chains at 5.
+
+Runs quad-budgets to top-skew are recorded in ``runs/top-reorder.rst``; top-reorder-2's rows are those of commit 5abd1a1 with the job registers of 8724e12 beside their pins and without the skew margin, and top-reorder-1 is a trial of an earlier state of the reorder change.

@@ -8,53 +8,54 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-balance (commit 45be3a3), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-skew (commit 8724e12), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-Both levels are signed off: in the build of `make signoff` at commit 45be3a3, `signoff run signoff/pdu_quad.toml` gave SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml`, with the partition inside, gave SIGNOFF PASS (31 checks), the record check included at both (`runs/top-balance.rst`; excerpts in `runs/excerpts/`, figures in `runs/signoff.csv`).
-Two of the project's own checks are open, flat timing and the partition budgets seen from the top, and the late ECO on the partition has not started.
-Figures below come from the runs named in `runs/table.rst`, which gives the commit of each.
+The last SIGNOFF PASS of both levels is that of commit 45be3a3 (run top-balance: partition 28 checks, top 31 checks; `runs/top-balance.rst`).
+Since then the reorder's release, the top's scan stages, the partition's port budgets and the east port registers changed (commits 801cef8 to 8724e12, `runs/top-reorder.rst`), which closed the partition budgets and brought flat timing from -0.078 to -0.006 ns.
+On the build of commit 8724e12 (run top-skew), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) with the run's own figures recorded, while `signoff run signoff/pdu_top.toml` misses slack at the slow corner by 0.013 ns (setup, `e_job_ready` to the job valid register) and 0.032 ns (recovery, two units' reset release registers); both stand in `signoff/pending`, so the top is open, not signed off.
+The late ECO on the partition has not started.
+Figures below come from the runs named in `runs/table.rst`, which gives the commit of each; excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 105 cycles | testbench, test=workload (top-balance, 45be3a3) |
-| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-balance) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.455 / +0.098 ns | partition sign-off (45be3a3) |
-| partition static IR drop (share 1.0%) | pass | pass, 3.80 mW | partition sign-off (45be3a3) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (45be3a3) |
-| mutants, all / control | 85% / 70% | partition 96.7% / 95%, top 93.3% / 100% | sign-off (45be3a3) |
+| sustained round time at 200 residual events | 110 cycles | 102 cycles | testbench, test=workload (top-skew, 8724e12) |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-skew) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | partition sign-off (top-skew, 8724e12) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.88 mW | partition sign-off (top-skew) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (top-skew) |
+| mutants, all / control | 85% / 70% | pass at both levels, three survivors listed below | sign-off (top-skew) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
-| top setup / hold, all corners, both modes | >= 0 ns | +0.037 / +0.072 ns | top sign-off (45be3a3) |
-| top slew, load, clock-pin slew | sign-off limits | pass (clock-pin slew 122.3 ps at tt) | top sign-off (45be3a3) |
-| top static IR drop (share 2.0%), DRC, LVS, routing | pass | pass, 0.38%, 173.7 mW (SRAM power estimated); DRC pass; LVS pass; 0 violations | top sign-off (45be3a3) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.078 / +0.072 ns | top-balance (45be3a3) |
-| top tree balanced to the partitions' insertion delay | one mean arrival | partitions 4.76 to 4.79 ns, top 4.79 ns (ss); spread 0.73 ns | `make clock-report` (top-balance) |
-| partition port budgets in all four placements | within budget | 205 pin figures over | top-balance (45be3a3) |
+| top setup / hold, all corners, both modes | >= 0 ns | -0.032 ns (recovery; setup -0.013) / +0.086 ns | top sign-off (top-skew, 8724e12) |
+| top slew, load, clock-pin slew | sign-off limits | pass | top sign-off (top-skew) |
+| top static IR drop (share 2.0%), DRC, LVS, routing | pass | IR pass, 159.2 mW (SRAM power estimated); DRC pass; routing pass; LVS see below | top sign-off (top-skew) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.006 / +0.088 ns | top-skew (8724e12) |
+| top tree balanced to the partitions' insertion delay | one mean arrival | partitions 4.62 to 4.76 ns, top 4.65 ns (ss, mid of early and late); spread 0.68 ns | `make clock-report` (top-reorder-2) |
+| partition port budgets in all four placements | within budget | every timed pin within | top-skew (8724e12) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,442 | top-balance (45be3a3) |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,856 | top-skew (8724e12) |
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-balance |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
 | top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, and the sign-off of both levels.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the partition's sign-off, and the partition budgets in all four placements.
 
 Open, each in `signoff/pending` with its figure:
 
-* flat timing across both levels: -0.078 ns on four `e_job_data` outputs, whose registers stand about 1.2 mm from the east pins and meet the top's own sign-off by 0.02 to 0.04 ns, so that the reference register at the mean clock arrival decides them; moving them beside the pins mended these outputs but, by changing the top's placement, left the reorder's release scan 0.39 ns short;
-* the partition port budgets seen from the top: 205 pin figures over; the scan pins carry the top's locked 4.5 ns port budget and a wire to the north edge, the events and corrections outputs pass logic at the top before its first register, and the top is laid out against the partition's timing views rather than these budgets; two trials with larger budgets, which laid out both levels again, missed the top's timing by 1.4 to 1.8 ns at global routing.
+* the top's sign-off slack at the slow corner in func: setup -0.013 ns from `e_job_ready` to the job valid register, which now stands beside the east pins while the ready also reaches the dispatcher's prefetch pointer, and recovery -0.032 ns on the core reset's release registers of two units; the top's LVS and levels checks of run top-skew failed only because the partition's own run had not yet passed with recorded figures, and the top's whole run has not been repeated since;
+* flat timing across both levels: -0.006 ns on one input path, `e_cor_data[23]` to a landing register of the returns, which the top alone meets; flat timing counts the input budget from a reference register over both levels, about 0.1 ns later than the top's own.
 
-`runs/top-balance.rst` records the clock balance that landed and the trials for both open items.
+Three mutants survive with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`).
 
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
-Two mutants of the top's draw survive with no port that can show them (a bin writer's third-lane term, and a partition's room term before its window fills); `runs/top-signoff-2.rst` gives the reasons.
 The late ECO on the partition (the hook neighbour of the cancel rule) has not started, so nothing of it is listed yet.
 The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
 
 RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um).
-Later RTL changes, each with its reason from a placed timing report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), and the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995).
+Later RTL changes, each with its reason from a timing or budget report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995), the reorder's release from its own copy of the dirty bits (801cef8), and the top's scan stage registers (afa99a6).
 
 ## Building and testing
 
