@@ -50,7 +50,8 @@ Sign-off of top-skew
 ``make signoff`` on the build of commit 8724e12 (partition and top as above):
 
 * partition: every check passed but the record, whose figures were those of run top-balance; with the figures of this run recorded (runs/signoff.csv), its own run was repeated and gave SIGNOFF PASS (28 checks);
-* top: slack failed, setup -0.013 ns (``e_job_ready`` to ``u_dispatcher.e_job_valid``) and recovery -0.032 ns (the core reset's release register of the dispatcher and one more unit), both at the slow corner in func; lvs and levels failed only because the partition's own run had not passed; the record held the figures of run top-balance.
+* top: slack failed, setup -0.013 ns (``e_job_ready`` to ``u_dispatcher.e_job_valid``) and recovery -0.032 ns (the core reset's release register of the dispatcher and one more unit), both at the slow corner in func; lvs and levels failed, finding no passing run of the partition's GDS; the record held the figures of run top-balance.
+  After the partition's own run had passed, ``signoff run signoff/pdu_top.toml --only lvs,levels,slack,record`` passed the record, listed both slack misses as open, and failed lvs and levels again on the same ground; the cause was not established in this session.
   Hold +0.086 ns, power 159.2 mW, cell area 473,908 um2, 22,856 cells at synthesis.
 * flat timing: func slow -0.006 ns (TNS -0.006 ns, one endpoint, ``e_cor_data[23]`` to ``u_return.landing_rows[17]``), fast +1.930; hold +0.088 ns; shift +4.454 / +0.088 ns.
 * ``make budgets``: every timed pin of every instance within its budget (worst: ``u_quad_sw`` scan in 4.79 ns against 5.0, ``u_quad_nw`` corrections 6.27 ns against 6.8).

@@ -14,7 +14,7 @@ The picture is the routed top of run top-skew (commit 8724e12), drawn by `script
 
 The last SIGNOFF PASS of both levels is that of commit 45be3a3 (run top-balance: partition 28 checks, top 31 checks; `runs/top-balance.rst`).
 Since then the reorder's release, the top's scan stages, the partition's port budgets and the east port registers changed (commits 801cef8 to 8724e12, `runs/top-reorder.rst`), which closed the partition budgets and brought flat timing from -0.078 to -0.006 ns.
-On the build of commit 8724e12 (run top-skew), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) with the run's own figures recorded, while `signoff run signoff/pdu_top.toml` misses slack at the slow corner by 0.013 ns (setup, `e_job_ready` to the job valid register) and 0.032 ns (recovery, two units' reset release registers); both stand in `signoff/pending`, so the top is open, not signed off.
+On the build of commit 8724e12 (run top-skew), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) with the run's own figures recorded, while `signoff run signoff/pdu_top.toml` misses slack at the slow corner by 0.013 ns (setup, `e_job_ready` to the job valid register) and 0.032 ns (recovery, two units' reset release registers); both stand in `signoff/pending`, so the top is open, not signed off. The top's LVS and levels checks also failed there, finding no passing run of the partition's GDS, and failed again when repeated after the partition's own run had passed; the cause was not established, and both are listed in `signoff/pending`.
 The late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each; excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
@@ -44,7 +44,7 @@ Closed: the specification and interface documents, the protocol models (`make mo
 
 Open, each in `signoff/pending` with its figure:
 
-* the top's sign-off slack at the slow corner in func: setup -0.013 ns from `e_job_ready` to the job valid register, which now stands beside the east pins while the ready also reaches the dispatcher's prefetch pointer, and recovery -0.032 ns on the core reset's release registers of two units; the top's LVS and levels checks of run top-skew failed only because the partition's own run had not yet passed with recorded figures, and the top's whole run has not been repeated since;
+* the top's sign-off slack at the slow corner in func: setup -0.013 ns from `e_job_ready` to the job valid register, which now stands beside the east pins while the ready also reaches the dispatcher's prefetch pointer, and recovery -0.032 ns on the core reset's release registers of two units; the top's LVS and levels checks, which found no passing run of the partition's GDS even after the partition's own run had passed (cause not established);
 * flat timing across both levels: -0.006 ns on one input path, `e_cor_data[23]` to a landing register of the returns, which the top alone meets; flat timing counts the input budget from a reference register over both levels, about 0.1 ns later than the top's own.
 
 Three mutants survive with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`).
