@@ -14,6 +14,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 SRAM_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 PYTHON_EXE ?= /opt/eda/bin/python3
+# the open extractor of routed wires, run by flow/lib/extract.tcl in a session of its own
+EXTRACTOR ?= openroad -no_init -exit
 
 LEVELS = pdu_quad pdu_top
 RTL_pdu_quad = $(sort $(wildcard rtl/common/*.sv rtl/quad/*.sv))
@@ -63,7 +65,7 @@ define checksum
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON = flow/lib/database.tcl flow/$$*/setup.tcl constraints/$$*_func.sdc $$(BLOCK_VIEWS_$$*)
+FLOW_COMMON = flow/lib/database.tcl flow/lib/extract.tcl flow/$$*/setup.tcl constraints/$$*_func.sdc $$(BLOCK_VIEWS_$$*)
 
 $(BUILD)/%/synth.sum: $$(RTL_$$*) $$(VIEWS_$$*) $(SRAM_VIEW) constraints/$$*_func.sdc tools/synth.tcl FORCE
 	$(checksum)
@@ -127,9 +129,13 @@ $(SRAM_LEF_VIEW): $(SRAM_LEF)
 FORCE:
 
 # every level from its sources to GDS, then the sign-off command at each level, the partition
-# first, and the project's own checks; a failed part does not stop the others
+# first, and the project's own checks; a failed part does not stop the others. BUILD is a
+# path inside the project (build/ may be a link): a run records the files that it read by
+# their path within the project, and the top's run finds the partition's own run by the
+# partition's GDS among them.
 .PHONY: signoff
 signoff:
+	@case "$(BUILD)" in /*|../*) echo "signoff: BUILD must be a path inside the project, not $(BUILD)"; exit 1;; esac
 	$(MAKE) NUM_THREADS=$(NUM_THREADS) pdu_quad-gds pdu_quad-abstract pdu_top-gds
 	-signoff run signoff/pdu_quad.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/pdu_quad
 	-signoff run signoff/pdu_top.toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/pdu_top

@@ -48,15 +48,37 @@ proc save_stage {stage} {
     write_verilog $results/$stage.v
 }
 
-# routed wires: slow corners take the maximum RC rules, fast ones the minimum
+# Routed wires are extracted by an open extractor (EXTRACTOR, set in the Makefile) in a
+# session of its own, from a DEF of the layout, by flow/lib/extract.tcl: slow corners take
+# the maximum RC rules, fast ones the minimum. The layout tool's own extraction read the
+# top's clock trunk 9 to 19% lighter than the sign-off's did, on the same layout, which
+# hid 0.13 ns of a reset release path from the repair (run top-skew). The repair, the
+# reports and the block's views then time the wires as the sign-off does.
 proc extract_corners {stage} {
-    global results rc_rules loaded_corners
-    foreach corner $loaded_corners {
-        extract_parasitics -ext_model_file [dict get $rc_rules $corner]
-        write_spef $results/$stage.$corner.spef
+    global results reports rc_rules loaded_corners tech_lef cell_lefs
+    if {![info exists ::env(EXTRACTOR)] || $::env(EXTRACTOR) eq ""} {
+        error "extract: no extractor (EXTRACTOR) for the routed wires"
     }
+    set layout $results/$stage.extract.def
+    write_def $layout
+    set jobs {}
     foreach corner $loaded_corners {
-        read_spef -corner $corner $results/$stage.$corner.spef
+        lappend jobs $corner [dict get $rc_rules $corner] $results/$stage.$corner.spef
+        file delete $results/$stage.$corner.spef
+    }
+    set ::env(EXTRACT_LEFS) [concat [list $tech_lef] $cell_lefs]
+    set ::env(EXTRACT_DEF) $layout
+    set ::env(EXTRACT_RULES) $jobs
+    set log $reports/$stage.extract.log
+    if {[catch {exec {*}$::env(EXTRACTOR) flow/lib/extract.tcl >& $log} message]} {
+        error "extract: the extractor failed on $stage ($message); see $log"
+    }
+    file delete $layout
+    foreach {corner rules spef} $jobs {
+        if {![file exists $spef] || [file size $spef] == 0} {
+            error "extract: no parasitics of $stage at the $corner corner; see $log"
+        }
+        read_spef -corner $corner $spef
     }
 }
 

@@ -102,16 +102,28 @@ proc sharpen_clock {} {
     puts "route repair: [llength $drivers] clock drivers with slow edges, $sharpened made stronger"
 }
 
-# Useful skew: a register that misses setup as an endpoint, or keeps less than the
-# level's clock_skew_margin (0 where unset), while the paths that it launches keep
-# clock_skew_room in hand, gets its clock later by one clock buffer between its leaf
-# net and its clock pin, shared by such registers of one leaf net, and only once. The
-# hold repair that follows covers the paths into them.
+# Useful skew: a register that misses setup or recovery as an endpoint, or keeps less
+# than the level's clock_skew_margin (0 where unset), while the paths that it launches
+# keep clock_skew_room in hand, gets its clock later by one clock buffer between its
+# leaf net and its clock pin, shared by such registers of one leaf net; a register gets
+# at most two such buffers, one a round. The hold repair that follows covers the paths
+# into them. Recovery counts since the release registers of the core reset, which stand
+# beside their units, end the reset's die-wide wire (run top-skew: 2 of them missed).
 proc delay_captures {round} {
     global clock_skew_buffer clock_skew_room
     set margin [expr {[info exists ::clock_skew_margin] ? $::clock_skew_margin : 0.0}]
     set leaves [dict create]
-    foreach pin [all_registers -data_pins -edge_triggered] {
+    set ends [all_registers -data_pins -edge_triggered]
+    set registers [dict create]
+    foreach cell [all_registers -cells -edge_triggered] {
+        dict set registers [get_full_name $cell] 1
+    }
+    foreach pin [get_pins -quiet */RESET_B] {
+        if {[dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} {
+            lappend ends $pin
+        }
+    }
+    foreach pin $ends {
         set slack [get_property $pin slack_max]
         if {$slack eq "" || $slack >= $margin} {
             continue
@@ -134,7 +146,10 @@ proc delay_captures {round} {
         }
         set leaf [get_full_name [get_nets -of_objects $clock]]
         if {[string match skew_net_* $leaf]} {
-            continue
+            set before [get_nets -quiet -of_objects [get_pins -quiet [driver_of $clock]/A]]
+            if {[llength $before] != 1 || [string match skew_net_* [get_full_name $before]]} {
+                continue
+            }
         }
         if {![dict exists $leaves $leaf] || [get_full_name $clock] ni [dict get $leaves $leaf]} {
             dict lappend leaves $leaf [get_full_name $clock]
