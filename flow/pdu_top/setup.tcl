@@ -126,7 +126,11 @@ set route_repair_rounds 6
 set clock_pin_slew_slow 0.22
 set clock_net_slew_slow 0.4
 set clock_skew_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_skew_room 0.4
+# A skew buffer (clkbuf_4 before one to three clock pins) adds 0.20 to 0.25 ns at ss,
+# so a register whose launched paths keep 0.3 ns still keeps some after it. At 0.4 the
+# returns' landing register that arrives 0.6 ns before the mean kept no later clock
+# (run top-rcx: 0.33 ns in hand on its launched path, -0.057 ns flat on its input).
+set clock_skew_room 0.3
 # Flat timing reads input paths about 0.1 ns worse than the top alone, whose budgets count
 # from a reference register at the top's mean arrival rather than over both levels (run
 # top-reorder-2: returns' landing registers +0.036 ns alone, -0.065 ns flat), so a
