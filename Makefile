@@ -58,10 +58,13 @@ help:
 	python3 scripts/check_floorplan.py $* --def $(BUILD)/$*/3_place.def
 
 # A stage is redone when the content of its inputs changes: each stamp holds their
-# checksums and is rewritten only when one of them differs.
+# checksums and is rewritten only when one of them differs. Files in the build folder
+# are named from it, so that the same build under another path needs no stage again.
 define checksum
 @mkdir -p $(@D)
-@sha256sum $(filter-out FORCE,$^) > $@.new
+@: > $@.new
+$(if $(filter $(BUILD)/%,$^),@cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(filter $(BUILD)/%,$^)) >> $(abspath $@).new)
+$(if $(filter-out FORCE $(BUILD)/%,$^),@sha256sum $(filter-out FORCE $(BUILD)/%,$^) >> $@.new)
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -85,7 +88,7 @@ $(BUILD)/%/5_2_route.sum: $(BUILD)/%/5_1_grt.odb $(FLOW_COMMON) flow/lib/detail_
 		flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/5_3_repair.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/route_repair.tcl \
-		$$(wildcard flow/$$*/balance.tcl) flow/lib/reports.tcl FORCE
+		$$(wildcard flow/$$*/balance.tcl) $$(REPAIR_INPUTS_$$*) flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/6_final.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/lib/finish.tcl $$(LAYOUT_HOOKS) \
 		flow/lib/reports.tcl FORCE
@@ -97,6 +100,9 @@ $(BUILD)/%/6_eco.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/$$*/eco.tcl 
 	$(checksum)
 $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/lib/abstract.tcl FORCE
 	$(checksum)
+
+# the partition's output budgets, which the top's routed repair reads
+REPAIR_INPUTS_pdu_top = constraints/pdu_quad_func.sdc
 
 # GDS from the final DEF, with the kit's cell layouts
 GDS_LEFS_pdu_quad = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef

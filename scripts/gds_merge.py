@@ -113,7 +113,11 @@ def main():
         top.shapes(layout.layer(number, DRAWING)).insert(region)
         copied += region.count()
 
-    layout.write(options.output)
+    # Without the time of writing, the same layout gives the same bytes, so that a
+    # rebuilt GDS keeps the checksum under which its own sign-off run recorded it.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(options.output, save)
     print(f"gds_merge: {top.name} with {len(list(top.each_child_cell()))} cells, "
           f"{copied} pin shapes copied to the drawing purpose, written to {options.output}")
 

@@ -102,12 +102,120 @@ proc sharpen_clock {} {
     puts "route repair: [llength $drivers] clock drivers with slow edges, $sharpened made stronger"
 }
 
+# The port names of "[get_ports {A B}]" or "[get_ports A]", or nothing.
+proc named_ports {text} {
+    if {[regexp {^\[get_ports \{([^\}]+)\}\]$} $text -> ports]} {
+        return $ports
+    }
+    if {[regexp {^\[get_ports ([^\s\[\]\{\}]+)\]$} $text -> ports]} {
+        return $ports
+    }
+    return {}
+}
+
+# Output budgets of a hardened block, from its own constraints (partition_budget_sdc):
+# a dict from port pattern to the most time that the block leaves outside it. Ports are
+# named by a variable set from get_ports or by get_ports itself; a line that names
+# neither stops the run, and so does a file without budgets.
+proc block_output_budgets {sdc} {
+    set file [open $sdc]
+    set lines [split [read $file] \n]
+    close $file
+    set groups [dict create]
+    set budgets [dict create]
+    foreach line $lines {
+        set line [string trim $line]
+        if {[regexp {^set (\w+) (\[get_ports .*\])$} $line -> name target]} {
+            dict set groups $name [named_ports $target]
+        } elseif {[regexp {^set_output_delay \S+ -max ([0-9.]+) (.+)$} $line -> most target]} {
+            if {[regexp {^\$(\w+)$} $target -> name] && [dict exists $groups $name]} {
+                set ports [dict get $groups $name]
+            } elseif {[set ports [named_ports $target]] eq ""} {
+                error "route repair: output budget of unknown ports in $sdc: $line"
+            }
+            foreach port $ports {
+                dict set budgets [string map {[ \\[ ] \\]} $port] $most
+            }
+        }
+    }
+    if {[dict size $budgets] == 0} {
+        error "route repair: no output budgets in $sdc"
+    }
+    return $budgets
+}
+
+# Capture registers of the top's paths from a hardened block's outputs that take more
+# than the block's output budget less budget_skew_margin, counted as the budget check
+# does: from the mean arrival of the block's registers (the clock at its pin plus its
+# own insertion delay) to the required time at the pin. The top's slack alone does not
+# see these, since the block meets its side with time to spare (run top-rcx:
+# u_quad_nw/cor_data[23] 6.851 ns outside against 6.8, u_quad_sw/scan_out[2] 5.065
+# against 5.0, both paths with slack).
+proc budget_ends {} {
+    global block_views build
+    if {![info exists ::partition_budget_sdc]} {
+        return {}
+    }
+    set budgets [block_output_budgets $::partition_budget_sdc]
+    set period [get_property [get_clocks core_clk] period]
+    set ends {}
+    set over 0
+    foreach view $block_views {
+        set source [open $build/$view/${view}_slow.insertion]
+        set insertion [string trim [read $source]]
+        close $source
+        if {![string is double -strict $insertion]} {
+            error "route repair: no insertion delay of $view"
+        }
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $view} {
+                continue
+            }
+            set name [$inst getName]
+            set mean [expr {[clock_arrival [get_pins $name/core_clk] core_clk slow] + $insertion}]
+            foreach term [$inst getITerms] {
+                set port [[$term getMTerm] getName]
+                if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} {
+                    continue
+                }
+                set most {}
+                dict for {pattern value} $budgets {
+                    if {[string match $pattern $port]} {
+                        set most $value
+                        break
+                    }
+                }
+                if {$most eq ""} {
+                    error "route repair: no output budget for $view/$port"
+                }
+                set pin [get_pins $name/$port]
+                set arrival [get_property $pin arrival_max]
+                set slack [get_property $pin slack_max]
+                if {$arrival eq "" || $slack eq "" || abs($slack) > 1e6} {
+                    continue
+                }
+                set outside [expr {$period + $mean - ($arrival + $slack)}]
+                if {$outside <= $most - $::budget_skew_margin} {
+                    continue
+                }
+                incr over
+                foreach path [find_timing_paths -path_delay max -through $pin -group_path_count 4 -endpoint_path_count 1] {
+                    lappend ends [get_full_name [get_property $path endpoint]]
+                }
+            }
+        }
+    }
+    puts "route repair: $over block output pins within $::budget_skew_margin ns of their budget or over, [llength $ends] capture pins"
+    return $ends
+}
+
 # Useful skew: a register that misses setup or recovery as an endpoint, or keeps less
 # than the level's clock_skew_margin (0 where unset), while the paths that it launches
 # keep clock_skew_room in hand, gets its clock later by one clock buffer between its
 # leaf net and its clock pin, shared by such registers of one leaf net; a register gets
 # at most two such buffers, one a round. The hold repair that follows covers the paths
-# into them. Recovery counts since the release registers of the core reset, which stand
+# into them. Capture registers of paths from a hardened block's outputs that use up the
+# block's output budget count too (budget_ends). Recovery counts since the release registers of the core reset, which stand
 # beside their units, end the reset's die-wide wire (run top-skew: 2 of them missed).
 proc delay_captures {round} {
     global clock_skew_buffer clock_skew_room
@@ -123,9 +231,13 @@ proc delay_captures {round} {
             lappend ends $pin
         }
     }
+    set budgeted [budget_ends]
+    foreach name $budgeted {
+        lappend ends [get_pins $name]
+    }
     foreach pin $ends {
         set slack [get_property $pin slack_max]
-        if {$slack eq "" || $slack >= $margin} {
+        if {$slack eq "" || ($slack >= $margin && [get_full_name $pin] ni $budgeted)} {
             continue
         }
         set cell [get_cells -of_objects $pin]

@@ -136,6 +136,10 @@ set clock_skew_room 0.3
 # top-reorder-2: returns' landing registers +0.036 ns alone, -0.065 ns flat), so a
 # capture register with less than this in hand gets the later clock as well.
 set clock_skew_margin 0.15
+# Capture registers of paths from the partitions' outputs get the later clock as well
+# where the top takes more than this less than the partition's output budget.
+set partition_budget_sdc constraints/pdu_quad_func.sdc
+set budget_skew_margin 0.05
 set block_balance flow/pdu_top/balance.tcl
 set route_setup_margin 0.1
 set route_hold_margin 0.0
