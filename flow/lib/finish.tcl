@@ -50,6 +50,39 @@ if {$antennas > 0} {
     puts "finish: [llength $names] nets routed again below $top_layer for antennas: [join $names {, }]"
 }
 
+# Nets into the named pins of hardened blocks are routed on the layers named with them
+# (block_pin_layers: pins, then a layer range). A block's abstract gives each input's
+# gate area on the layer where its own wiring reaches the gate; the router's check
+# counts it there alone, while sign-off's counts it on every layer, so a long wire on
+# the pin's own layer can pass the one and fail the other. On the upper layers only a
+# short stub stays on the pin's layer.
+if {[info exists block_pin_layers]} {
+    lassign $block_pin_layers pins layers
+    lassign [split $layers -] low high
+    lassign [split $routing_layers -] bottom_layer top_layer
+    remove_fillers
+    global_route -start_incremental
+    set names {}
+    foreach pin $pins {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+        if {[llength $net] != 1} {
+            error "finish: no net at block pin $pin"
+        }
+        set name [get_full_name $net]
+        lappend names $name
+        route_between $name $low $high
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/6_final.pins.drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    filler_placement $fill_cells
+    puts "finish: [llength $names] nets into block pins routed on $layers: [join $names {, }]"
+}
+
 # supplies of the fillers
 global_connect
 check_placement

@@ -209,19 +209,46 @@ proc budget_ends {} {
     return $ends
 }
 
+# Registers on a timed path from an input port or to an output port, whose clocks the
+# port-skew limit holds near the mean arrival.
+proc port_register_names {} {
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -from [all_inputs -no_clocks] \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[llength [get_ports -quiet [get_full_name $end]]] == 0} {
+            dict set names [get_full_name [get_cells -of_objects $end]] 1
+        }
+    }
+    foreach path [find_timing_paths -path_delay max -to [all_outputs] \
+            -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        if {[llength [get_ports -quiet [get_full_name $start]]] == 0} {
+            dict set names [get_full_name [get_cells -of_objects $start]] 1
+        }
+    }
+    return $names
+}
+
 # Useful skew: a register that misses setup or recovery as an endpoint, or keeps less
 # than the level's clock_skew_margin (0 where unset), while the paths that it launches
 # keep clock_skew_room in hand, gets its clock later by one clock buffer between its
-# leaf net and its clock pin, shared by such registers of one leaf net; a register gets
-# at most two such buffers, one a round. The hold repair that follows covers the paths
-# into them. Capture registers of paths from a hardened block's outputs that use up the
-# block's output budget count too (budget_ends). Recovery counts since the release registers of the core reset, which stand
-# beside their units, end the reset's die-wide wire (run top-skew: 2 of them missed).
+# leaf net and its clock pin, shared by such registers of one leaf net. A register gets
+# at most two such buffers, one a round, and a port register only while its clock, with
+# one more buffer counted at skew_buffer_delay, stays within port_skew_limit of the mean
+# arrival, since sign-off holds port registers near their mean (run top-rcx-3: 13 of
+# 296 port registers up to 0.585 ns late, against 0.5). The hold repair that follows
+# covers the paths into them. Capture registers of paths from a hardened block's
+# outputs that use up the block's output budget count too (budget_ends). Recovery
+# counts since the core reset's die-wide wire ends on the release registers beside
+# each unit (run top-skew: 2 of them missed recovery).
 proc delay_captures {round} {
     global clock_skew_buffer clock_skew_room
     set margin [expr {[info exists ::clock_skew_margin] ? $::clock_skew_margin : 0.0}]
     set leaves [dict create]
     set ends [all_registers -data_pins -edge_triggered]
+    set port_registers [port_register_names]
+    set mean [mean_register_arrival core_clk slow]
     set registers [dict create]
     foreach cell [all_registers -cells -edge_triggered] {
         dict set registers [get_full_name $cell] 1
@@ -254,6 +281,10 @@ proc delay_captures {round} {
         }
         set clock [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
         if {[llength $clock] != 1} {
+            continue
+        }
+        if {[dict exists $port_registers $name]
+                && [clock_arrival $clock core_clk slow] + $::skew_buffer_delay > $mean + $::port_skew_limit} {
             continue
         }
         set leaf [get_full_name [get_nets -of_objects $clock]]

@@ -139,6 +139,14 @@ set clock_skew_margin 0.15
 # Capture registers of paths from the partitions' outputs get the later clock as well
 # where the top takes more than this less than the partition's output budget.
 set partition_budget_sdc constraints/pdu_quad_func.sdc
+# Port registers stay within the specification's 0.5 ns of the mean clock arrival, less
+# 0.05 ns, with one more skew buffer counted at its most (0.25 ns at ss).
+set port_skew_limit 0.45
+# The row wire into u_quad_ne/syn_data[3] ran 618 times the gate area on met3, which
+# sign-off's antenna check counts against the partition's gate although its abstract
+# places the gate on met4 (run top-rcx-3); it is routed on met4 and met5.
+set block_pin_layers {{u_quad_ne/syn_data[3]} met4-met5}
+set skew_buffer_delay 0.25
 set budget_skew_margin 0.05
 set block_balance flow/pdu_top/balance.tcl
 set route_setup_margin 0.1
