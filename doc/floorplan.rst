@@ -158,6 +158,21 @@ partition at 18.6 mW, fed over the full length of the straps, gives a worst drop
 without the testbench's activity. The top feeds the straps only where its met5 straps
 cross them, so its own analysis decides the drop across both levels.
 
+Extraction
+----------
+
+Every stage that times a routed layout (detailed routing, the routed repair and each
+of its rounds, the final stage, the views and the ECO stages) extracts its wires with
+OpenROAD's extractor in a session of its own, from a DEF of the layout, with the kit's
+maximum rules for the slow corner, the minimum ones for the fast corner and the
+nominal ones for the typical view, and the per-cut resistances of the kit's typical
+resistor model, which the technology LEF lacks. The layout tool's own extraction had
+read the top's clock trunk 9 to 19% lighter than this on the layout of run top-skew,
+so that a reset release path read +0.10 ns in the flow and missed recovery by
+0.032 ns at sign-off; with this extraction, the flow's SPEF of
+that layout matched the sign-off's net for net. The router's own repair in the final
+stage still judges its rounds on the layout tool's extraction, within the call.
+
 Finishing and views
 -------------------
 
@@ -531,10 +546,17 @@ database, timed on its extracted wires, in up to six rounds:
   pins of run top-strips stood at 0.256 ns slow and 152 ps typical), and so does each
   clock buffer whose own edge is slower than 0.4 ns, such as a leaf driver that also
   feeds an SRAM's clock buffer far away,
-* a register that misses setup, while the paths that it launches keep 0.4 ns in hand,
-  gets its clock one buffer later (a ``clkbuf_4`` between its leaf net and its clock
-  pin, shared by such registers of one leaf net, once only), which the hold repair
-  then covers,
+* a register that misses setup or recovery, or keeps less than 0.15 ns, while the
+  paths that it launches keep 0.3 ns in hand, gets its clock one buffer later (a
+  ``clkbuf_4`` between its leaf net and its clock pin, shared by such registers of one
+  leaf net, at most two for a register, one a round), which the hold repair then
+  covers; a buffer adds 0.20 to 0.25 ns at ss. Recovery counts because the core
+  reset's die-wide wire ends on the release registers beside each unit. The capture
+  registers of paths from a partition's outputs count as well where the top takes
+  more than the partition's output budget less 0.05 ns, counted from the mean arrival
+  of the partition's registers (the clock at its pin plus its own insertion delay) to
+  the required time at the pin, since the top's slack does not show the share; the
+  budgets are read from the partition's constraints,
 * in the first round only, each partition's clock pin gets clock buffers
   (``clkbuf_4``) in front of it, one at a time, until its registers, at the mean
   insertion delay of the partition's own tree (written with its slow timing view),

@@ -244,7 +244,7 @@ The Liberty views of the partition are written from its constraints without inpu
 Measured figures
 ================
 
-Both levels' figures come from the build and whole sign-off runs of ``make signoff`` at commit 8724e12 (run top-skew), and the insertion delays from ``make clock-report`` on run top-reorder-2, the same layout before the routed repair's added skew; the last sign-off that passed at both levels is that of commit 45be3a3 (run top-balance).
+Both levels' figures come from run top-rcx-5 (commit 8f1c718): the partition's whole sign-off run on commit 664d7c1, whose layout and GDS the later build repeats unchanged, the top's whole sign-off run, and ``make flat-timing budgets clock-report`` on the same build.
 Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::
@@ -258,7 +258,7 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 8,632 after synthesis, 9,709 placed after routing
    * - cells at the top
      - about 20,000 (estimate)
-     - 22,856 after synthesis, 43,633 placed after routing (buffers included, taps and fillers not)
+     - 22,277 after synthesis, 43,008 placed after routing (buffers included, taps and fillers not)
    * - outline area
      - at most 7 mm2, about 6.3 mm2 estimated
      - 6.45 mm2 (2745.74 x 2348.56 um)
@@ -267,19 +267,19 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 2.08 ns (ss), 0.76 ns (ff)
    * - ``core_clk`` insertion delay at the registers, flat
      -
-     - top 4.65 ns (ss) and 1.69 ns (ff), partitions 4.62 to 4.76 ns (ss) and 1.69 to 1.73 ns (ff), means over the registers; spread over all registers 0.68 ns (ss) and 0.23 ns (ff)
+     - top 5.24 ns (ss) and 1.92 ns (ff), partitions 5.30 to 5.40 ns (ss) and 1.95 to 1.99 ns (ff), means over the registers; spread over all registers 0.74 ns (ss) and 0.27 ns (ff); the routed repair's useful skew makes part of the spread
    * - ``ring_clk`` insertion delay
      -
-     - 0.72 ns (ss), 0.28 ns (ff)
+     - 0.75 ns (ss), 0.29 ns (ff)
    * - port-register skew per interface
      - the sign-off limit
      - both levels pass their clocks check for port registers
    * - setup and hold slack, both modes
      - 0 ns or more
-     - partition setup 0.521 ns, hold 0.078 ns (sign-off, all corners and modes); top -0.032 ns (recovery of two reset release registers; setup -0.013 ns on ``e_job_ready``), hold 0.086 ns (sign-off, all corners and modes); both misses are open
+     - partition setup 0.521 ns, hold 0.078 ns; top setup 0.119 ns (recovery met), hold 0.071 ns (sign-off, all corners and modes); flat across both levels setup 0.053 ns, hold 0.071 ns
    * - static IR drop, partition and top
      - 1.0% and 2.0%
-     - both pass sign-off's IR check (partition 3.88 mW, top 159.2 mW; the SRAMs' power is an estimate from their typical view)
+     - both pass sign-off's IR check (partition 3.88 mW, top 175.0 mW; the SRAMs' power is an estimate from their typical view)
    * - scan chain lengths
      -
      - partition 710 and 711 flops, 712 and 713 at the top's ports with the two stage registers; top core chains 1496 and 1497, ring chain 141

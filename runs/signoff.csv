@@ -3,9 +3,9 @@ pdu_quad,bench_dense_round_cycles,96
 pdu_quad,bench_round_cycles,102
 pdu_quad,bench_slow_round_cycles,138
 pdu_quad,bench_split_round_cycles,100
-pdu_quad,cell_area_um2,137278.0
-pdu_quad,core_area_um2,208940.0
-pdu_quad,die_area_um2,218219.0
+pdu_quad,cell_area_um2,137278
+pdu_quad,core_area_um2,208940
+pdu_quad,die_area_um2,218219
 pdu_quad,excepted_endpoints,0
 pdu_quad,exceptions,4
 pdu_quad,hold_slack_ns,0.078077
@@ -14,21 +14,21 @@ pdu_quad,power_mw,3.87876
 pdu_quad,setup_slack_ns,0.520636
 pdu_quad,synth_cells,8632
 pdu_quad,timed_endpoints,17312
-pdu_quad,wire_length_um,464722.0
+pdu_quad,wire_length_um,464722
 pdu_top,bench_dense_round_cycles,96
 pdu_top,bench_round_cycles,102
 pdu_top,bench_slow_round_cycles,138
 pdu_top,bench_split_round_cycles,100
-pdu_top,cell_area_um2,473908.0
-pdu_top,core_area_um2,6291350.0
-pdu_top,die_area_um2,6448540.0
+pdu_top,cell_area_um2,477699
+pdu_top,core_area_um2,6.29135e+06
+pdu_top,die_area_um2,6.44854e+06
 pdu_top,excepted_endpoints,176
 pdu_top,exceptions,14
-pdu_top,hold_slack_ns,0.085834
+pdu_top,hold_slack_ns,0.071466
 pdu_top,max_delays_ns,9
 pdu_top,period_ns,9.09
-pdu_top,power_mw,159.183
-pdu_top,setup_slack_ns,-0.032268
-pdu_top,synth_cells,22856
+pdu_top,power_mw,174.993
+pdu_top,setup_slack_ns,0.11945
+pdu_top,synth_cells,22277
 pdu_top,timed_endpoints,33003
-pdu_top,wire_length_um,3789270.0
+pdu_top,wire_length_um,3.71427e+06

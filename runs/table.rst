@@ -84,11 +84,21 @@ top-reorder-2    pdu_top     grt      -0.387      -1.36        +0.103       not 
 top-reorder-2    pdu_top     final    +0.036      0            +0.087       n/a         n/a    n/a           5abd1a1
 top-skew         pdu_top     route    -0.389      -5.48        +0.099       n/a         0      n/a           8724e12
 top-skew         pdu_top     final    +0.098      0            +0.083       n/a         0      473,908       8724e12
+top-rcx          pdu_quad    final    +0.455      0            +0.104       n/a         0      137,278       d6599ec
+top-rcx          pdu_top     place    +0.315      0            +0.040       n/a         n/a    n/a           d6599ec
+top-rcx          pdu_top     grt      -0.052      -0.05        +0.102       not read    n/a    n/a           d6599ec
+top-rcx          pdu_top     route    -0.360      -4.36        +0.097       n/a         0      n/a           d6599ec
+top-rcx          pdu_top     final    -0.042      -0.09        +0.073       n/a         0      n/a           d6599ec
+top-rcx-2        pdu_top     final    +0.047      0            +0.073       n/a         0      n/a           fdb645f
+top-rcx-3        pdu_top     repair   +0.015      0            +0.073       n/a         0      n/a           664d7c1
+top-rcx-3        pdu_top     final    +0.021      0            +0.073       n/a         0      477,930       664d7c1
+top-rcx-4        pdu_top     repair   +0.096      0            +0.071       n/a         0      n/a           trial
+top-rcx-4        pdu_top     final    +0.067      0            +0.071       n/a         0      n/a           trial
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
 
-Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f, and, for the runs named top-strips-*, from the floorplan trials of ``runs/top-strips.rst`` on the netlist of 727d2af (a: rows over every strip; n: the north strip in its old rows, 7 threads; f: with a region for the reorder).
+Rows marked trial come from the RTL trial of ``runs/top-timing-trial.rst``, which did not land (trial a: the reset, tracker and predecode changes; trial c: all of its changes), built on commit 8c8f56f, and, for the runs named ``top-strips-*``, from the floorplan trials of ``runs/top-strips.rst`` on the netlist of 727d2af (a: rows over every strip; n: the north strip in its old rows, 7 threads; f: with a region for the reorder).
 Run top-strips is at 8 threads; its stages up to the repair stage are those of commit eef670b, and its final stage, with the router's routed repair, that of 3f77e67.
 Run top-strips-2 repeats its repair and final stages with the repair stage of commit 9688b1f, on the same routed layout.
 
@@ -96,4 +106,5 @@ Runs top-balance to top-budgets-2 are recorded in ``runs/top-balance.rst``.
 Top-balance repeats the stages of top-strips-2 up to detailed routing unchanged; its rows and those of top-ports-cts are at 8 and 6 threads, top-budgets-1 at 8 and top-budgets-2 at 6.
 Top-ports-routed stopped in the second round of its repair stage and has no row; top-ports-cts-2 (the repeat of top-ports-cts in the record) is at 5 and 6 threads, top-chains at 5.
 
+Runs top-rcx to top-rcx-5 are recorded in ``runs/top-rcx.rst``; from top-rcx on, the flow reads the wires with the open extractor, so their figures are not comparable with earlier rows by more than about 0.1 ns; top-rcx-4 is the port-skew step of that record, built from a working tree that landed with top-rcx-5.
 Runs quad-budgets to top-skew are recorded in ``runs/top-reorder.rst``; top-reorder-2's rows are those of commit 5abd1a1 with the job registers of 8724e12 beside their pins and without the skew margin, and top-reorder-1 is a trial of an earlier state of the reorder change.

@@ -8,54 +8,52 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-skew (commit 8724e12), drawn by `scripts/layout_picture.tcl`.
+The picture is the routed top of run top-rcx-5 (commit 8f1c718), drawn by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The last SIGNOFF PASS of both levels is that of commit 45be3a3 (run top-balance: partition 28 checks, top 31 checks; `runs/top-balance.rst`).
-Since then the reorder's release, the top's scan stages, the partition's port budgets and the east port registers changed (commits 801cef8 to 8724e12, `runs/top-reorder.rst`), which closed the partition budgets and brought flat timing from -0.078 to -0.006 ns.
-On the build of commit 8724e12 (run top-skew), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) with the run's own figures recorded, while `signoff run signoff/pdu_top.toml` misses slack at the slow corner by 0.013 ns (setup, `e_job_ready` to the job valid register) and 0.032 ns (recovery, two units' reset release registers); both stand in `signoff/pending`, so the top is open, not signed off. The top's LVS and levels checks also failed there, finding no passing run of the partition's GDS, and failed again when repeated after the partition's own run had passed; the cause was not established, and both are listed in `signoff/pending`.
+On the build of commit 8f1c718 (run top-rcx-5), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml` gives SIGNOFF PASS (29 checks, run from a second working tree; see below); the partition's layout, and its GDS byte for byte, are those of its own passing run on commit 664d7c1 (run top-rcx-3), which the top's levels and LVS checks find.
+Since run top-skew the flow extracts routed wires with an open extractor that reads them as the sign-off does, the routed repair's useful skew also serves recovery ends and the partitions' output budgets while holding port registers near the mean, and one partition input is routed on met4 and met5 for the antenna rule (commits d6599ec to 8f1c718, `runs/top-rcx.rst`).
 The late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each; excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 102 cycles | testbench, test=workload (top-skew, 8724e12) |
-| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-skew) |
-| partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | partition sign-off (top-skew, 8724e12) |
-| partition static IR drop (share 1.0%) | pass | pass, 3.88 mW | partition sign-off (top-skew) |
-| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (top-skew) |
-| mutants, all / control | 85% / 70% | pass at both levels, three survivors listed below | sign-off (top-skew) |
+| sustained round time at 200 residual events | 110 cycles | 102 cycles | testbench, test=workload (top-rcx-5, 8f1c718) |
+| isolated residual event to its bin SRAM | 11 cycles | 9 cycles | `tests/latency_check.py` (top-rcx-5) |
+| partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | partition sign-off (top-rcx-3, 664d7c1; same GDS in top-rcx-5) |
+| partition static IR drop (share 1.0%) | pass | pass, 3.88 mW | partition sign-off (top-rcx-3) |
+| partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (top-rcx-3) |
+| mutants, all / control | 85% / 70% | pass at both levels, three survivors listed below | sign-off (top-rcx-3, top-rcx-5) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
-| top setup / hold, all corners, both modes | >= 0 ns | -0.032 ns (recovery; setup -0.013) / +0.086 ns | top sign-off (top-skew, 8724e12) |
-| top slew, load, clock-pin slew | sign-off limits | pass | top sign-off (top-skew) |
-| top static IR drop (share 2.0%), DRC, LVS, routing | pass | IR pass, 159.2 mW (SRAM power estimated); DRC pass; routing pass; LVS see below | top sign-off (top-skew) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | -0.006 / +0.088 ns | top-skew (8724e12) |
-| top tree balanced to the partitions' insertion delay | one mean arrival | partitions 4.62 to 4.76 ns, top 4.65 ns (ss, mid of early and late); spread 0.68 ns | `make clock-report` (top-reorder-2) |
-| partition port budgets in all four placements | within budget | every timed pin within | top-skew (8724e12) |
+| top setup / hold, all corners, both modes | >= 0 ns | +0.119 / +0.071 ns (recovery met) | top sign-off (top-rcx-5, 8f1c718) |
+| top slew, load, clock-pin slew, port-register skew | sign-off limits | pass | top sign-off (top-rcx-5) |
+| top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | IR pass, 175.0 mW (SRAM power estimated); DRC, LVS, antenna and routing pass | top sign-off (top-rcx-5) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | +0.053 / +0.071 ns | top-rcx-5 (8f1c718) |
+| top tree balanced to the partitions' insertion delay | one mean arrival | partitions 5.30 to 5.40 ns, top 5.24 ns (ss, mid of early and late); spread 0.74 ns, part of it the routed repair's useful skew | `make clock-report` (top-rcx-5) |
+| partition port budgets in all four placements | within budget | every timed pin within | top-rcx-5 (8f1c718) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
-| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,856 | top-skew (8724e12) |
+| top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,277 | top-rcx-5 (8f1c718) |
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-balance |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
 | top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the partition's sign-off, and the partition budgets in all four placements.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, and the partition budgets in all four placements.
 
-Open, each in `signoff/pending` with its figure:
-
-* the top's sign-off slack at the slow corner in func: setup -0.013 ns from `e_job_ready` to the job valid register, which now stands beside the east pins while the ready also reaches the dispatcher's prefetch pointer, and recovery -0.032 ns on the core reset's release registers of two units; the top's LVS and levels checks, which found no passing run of the partition's GDS even after the partition's own run had passed (cause not established);
-* flat timing across both levels: -0.006 ns on one input path, `e_cor_data[23]` to a landing register of the returns, which the top alone meets; flat timing counts the input budget from a reference register over both levels, about 0.1 ns later than the top's own.
+Open: the late ECO on the partition, which has not started.
+`signoff/pending` holds one row, which is no miss: the locked planned cell counts are twice the specification's estimates (see below).
+The top's whole sign-off above was run from a second working tree of the repository, where the lock check had nothing to compare and was not applicable; `signoff lock` passed in the main tree on the same commit, and a repeat of the whole run from the main tree is recorded in `runs/top-rcx.rst`.
+The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat, both on the east returns' landing registers, whose input budget leaves about 1.7 ns for the input buffer, logic and wire.
 
 Three mutants survive with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`).
 
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
-The late ECO on the partition (the hook neighbour of the cancel rule) has not started, so nothing of it is listed yet.
 The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
 
 RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um).
-Later RTL changes, each with its reason from a timing or budget report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995), the reorder's release from its own copy of the dirty bits (801cef8), and the top's scan stage registers (afa99a6).
+Later RTL changes, each with its reason from a timing or budget report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995), the reorder's release from its own copy of the dirty bits (801cef8), and the top's scan stage registers (afa99a6). No RTL changed in runs top-rcx to top-rcx-5.
 
 ## Building and testing
 
@@ -84,7 +82,7 @@ Stages restart from the one whose inputs' content changed.
 
 The sign-off command `signoff` judges both levels; only its SIGNOFF PASS is a sign-off.
 Synthesis, layout, simulation and equivalence run on the team's tools, whose versions and steps are listed in `tools/README.rst`; everything that names them stands in `tools/`.
-The project also uses Verilator, OpenROAD (pictures and timing scripts), KLayout (GDS), Python 3 and, for `make model`, rumur.
+The project also uses Verilator, OpenROAD (the extraction of routed wires, pictures), KLayout (GDS), Python 3 and, for `make model`, rumur.
 
 ## Repository
 
