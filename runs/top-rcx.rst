@@ -94,3 +94,4 @@ On the build of commit 8f1c718, with the partition's run of top-rcx-3 beside it 
 * ``make budgets``: every timed pin of every instance within its budget.
 * ``make clock-report``: at ss, top registers 5.239 ns mean (5.014 to 5.754), partitions' registers 5.302 to 5.403 ns means, spread over all registers 0.740 ns; at ff 1.918 ns, 1.948 to 1.985 ns, spread 0.273 ns; ``ring_clk`` 0.748 / 0.285 ns.
 * scan shift: 23 of 23 chains; latency check 16 of 16; four-state check passed.
+* top, the same whole run from the main tree, after the record: SIGNOFF PASS, 31 checks (lock and record pass); setup +0.119 ns, hold +0.071 ns (func: ss +0.119 / +0.309, tt +1.241 / +0.162, ff +1.925 / +0.071; shift: ss +4.534 / +0.448, ff +7.689 / +0.071), static IR drop 0.37% (6.6 mV), 0 DRC and 0 router violations, port skew 0.437 ns, 43,101 placed cells, sign-off's utilisation figure 67.4%, die 6,448,535 um2, core 6,291,353 um2.

@@ -12,7 +12,7 @@ The picture is the routed top of run top-rcx-5 (commit 8f1c718), drawn by `scrip
 
 ## Status
 
-On the build of commit 8f1c718 (run top-rcx-5), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml` gives SIGNOFF PASS (29 checks, run from a second working tree; see below); the partition's layout, and its GDS byte for byte, are those of its own passing run on commit 664d7c1 (run top-rcx-3), which the top's levels and LVS checks find.
+On the build of commit 8f1c718 (run top-rcx-5), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml` gives SIGNOFF PASS (31 checks); the partition's layout, and its GDS byte for byte, are those of its own passing run on commit 664d7c1 (run top-rcx-3), which the top's levels and LVS checks find.
 Since run top-skew the flow extracts routed wires with an open extractor that reads them as the sign-off does, the routed repair's useful skew also serves recovery ends and the partitions' output budgets while holding port registers near the mean, and one partition input is routed on met4 and met5 for the antenna rule (commits d6599ec to 8f1c718, `runs/top-rcx.rst`).
 The late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each; excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
@@ -43,7 +43,7 @@ Closed: the specification and interface documents, the protocol models (`make mo
 
 Open: the late ECO on the partition, which has not started.
 `signoff/pending` holds one row, which is no miss: the locked planned cell counts are twice the specification's estimates (see below).
-The top's whole sign-off above was run from a second working tree of the repository, where the lock check had nothing to compare and was not applicable; `signoff lock` passed in the main tree on the same commit, and a repeat of the whole run from the main tree is recorded in `runs/top-rcx.rst`.
+The top's figures were first recorded by a whole run from a second working tree of the repository, where the lock check was not applicable; the whole run from the main tree then passed all 31 checks, lock and record among them (`runs/top-rcx.rst`).
 The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat, both on the east returns' landing registers, whose input budget leaves about 1.7 ns for the input buffer, logic and wire.
 
 Three mutants survive with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`).
