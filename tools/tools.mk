@@ -100,6 +100,15 @@ $(BUILD)/flat/%.done: $(BUILD)/pdu_top/6_final.odb $(BUILD)/pdu_quad/6_final.odb
 		PDK_ROOT=$(PDK_ROOT) $(LAYOUT) -exit scripts/flat_timing.tcl)
 	@touch $@
 
+# The SRAM margin: the flat session of the functional mode at the slow corner, with the
+# SRAMs timed at SRAM_FACTOR times their typical view; it runs each time it is asked for.
+$(BUILD)/flat/sram/summary.txt: $(BUILD)/pdu_top/6_final.odb $(BUILD)/pdu_quad/6_final.odb scripts/flat_timing.tcl \
+		constraints/pdu_top_func.sdc flow/pdu_top/setup.tcl FORCE
+	@rm -rf $(@D)
+	@$(call timed,pdu_top,flat_sram,env FLAT_MODE=func FLAT_CORNER=slow FLAT_SRAM_FACTOR=$(SRAM_FACTOR) \
+		FLAT_OUT=$(@D) RESULTS_DIR=$(BUILD)/pdu_top NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) \
+		PDK_ROOT=$(PDK_ROOT) $(LAYOUT) -exit scripts/flat_timing.tcl)
+
 $(BUILD)/clocks/%.txt: $(BUILD)/pdu_top/6_final.odb $(BUILD)/pdu_quad/6_final.odb scripts/clock_report.tcl \
 		flow/$$(basename $$*)/setup.tcl constraints/$$(basename $$*)_func.sdc
 	@mkdir -p $(@D)
