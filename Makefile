@@ -170,7 +170,7 @@ handoff: pdu_quad-gds pdu_quad-abstract pdu_top-gds pdu_top-abstract
 	done
 
 # project checks
-.PHONY: ci model flat-timing budgets clock-report
+.PHONY: ci model flat-timing budgets clock-report sram-margin
 ci:
 	scripts/ci.sh
 
@@ -200,6 +200,16 @@ flat-timing: $(FLAT_SESSIONS:%=$(BUILD)/flat/%.done)
 			END { exit (bad || !setup || !hold) }' $(BUILD)/flat/$$session/summary.txt || missed=1; \
 	done; \
 	if [ $$missed -ne 0 ]; then echo "flat timing: setup or hold missed, or a figure is missing"; exit 1; fi
+
+# The SRAMs have a typical view only: their paths must hold with the macro's delays and
+# setup checks at twice that view, at the slow corner (Massicot-PDU specification).
+SRAM_FACTOR ?= 2.0
+sram-margin: $(BUILD)/flat/sram/summary.txt
+	@awk '$$1 == "sram_factor" || $$1 ~ /^sram_.*_setup_wns_ns$$/ { print }' $<
+	@awk '$$1 ~ /^sram_.*_setup_wns_ns$$/ { seen++; if ($$2 !~ /^[-+]?[0-9.]+$$/ || $$2 < 0) bad = 1 } \
+		END { exit (bad || seen != 2) }' $< || \
+		{ echo "sram margin: an SRAM path misses at $(SRAM_FACTOR) times the typical view, or a figure is missing"; exit 1; }
+	@echo "sram margin: SRAM paths hold at $(SRAM_FACTOR) times the typical view"
 
 budgets: $(FLAT_SESSIONS:%=$(BUILD)/flat/%.done)
 	python3 scripts/partition_budgets.py --flat $(BUILD)/flat

@@ -11,9 +11,8 @@ L1 is a limitation of the design that has no fix.
 Tests are named by their testbench run (``test=NAME``).
 The partition model comparison is ``tests/quad_model_check.py``, and the protocol models run with ``make model``.
 The partition model comparison passes at W = 2, 4 and 5, and the protocol models pass as recorded in the Massicot-PDU protocol models, Results.
-The twelve testbench runs pass, and so do the partition's sign-off and the top's routing and layout checks.
-The top's floorplan check runs at every placement and fails on the top's utilization after placement (95%, against 70%), and the top's timing misses by about 1 ns at the slow corner, so R7, R8, R10 and R12 stay open until the top passes its sign-off timing and floorplan check.
-The measured SRAM read-path slack at twice the typical delay is -0.04 ns (first top layout, from ``u_bin3`` to the dispatcher's capture flop), an estimate because it rests on the typical view.
+The twelve testbench runs pass, both levels pass their sign-off (SIGNOFF PASS, run top-rcx-5), and the floorplan check passes at both levels' placements, so the findings that runs cover, R7, R8, R10 and R12, hold on the final layouts.
+The SRAM paths at twice the typical delay had -0.04 ns on the first top layout (from ``u_bin3`` to the dispatcher's capture flop); on the final layouts ``make sram-margin`` gives +1.007 ns from the SRAMs' read ports and +0.208 ns into their pins (run top-rebuild), estimates because they rest on the typical view.
 
 The counterexamples of the protocol models are not listed as findings, because each confirms a rule that the design keeps, and they stand in the Massicot-PDU protocol models, Counterexamples and tests.
 
@@ -68,7 +67,7 @@ The counterexamples of the protocol models are not listed as findings, because e
      - The SRAMs and partitions block met1 to met4 and met5 runs east to west, so about 600 north-south nets (outputs of the north pair, rows of the south pair, ports of bins 0 to 3) had no route, and the area budget had no channels.
      - serious
      - North-south nets run in channels sized from their net count, the area budget became about 6.3 mm2, and the event and correction pins moved to the south end of the R0 west edge.
-     - the floorplan check script's channel figures and the first top placement and global route with its congestion map
+     - the floorplan check script's channel figures at each placement, the first top placement and global route with its congestion map, and the top's sign-off (routing and DRC)
    * - R8
      - With the die set by the macros, top utilization over all free area was about 20%, so 55% could not be the starting point.
      - serious
@@ -85,7 +84,7 @@ The counterexamples of the protocol models are not listed as findings, because e
      - Counted from the clock pin, the east outputs (2.9 ns inside after uncertainty) lost about 0.9 ns to a 2.8 ns insertion delay.
      - moderate
      - Port budgets count from the mean clock arrival at the port registers, the port registers stay within the skew limit, and the Massicot-PDU integration notes list the insertion delay.
-     - sign-off timing (port budgets and port-register skew)
+     - the top's sign-off timing (port budgets and port-register skew, run top-rcx-5)
    * - R11
      - With four slots a round had to be released within 440 cycles of leaving the window, which gives the decoder about 2 us for a round trip, and the architecture did not say so.
      - moderate
@@ -96,7 +95,7 @@ The counterexamples of the protocol models are not listed as findings, because e
      - The typical-only SRAM view with a 10% derate understates ss, where the kit's cells are about 2.1 times slower than at tt.
      - moderate
      - SRAM paths are kept short enough to pass at twice the typical macro delay, and figures that rest on the view are marked as estimates.
-     - the SRAM read-path slack at twice the typical delay in the timing run record
+     - ``make sram-margin`` in CI: flat timing at the slow corner with the SRAMs' delays and setup checks at twice the typical view
    * - R13
      - A round with no events left no trace on any port, so neither the testbench nor the Pauli frame unit could tell a released round from a stuck one.
      - moderate

@@ -203,7 +203,8 @@ These figures rest on the typical view and are estimates:
 * the pin slew limit of 0.04 ns, which is listed for each macro pin in the sign-off configuration and held at all corners,
 * the 5 mW per macro in the IR-drop analysis.
 
-The SRAM read-path slack at twice the typical delay is recorded with each timing run.
+``make sram-margin`` times both levels flat at the slow corner with the macro's delays and setup checks at twice the typical view, and fails if a path that starts or ends at an SRAM misses; CI runs it.
+On run top-rebuild, the build of commit 8f1c718 from an empty build folder, the worst such path from an SRAM's read port had +1.007 ns and the worst into an SRAM's pins +0.208 ns (+1.373 and +0.300 ns at the constraints' 1.1 times), and the check failed, as it should, at five times the typical view (-0.330 and -0.101 ns).
 
 The bin SRAMs also rely on behaviour that the macro's data sheet leaves open, a read of a word whose other bytes port 0 writes in the same cycle, as given in the Massicot-PDU specification, Known limitations.
 

@@ -760,6 +760,7 @@ The bin SRAMs can meet it, as given in Known limitations.
 
 The SRAM timing view is typical only.
 SRAM paths are kept short enough to pass with twice the typical macro delay, and figures that rest on this view are marked as estimates.
+``make sram-margin`` checks this on the final layouts: flat timing at the slow corner with the macro's delays and setup checks at twice the typical view.
 Each macro is taken at 5 mW for IR drop.
 
 

@@ -96,7 +96,8 @@ own_step floorplan_pdu_top python3 scripts/check_floorplan.py pdu_top --def buil
 
 # the top's final stage, whose routed repair ends the flow; then the flow's figures,
 # scan chains and equivalence on the final netlists, and both levels timed flat, with
-# the partition's budgets in its four placements
+# the partition's budgets in its four placements, and the SRAM paths at twice the
+# macro's typical delay
 step flow_final make NUM_THREADS="$threads" pdu_top-final
 step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
 step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/6_final.v
@@ -105,6 +106,7 @@ step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
 step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
 own_step flat_timing make NUM_THREADS="$threads" flat-timing
 own_step budgets_pdu_quad make NUM_THREADS="$threads" budgets
+own_step sram_margin make NUM_THREADS="$threads" sram-margin
 
 collect function_top
 collect function_quad

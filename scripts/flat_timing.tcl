@@ -81,6 +81,29 @@ proc read_parasitics {} {
 read_parasitics
 set ::clock_tree_built 1
 read_sdc [require_file constraints/${design}_$mode.sdc]
+
+# The SRAM margin session (FLAT_SRAM_FACTOR set) times the SRAMs at a multiple of their
+# typical view: the macro has no slow view, and the constraints derate it by 10% only,
+# while the kit's cells are about 2.1 times slower at ss than at tt (Massicot-PDU
+# integration notes, SRAM timing view). The macro's delays and its setup checks are
+# both scaled.
+set sram_factor [expr {[info exists ::env(FLAT_SRAM_FACTOR)] ? $::env(FLAT_SRAM_FACTOR) : ""}]
+if {$sram_factor ne ""} {
+    if {![string is double -strict $sram_factor] || $sram_factor < 1.0} {
+        error "flat timing: SRAM factor $sram_factor is not a number of at least 1"
+    }
+    set srams {}
+    foreach cell [get_cells *] {
+        if {[get_property $cell ref_name] eq $sram} {
+            lappend srams $cell
+        }
+    }
+    if {[llength $srams] != 10} {
+        error "flat timing: [llength $srams] SRAM instances found, not 10"
+    }
+    set_timing_derate -late -cell_delay $sram_factor [get_lib_cells */$sram]
+    set_timing_derate -late -cell_check $sram_factor [get_lib_cells */$sram]
+}
 read_parasitics
 
 # Every net that loads a pin must have parasitics. Tie cells and outputs that drive
@@ -123,6 +146,26 @@ puts $summary "setup_failing_endpoints $setup_failing"
 puts $summary [format "hold_wns_ns %.3f" $hold_wns]
 puts $summary [format "hold_tns_ns %.3f" $hold_tns]
 puts $summary "hold_failing_endpoints $hold_failing"
+
+# the SRAM margin session: the worst setup slack of the paths that start at an SRAM's
+# read port and of those that end at its pins, and nothing else
+if {$sram_factor ne ""} {
+    puts $summary "sram_factor $sram_factor"
+    foreach name {from to} {
+        set worst ""
+        foreach path [find_timing_paths -path_delay max -$name $srams -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        puts $summary [format "sram_${name}_setup_wns_ns %.3f" [figure $worst "setup slack $name the SRAMs"]]
+    }
+    close $summary
+    report_checks -path_delay max -from $srams -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/from_sram.rpt
+    report_checks -path_delay max -to $srams -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/to_sram.rpt
+    exit
+}
 
 # worst paths overall and across the partitions' boundaries
 set boundary [get_pins [lmap instance $partitions {string cat $instance /*}]]
