@@ -199,6 +199,12 @@ that corner alone. With both corners loaded, the fast view's clock-to-output cam
 out up to 0.6 ns longer, which would hide hold misses at the top. The views carry no
 input drivers, because the top's own nets drive the pins.
 
+.. figure:: figures/pdu_quad_layout.png
+
+   The routed partition in its R0 orientation, with the pins of the pin plan on its
+   north and west edges: run top-rebuild (commit 8f1c718), drawn by
+   ``scripts/layout_picture.tcl`` with ``RESOLUTION=1.2``.
+
 Top outline
 -----------
 

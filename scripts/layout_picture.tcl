@@ -1,5 +1,5 @@
 # the routed layout of a level as a small PNG: openroad -exit scripts/layout_picture.tcl
-# with LEVEL, BUILD and OUT in the environment
+# with LEVEL, BUILD and OUT in the environment, and RESOLUTION (um a pixel, 4 by default)
 set build $::env(BUILD)
 set level $::env(LEVEL)
 
@@ -16,4 +16,5 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Misc/Instances/names" visible true
-save_image -resolution 4.0 $::env(OUT)
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 4.0}]
+save_image -resolution $resolution $::env(OUT)
