@@ -94,6 +94,15 @@ top-rcx-3        pdu_top     repair   +0.015      0            +0.073       n/a 
 top-rcx-3        pdu_top     final    +0.021      0            +0.073       n/a         0      477,930       664d7c1
 top-rcx-4        pdu_top     repair   +0.096      0            +0.071       n/a         0      n/a           trial
 top-rcx-4        pdu_top     final    +0.067      0            +0.071       n/a         0      n/a           trial
+top-rcx-5        pdu_top     repair   +0.096      0            +0.071       n/a         0      n/a           8f1c718
+top-rcx-5        pdu_top     final    +0.067      0            +0.071       n/a         0      477,700       8f1c718
+top-rebuild      pdu_quad    place    +0.765      0            +0.064       n/a         n/a    n/a           8f1c718
+top-rebuild      pdu_quad    final    +0.455      0            +0.104       n/a         0      137,278       8f1c718
+top-rebuild      pdu_top     place    +0.315      0            +0.040       n/a         n/a    n/a           8f1c718
+top-rebuild      pdu_top     grt      -0.052      -0.05        +0.102       not read    n/a    n/a           8f1c718
+top-rebuild      pdu_top     route    -0.360      -4.36        +0.097       n/a         0      n/a           8f1c718
+top-rebuild      pdu_top     repair   +0.096      0            +0.071       n/a         0      n/a           8f1c718
+top-rebuild      pdu_top     final    +0.067      0            +0.071       n/a         0      477,700       8f1c718
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -107,4 +116,5 @@ Top-balance repeats the stages of top-strips-2 up to detailed routing unchanged;
 Top-ports-routed stopped in the second round of its repair stage and has no row; top-ports-cts-2 (the repeat of top-ports-cts in the record) is at 5 and 6 threads, top-chains at 5.
 
 Runs top-rcx to top-rcx-5 are recorded in ``runs/top-rcx.rst``; from top-rcx on, the flow reads the wires with the open extractor, so their figures are not comparable with earlier rows by more than about 0.1 ns; top-rcx-4 is the port-skew step of that record, built from a working tree that landed with top-rcx-5.
+Run top-rebuild, recorded in ``runs/top-rebuild.rst``, builds commit 8f1c718 again from an empty build folder at 8 threads and gives the figures of top-rcx-5 at every stage; its area figures are sign-off's cell area.
 Runs quad-budgets to top-skew are recorded in ``runs/top-reorder.rst``; top-reorder-2's rows are those of commit 5abd1a1 with the job registers of 8724e12 beside their pins and without the skew margin, and top-reorder-1 is a trial of an earlier state of the reorder change.

@@ -1,0 +1,55 @@
+===========
+Top rebuild
+===========
+
+Run top-rebuild builds commit 8f1c718, the commit of run top-rcx-5, from an empty build folder at 8 threads with ``make signoff``, and then runs the SRAM margin check of commit 888b8b9 on the same layouts.
+No flow file changed between the two commits; the later commits add the check, a picture and records.
+
+Flow
+====
+
+Both levels went from the RTL to GDS in about eight minutes of stage time (partition 51 s, top 416 s), and every stage gave the figures of run top-rcx-5:
+
+===========  =========================================  =========================================
+stage        pdu_quad (WNS / TNS / hold, ns)            pdu_top (WNS / TNS / hold, ns)
+===========  =========================================  =========================================
+place        +0.765 / 0 / +0.064                        +0.315 / 0 / +0.040
+cts          +0.518 / 0 / +0.100                        -0.035 / -0.08 / +0.022
+grt          +0.429 / 0 / +0.106                        -0.052 / -0.05 / +0.102
+route        +0.455 / 0 / +0.104                        -0.360 / -4.36 / +0.097
+repair       +0.455 / 0 / +0.104                        +0.096 / 0 / +0.071
+final        +0.455 / 0 / +0.104                        +0.067 / 0 / +0.071
+===========  =========================================  =========================================
+
+The partition's fast timing view gives ``evt_valid`` a clock-to-output of 0.97 to 1.99 ns over its table, against 2.79 to 6.31 ns in the slow view: each view is written in a session that loads its corner alone.
+
+Sign-off
+========
+
+* ``signoff run signoff/pdu_quad.toml``: SIGNOFF PASS, 28 checks.
+  Setup / hold in ns, func: ss +0.521 / +0.327, tt +1.705 / +0.152, ff +2.130 / +0.078; shift: ss +14.44 / +0.327, tt +17.02 / +0.152, ff +18.11 / +0.078.
+  3.88 mW; mutants 90.0% of all and 85.0% of control logic, with two survivors (below).
+* ``signoff run signoff/pdu_top.toml``: SIGNOFF PASS, 31 checks.
+  Setup +0.119 ns, hold +0.071 ns, 175.0 mW, 22,277 cells at synthesis, the same figures as top-rcx-5; mutants with the three survivors that the README lists.
+* Flat timing: func slow +0.053 ns, fast +1.897 ns, hold +0.071 ns; shift +4.534 / +0.071 ns.
+* ``make budgets``: every timed pin of every instance within its budget.
+* ``make clock-report``: at ss, partition alone 2.079 ns mean insertion, skew 0.163 ns; top registers 5.239 ns, partitions 5.302 to 5.403 ns, spread 0.740 ns; at ff 0.755 ns alone, and 1.918 ns and 1.948 to 1.985 ns in the top.
+* Scan shift 23 of 23 chains, latency 16 of 16 (9 cycles), four-state check passed.
+
+SRAM margin
+===========
+
+``make sram-margin`` (commit 888b8b9) on these layouts, flat at the slow corner with the SRAMs' delays and setup checks at twice the typical view: +1.007 ns on the worst path from a read port (``u_bin2.u_macro`` to the dispatcher's ``bin_data[89]``) and +0.208 ns on the worst path into an SRAM's pins.
+At the constraints' 1.1 times the same sessions read +1.373 and +0.300 ns.
+With ``SRAM_FACTOR=5`` the check failed as it should, at -0.330 and -0.101 ns.
+The first top layout had read -0.04 ns on the read path at twice the typical delay.
+
+Partition mutant survivors
+==========================
+
+The partition's draw left two survivors, which the README lists:
+
+* ``pdu_window.sv``: the oldest slot's live bits never reset.
+  The window's clock gates stay open in reset, and the next live bits come from the raw events, which reset clears, so the register is cleared at the first edge inside the reset; no port can show the mutant while the reset lasts an edge.
+* ``pdu_emit_buffer.sv``: the event buffer's ``room_next`` stuck at 0.
+  The partition then lowers ``syn_ready`` for one cycle after row 12 although its emit buffer has a free half, which the distributor's own gap between rounds hides at the top's ports.

@@ -14,6 +14,7 @@ The picture is the routed top of run top-rcx-5 (commit 8f1c718), drawn by `scrip
 
 On the build of commit 8f1c718 (run top-rcx-5), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml` gives SIGNOFF PASS (31 checks); the partition's layout, and its GDS byte for byte, are those of its own passing run on commit 664d7c1 (run top-rcx-3), which the top's levels and LVS checks find.
 Since run top-skew the flow extracts routed wires with an open extractor that reads them as the sign-off does, the routed repair's useful skew also serves recovery ends and the partitions' output budgets while holding port registers near the mean, and one partition input is routed on met4 and met5 for the antenna rule (commits d6599ec to 8f1c718, `runs/top-rcx.rst`).
+Run top-rebuild built the same commit again from an empty build folder and gave the same figures at every stage and in both sign-offs (`runs/top-rebuild.rst`); it also measured the SRAM margin below, whose check landed in commit 888b8b9.
 The late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each; excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
@@ -24,12 +25,13 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | partition sign-off (top-rcx-3, 664d7c1; same GDS in top-rcx-5) |
 | partition static IR drop (share 1.0%) | pass | pass, 3.88 mW | partition sign-off (top-rcx-3) |
 | partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (top-rcx-3) |
-| mutants, all / control | 85% / 70% | pass at both levels, three survivors listed below | sign-off (top-rcx-3, top-rcx-5) |
+| mutants, all / control | 85% / 70% | pass at both levels (partition 90.0% / 85.0%), survivors listed below | sign-off (top-rcx-5, top-rebuild) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
 | top setup / hold, all corners, both modes | >= 0 ns | +0.119 / +0.071 ns (recovery met) | top sign-off (top-rcx-5, 8f1c718) |
 | top slew, load, clock-pin slew, port-register skew | sign-off limits | pass | top sign-off (top-rcx-5) |
 | top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | IR pass, 175.0 mW (SRAM power estimated); DRC, LVS, antenna and routing pass | top sign-off (top-rcx-5) |
 | flat setup across both levels, func, slow / hold, fast | >= 0 ns | +0.053 / +0.071 ns | top-rcx-5 (8f1c718) |
+| SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.007 / +0.208 ns | `make sram-margin` (top-rebuild, 8f1c718) |
 | top tree balanced to the partitions' insertion delay | one mean arrival | partitions 5.30 to 5.40 ns, top 5.24 ns (ss, mid of early and late); spread 0.74 ns, part of it the routed repair's useful skew | `make clock-report` (top-rcx-5) |
 | partition port budgets in all four placements | within budget | every timed pin within | top-rcx-5 (8f1c718) |
 | partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
@@ -39,14 +41,17 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
 | top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, and the partition budgets in all four placements.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, the SRAM paths at twice the typical macro delay, and the partition budgets in all four placements.
 
 Open: the late ECO on the partition, which has not started.
 `signoff/pending` holds one row, which is no miss: the locked planned cell counts are twice the specification's estimates (see below).
 The top's figures were first recorded by a whole run from a second working tree of the repository, where the lock check was not applicable; the whole run from the main tree then passed all 31 checks, lock and record among them (`runs/top-rcx.rst`).
 The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat, both on the east returns' landing registers, whose input budget leaves about 1.7 ns for the input buffer, logic and wire.
 
-Three mutants survive with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`).
+Mutants that survive, each a listed weakness of the tests:
+
+- in the top's draw, three with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`);
+- in the partition's draw, two: the window's oldest live bits never reset, which the first edge inside a reset clears anyway, and the event emit buffer's `room_next` stuck at 0, which lowers a partition's `syn_ready` for one cycle after a round with its emit buffer free, hidden at the top's ports by the distributor's gap between rounds (`runs/top-rebuild.rst`).
 
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
@@ -74,6 +79,7 @@ Other targets:
 | `make signoff` | both levels to GDS, then the sign-off command at each level and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat-timing budgets clock-report` | flat timing across the levels, the partition budgets in the four placements, clock insertion |
+| `make sram-margin` | flat timing at the slow corner with the SRAMs at twice their typical delay (`SRAM_FACTOR`) |
 
 `build/` is a link to a cache folder, made by hand and never committed.
 Stages restart from the one whose inputs' content changed.
