@@ -541,6 +541,8 @@ Rows
 
 A partition takes a row in each cycle in which ``syn_valid`` and ``syn_ready`` are high.
 ``syn_ready`` falls only after a row with ``syn_last`` has been taken, or in reset, and it rises again when the window can take a new round.
+It does not fall after row 12 when at most one decided round with its valid bit set has not yet left both output ports whole (last marks taken on the event and the correction port): the window then shifts in the next cycle and a row offered in that cycle is taken.
+A round is decided at the shift that brings in the round W rounds after it, and the first round after a core reset only loads the previous syndrome.
 The distributor therefore starts a round only in a cycle in which all four ``syn_ready`` are high, and the four partitions take each row in the same cycle.
 A round is 13 rows with ``syn_last`` on row 12 alone and one ``syn_tag`` value, and the partition does not check this.
 

@@ -148,6 +148,8 @@ Row input and window
 A row is taken in each cycle in which ``syn_valid`` and ``syn_ready`` are high, and ``syn_last`` marks row 12.
 When all 13 rows of a round are in, the window shifts if the emit buffer has a free half.
 Otherwise ``syn_ready`` stays low after row 12 until the shift has taken place.
+If the emit buffer has a free half in the cycle in which row 12 is taken, ``syn_ready`` stays high: the shift takes place in the next cycle, and a row offered in that cycle is taken as row 0 of the next round.
+The emit buffer has a free half whenever at most one decided round with its valid bit set has not yet left both output ports whole, its last marks taken.
 
 The round that comes in first after a core reset only loads the previous syndrome and does not shift the window.
 At each later round the incoming events enter the window with their valid bit set and all their live bits set, the oldest round is decided, and its raw events become the retired round.

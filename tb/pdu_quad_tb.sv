@@ -548,6 +548,62 @@ module pdu_quad_tb;
   bit [33:0] cor_hold_value = '0;
   bit        ready_hold = 1'b0;
 
+  // syn_ready after row 12, counted from the last core reset
+  int        after_rounds = 0;
+  bit        after_reference = 1'b1;
+  int        after_event_lasts = 0;
+  int        after_correction_lasts = 0;
+  bit        after_due = 1'b0;
+  int        after_due_round = 0;
+  int        after_due_decided = 0;
+  int        after_due_whole = 0;
+  int        after_armed = 0;
+  int        after_armed_oldest = 0;
+
+  // while at most one decided round has yet to leave both ports whole, the emit buffer has a free
+  // half and syn_ready stays high after row 12. a last mark counts from the cycle after it is taken.
+  function automatic void ready_after_last();
+    int decided;
+    int whole;
+    if (!core_rst_n) begin
+      after_rounds = 0;
+      after_reference = 1'b1;
+      after_event_lasts = 0;
+      after_correction_lasts = 0;
+      after_due = 1'b0;
+      return;
+    end
+
+    if (after_due && !syn_ready)
+      fail($sformatf("dut: syn_ready fell in the cycle after row 12 of %s (decided %0d, out whole on both ports %0d)",
+                     (after_due_round < 0) ? "the reference round" : $sformatf("round %0d after reset", after_due_round),
+                     after_due_decided, after_due_whole));
+    after_due = 1'b0;
+
+    // the reference round loads the previous syndrome only, and round n is decided when round n + W comes in
+    if (syn_valid && syn_ready && syn_last) begin
+      decided = (after_rounds > pdu_params_pkg::WINDOW_ROUNDS) ? after_rounds - pdu_params_pkg::WINDOW_ROUNDS : 0;
+      whole = (after_event_lasts < after_correction_lasts) ? after_event_lasts : after_correction_lasts;
+      if (decided - whole <= 1) begin
+        after_due = 1'b1;
+        after_due_round = after_reference ? -1 : after_rounds;
+        after_due_decided = decided;
+        after_due_whole = whole;
+        after_armed++;
+        if (after_rounds >= pdu_params_pkg::WINDOW_ROUNDS)
+          after_armed_oldest++;
+      end
+      if (after_reference)
+        after_reference = 1'b0;
+      else
+        after_rounds++;
+    end
+    if (evt_valid && evt_ready && evt_last)
+      after_event_lasts++;
+    if (cor_valid && cor_ready && cor_last)
+      after_correction_lasts++;
+  endfunction
+
   // clock
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -560,6 +616,7 @@ module pdu_quad_tb;
 
   always @(posedge core_clk) begin
     cycle++;
+    ready_after_last();
 
     // ports in reset
     if (!core_rst_n) begin
@@ -810,10 +867,14 @@ module pdu_quad_tb;
       fail("bench: the resets missed a held output, a round in flight or the first cycle after");
     if (evt_stalls == 0 || cor_stalls == 0 || ready_low_rows == 0)
       fail("bench: no back-pressure on an output or no row held by syn_ready");
+    if (after_armed == 0)
+      fail("bench: no row 12 taken with a free emit buffer, so syn_ready after it was never checked");
     $display("summary [%s]: quadrant %0d, %0d rounds in, %0d decided (%0d and %0d without events or corrections), %0d residual events, %0d correction records, %0d decisions changed by a disabled rule, %0d resets (%0d holding an output, %0d in a round), %0d event and %0d correction beats, %0d cycles",
              test_name, quadrant_value, rounds_total, rounds_decided, empty_event_rounds, empty_correction_rounds,
              events_expected, records_expected, rule_mattered, resets, resets_holding, resets_mid_round, evt_beats,
              cor_beats, cycle);
+    $display("summary [%s]: syn_ready after row 12 checked %0d times, %0d of them with a valid oldest round",
+             test_name, after_armed, after_armed_oldest);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
