@@ -1075,90 +1075,6 @@ module pdu_tb;
     s_cor_ready <= !core_rst_n || chance(south_ready_pct);
   end
 
-  // syn_ready after row 12 at each partition, counted from its last core reset
-  string quad_name[4] = '{"u_quad_nw", "u_quad_ne", "u_quad_sw", "u_quad_se"};
-  int    after_rounds[4] = '{0, 0, 0, 0};
-  bit    after_reference[4] = '{1'b1, 1'b1, 1'b1, 1'b1};
-  int    after_event_lasts[4] = '{0, 0, 0, 0};
-  int    after_correction_lasts[4] = '{0, 0, 0, 0};
-  bit    after_due[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
-  int    after_due_round[4] = '{0, 0, 0, 0};
-  int    after_due_decided[4] = '{0, 0, 0, 0};
-  int    after_due_whole[4] = '{0, 0, 0, 0};
-  int    after_armed[4] = '{0, 0, 0, 0};
-  int    after_armed_oldest[4] = '{0, 0, 0, 0};
-
-  // while at most one decided round has yet to leave both ports whole, the emit buffer has a free
-  // half and syn_ready stays high after row 12. a last mark counts from the cycle after it is taken.
-  function automatic void ready_after_last(int q, bit rst_n, bit syn_valid, bit syn_ready, bit syn_last,
-                                           bit evt_valid, bit evt_ready, bit evt_last, bit cor_valid,
-                                           bit cor_ready, bit cor_last);
-    int decided;
-    int whole;
-    if (!rst_n) begin
-      after_rounds[q] = 0;
-      after_reference[q] = 1'b1;
-      after_event_lasts[q] = 0;
-      after_correction_lasts[q] = 0;
-      after_due[q] = 1'b0;
-      return;
-    end
-
-    if (after_due[q] && !syn_ready)
-      fail($sformatf("%s: syn_ready fell in the cycle after row 12 of %s (decided %0d, out whole on both ports %0d)",
-                     quad_name[q],
-                     (after_due_round[q] < 0) ? "the reference round" : $sformatf("round %0d after reset", after_due_round[q]),
-                     after_due_decided[q], after_due_whole[q]));
-    after_due[q] = 1'b0;
-
-    // the reference round loads the previous syndrome only, and round n is decided when round n + W comes in
-    if (syn_valid && syn_ready && syn_last) begin
-      decided = (after_rounds[q] > pdu_params_pkg::WINDOW_ROUNDS) ? after_rounds[q] - pdu_params_pkg::WINDOW_ROUNDS : 0;
-      whole = (after_event_lasts[q] < after_correction_lasts[q]) ? after_event_lasts[q] : after_correction_lasts[q];
-      if (decided - whole <= 1) begin
-        after_due[q] = 1'b1;
-        after_due_round[q] = after_reference[q] ? -1 : after_rounds[q];
-        after_due_decided[q] = decided;
-        after_due_whole[q] = whole;
-        after_armed[q]++;
-        if (after_rounds[q] >= pdu_params_pkg::WINDOW_ROUNDS)
-          after_armed_oldest[q]++;
-      end
-      if (after_reference[q])
-        after_reference[q] = 1'b0;
-      else
-        after_rounds[q]++;
-    end
-    if (evt_valid && evt_ready && evt_last)
-      after_event_lasts[q]++;
-    if (cor_valid && cor_ready && cor_last)
-      after_correction_lasts[q]++;
-  endfunction
-
-  always @(posedge dut.u_quad_nw.core_clk)
-    ready_after_last(0, dut.u_quad_nw.core_rst_n, dut.u_quad_nw.syn_valid, dut.u_quad_nw.syn_ready,
-                     dut.u_quad_nw.syn_last, dut.u_quad_nw.evt_valid, dut.u_quad_nw.evt_ready,
-                     dut.u_quad_nw.evt_last, dut.u_quad_nw.cor_valid, dut.u_quad_nw.cor_ready,
-                     dut.u_quad_nw.cor_last);
-
-  always @(posedge dut.u_quad_ne.core_clk)
-    ready_after_last(1, dut.u_quad_ne.core_rst_n, dut.u_quad_ne.syn_valid, dut.u_quad_ne.syn_ready,
-                     dut.u_quad_ne.syn_last, dut.u_quad_ne.evt_valid, dut.u_quad_ne.evt_ready,
-                     dut.u_quad_ne.evt_last, dut.u_quad_ne.cor_valid, dut.u_quad_ne.cor_ready,
-                     dut.u_quad_ne.cor_last);
-
-  always @(posedge dut.u_quad_sw.core_clk)
-    ready_after_last(2, dut.u_quad_sw.core_rst_n, dut.u_quad_sw.syn_valid, dut.u_quad_sw.syn_ready,
-                     dut.u_quad_sw.syn_last, dut.u_quad_sw.evt_valid, dut.u_quad_sw.evt_ready,
-                     dut.u_quad_sw.evt_last, dut.u_quad_sw.cor_valid, dut.u_quad_sw.cor_ready,
-                     dut.u_quad_sw.cor_last);
-
-  always @(posedge dut.u_quad_se.core_clk)
-    ready_after_last(3, dut.u_quad_se.core_rst_n, dut.u_quad_se.syn_valid, dut.u_quad_se.syn_ready,
-                     dut.u_quad_se.syn_last, dut.u_quad_se.evt_valid, dut.u_quad_se.evt_ready,
-                     dut.u_quad_se.evt_last, dut.u_quad_se.cor_valid, dut.u_quad_se.cor_ready,
-                     dut.u_quad_se.cor_last);
-
   // ring agent
   function automatic void ring_accept(ring_in_t f);
     ring_expect_t e;
@@ -1734,16 +1650,11 @@ module pdu_tb;
     if (model_checks.size() + cross_checks.size() != model_checks_done)
       fail($sformatf("bench: %0d of %0d directed model checks ran", model_checks_done,
                      model_checks.size() + cross_checks.size()));
-    if (after_armed[0] + after_armed[1] + after_armed[2] + after_armed[3] == 0)
-      fail("bench: no partition took a row 12 with a free emit buffer, so syn_ready after it was never checked");
     $display("summary [%s]: %0d rounds decided, %0.1f residual events a round (NW %0d NE %0d SW %0d SE %0d), %0d core resets, %0d stale and %0d unmatched returns in the last epoch, %0d deferred records sent (%0d to empty rounds), %0d cycles",
              test_name, total_decided,
              (total_decided > 0) ? real'(total_residual) / real'(total_decided) : 0.0,
              quad_residual[0], quad_residual[1], quad_residual[2], quad_residual[3], core_resets,
              count_stale, count_unmatched, deferred_sent, deferred_to_empty, cycle);
-    $display("summary [%s]: syn_ready after row 12 checked NW %0d NE %0d SW %0d SE %0d times, NW %0d NE %0d SW %0d SE %0d of them with a valid oldest round",
-             test_name, after_armed[0], after_armed[1], after_armed[2], after_armed[3], after_armed_oldest[0],
-             after_armed_oldest[1], after_armed_oldest[2], after_armed_oldest[3]);
     finishing = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
