@@ -47,9 +47,25 @@ The first top layout had read -0.04 ns on the read path at twice the typical del
 Partition mutant survivors
 ==========================
 
-The partition's draw left two survivors, which the README lists:
+On commit 8f1c718 the partition's draw left two survivors:
 
 * ``pdu_window.sv``: the oldest slot's live bits never reset.
   The window's clock gates stay open in reset, and the next live bits come from the raw events, which reset clears, so the register is cleared at the first edge inside the reset; no port can show the mutant while the reset lasts an edge.
 * ``pdu_emit_buffer.sv``: the event buffer's ``room_next`` stuck at 0.
   The partition then lowers ``syn_ready`` for one cycle after row 12 although its emit buffer has a free half, which the distributor's own gap between rounds hides at the top's ports.
+
+The specification now states that ``syn_ready`` stays high after row 12 while at most one decided round has yet to leave both output ports whole (Massicot-PDU specification, Row input and window), and the partition's own bench checks it at its ports and fails if the check never arms (commit fd78406).
+On a copy of the RTL with ``room_next`` tied to 0 the check failed in the first round that decides a valid round.
+The same commit also read the partitions' ports from the top bench by hierarchical names; sign-off's design check refused that (44 places where the bench reaches inside the design), and its gate-level, activity and mutant runs could not build the bench, so the top of that commit gave SIGNOFF FAIL and the partition SIGNOFF FAIL on the design check.
+Commit de77bee took the check out of the top bench again.
+
+Sign-off of commit de77bee
+==========================
+
+``make signoff`` on the same layouts, which no commit since 8f1c718 changed:
+
+* partition: SIGNOFF PASS, 28 checks, with the figures above.
+  Mutants 96.7% of all (29 of 30) and 100% of control logic (20 of 20, one proved equivalent); ``room_next`` stuck at 0 is caught, and the window's live bits never reset is the one survivor.
+  By the top bench alone, which binds at a release, 86.7% and 85.0% (bars 85% and 70%): the partition's own bench alone catches four mutants of all (an output queue's data bit, a correction slot's occupied bit, two terms of the correction emitter's last mark) and three of control (the correction emitter's last mark, the rule enables' load at the round end, and ``room_next``).
+* top: SIGNOFF PASS, 31 checks, with the figures of top-rcx-5; mutants 93.3% and 95.0%, the same three survivors.
+* Flat timing, budgets, clock report, scan shift (5 and 23 chains' checks), latency (16 of 16) and the four-state check as above.

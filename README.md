@@ -15,6 +15,7 @@ The picture is the routed top of run top-rcx-5 (commit 8f1c718), drawn by `scrip
 On the build of commit 8f1c718 (run top-rcx-5), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml` gives SIGNOFF PASS (31 checks); the partition's layout, and its GDS byte for byte, are those of its own passing run on commit 664d7c1 (run top-rcx-3), which the top's levels and LVS checks find.
 Since run top-skew the flow extracts routed wires with an open extractor that reads them as the sign-off does, the routed repair's useful skew also serves recovery ends and the partitions' output budgets while holding port registers near the mean, and one partition input is routed on met4 and met5 for the antenna rule (commits d6599ec to 8f1c718, `runs/top-rcx.rst`).
 Run top-rebuild built the same commit again from an empty build folder and gave the same figures at every stage and in both sign-offs (`runs/top-rebuild.rst`); it also measured the SRAM margin below, whose check landed in commit 888b8b9.
+On the same layouts, `make signoff` at commit de77bee, whose later changes are checks, tests and records only, gives SIGNOFF PASS at both levels again (28 and 31 checks).
 The late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each; excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
@@ -25,7 +26,7 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | partition sign-off (top-rcx-3, 664d7c1; same GDS in top-rcx-5) |
 | partition static IR drop (share 1.0%) | pass | pass, 3.88 mW | partition sign-off (top-rcx-3) |
 | partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (top-rcx-3) |
-| mutants, all / control | 85% / 70% | pass at both levels (partition 90.0% / 85.0%), survivors listed below | sign-off (top-rcx-5, top-rebuild) |
+| mutants, all / control | 85% / 70% | pass at both levels: partition 96.7% / 100% (86.7% / 85.0% by the top bench alone), top 93.3% / 95.0%; survivors listed below | sign-off (top-rebuild, de77bee) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
 | top setup / hold, all corners, both modes | >= 0 ns | +0.119 / +0.071 ns (recovery met) | top sign-off (top-rcx-5, 8f1c718) |
 | top slew, load, clock-pin slew, port-register skew | sign-off limits | pass | top sign-off (top-rcx-5) |
@@ -51,7 +52,7 @@ The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns fla
 Mutants that survive, each a listed weakness of the tests:
 
 - in the top's draw, three with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`);
-- in the partition's draw, two: the window's oldest live bits never reset, which the first edge inside a reset clears anyway, and the event emit buffer's `room_next` stuck at 0, which lowers a partition's `syn_ready` for one cycle after a round with its emit buffer free, hidden at the top's ports by the distributor's gap between rounds (`runs/top-rebuild.rst`).
+- in the partition's draw, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. The event emit buffer's `room_next` stuck at 0 survived up to commit 8f1c718; the partition's own bench now checks that `syn_ready` stays high after a round while the emit buffer has room, and catches it. Seven of the partition's mutants are caught by its own bench and not by the top bench (`runs/top-rebuild.rst`).
 
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
