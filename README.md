@@ -54,6 +54,11 @@ Mutants that survive, each a listed weakness of the tests:
 - in the top's draw, three with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`);
 - in the partition's draw, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. The event emit buffer's `room_next` stuck at 0 survived up to commit 8f1c718; the partition's own bench now checks that `syn_ready` stays high after a round while the emit buffer has room, and catches it. Seven of the partition's mutants are caught by its own bench and not by the top bench (`runs/top-rebuild.rst`).
 
+Other weaknesses, found by reading and probing the benches:
+
+- the testbench's package states W = 5 apart from the RTL's window-depth package; they agree, and a change of W must change both;
+- the top bench passes in a four-state simulation only from known start values: the generation register has no reset (Massicot-PDU specification, Resets), so every job carries an unknown generation, every return reads as stale, and the rounds are never released. The four-state check covers the control outputs after reset over ten frames, which end before the first release.
+
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
 The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
