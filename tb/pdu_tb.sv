@@ -2535,6 +2535,67 @@ module pdu_tb;
           send_round(error_round(500, 300, 0, 22, 0, 22));
       end
     end
+
+    // rules off from round t + W + 1 while full emit buffers hold back the shift of round t + W.
+    // Rounds t - 2 and t - 1 fire on every site and fill both halves, and round t must still be
+    // decided with the rules of round t + W.
+    set_control(CONTROL_DEFAULT);
+    send_empty(W);
+    wait_quiet(15000);
+    begin
+      frame_t holes;
+      frame_t pairs;
+      frame_t repeats;
+      int anchor_x[4] = '{3, 14, 3, 14};
+      int anchor_y[4] = '{3, 3, 14, 14};
+      int t;
+
+      // space-like pair a, a + (1, 1) and time-like pair on a + (4, 0), quiet around in round t - 1
+      holes = '0;
+      pairs = '0;
+      repeats = '0;
+      for (int q = 0; q < 4; q++) begin
+        int x;
+        int y;
+        x = anchor_x[q];
+        y = anchor_y[q];
+        for (int v = y - 2; v <= y + 3; v++)
+          for (int u = x - 2; u <= x + 6; u++)
+            holes[site(u, v)] = 1'b1;
+        pairs[site(x, y)] = 1'b1;
+        pairs[site(x + 1, y + 1)] = 1'b1;
+        pairs[site(x + 4, y)] = 1'b1;
+        repeats[site(x + 4, y)] = 1'b1;
+      end
+      next_round_index(t);
+      t += 3;
+      for (int q = 0; q < 4; q++) begin
+        expect_model(t, anchor_x[q], anchor_y[q], 1'b0);
+        expect_model(t, anchor_x[q] + 1, anchor_y[q] + 1, 1'b0);
+        expect_model(t, anchor_x[q] + 4, anchor_y[q], 1'b0);
+      end
+      send_round('0);
+      send_round(present_sites);
+      send_round(present_sites & ~holes);
+      send_round(pairs);
+      send_round(repeats);
+      send_empty(W - 1);
+
+      // n_syn_ready rises again only once the rows of round t + W have left the frame register,
+      // so the write reaches the core after that round's boundary
+      wait_north();
+      repeat (2)
+        @(posedge core_clk);
+      do
+        @(negedge core_clk);
+      while (!n_syn_ready);
+      ring_write(REG_CONTROL, 16'h0000);
+
+      // round t + 1, which round t + W + 1 decides, has no pair, so either value may apply
+      send_round_uncertain('0, 4'h0);
+      send_empty(W);
+    end
+    set_control(CONTROL_DEFAULT);
   endtask
 
   task automatic test_wrap();
