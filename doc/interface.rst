@@ -718,7 +718,7 @@ A read of a core register returns a value that the core held in one core cycle b
 Later flits wait behind the read while it crosses to the core, so ``w_rin_ready`` falls once the node's input buffer is full.
 
 A CONTROL write is answered as soon as the ring register holds the value.
-While the core is out of reset, it holds the new value no later than 10 ring cycles after the response is offered on ``w_rout``, and applies it from its next round boundary (the cycle in which the first row of a real round is taken).
+While the core is out of reset, it holds the new value no later than 10 ring cycles after the response is offered on ``w_rout``, and applies it from its next round boundary (the cycle after the distributor loads the first row of a real round for the partitions, which can come before the partitions take it; Massicot-PDU specification, Distributor).
 A read of CONTROL returns the ring register, which may be ahead of the value that the core applies.
 A partition takes the rule enables with the last row of each round, and the arrival of round n triggers the decision of round n - W, which therefore uses the enables applied at the boundary of round n.
 The tracker takes the escalate-all bit when a round closes at the merge, so a round uses the value applied at the last round boundary before its close.

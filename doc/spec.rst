@@ -267,7 +267,8 @@ A round starts only in a cycle in which all four ``syn_ready`` are high, and the
 The distributor decides to offer a row from the four readies of the cycle before, a register away from the partitions' far corners.
 This is safe because a partition lowers ``syn_ready`` only after it has taken row 12, and the next round's row 0 is offered two cycles after that at the earliest.
 An assertion in the distributor checks, in every simulation, that a row offered meets four readies; on a copy that offered rows on ``row_valid`` alone it stopped four of the testbench's runs.
-The cycle in which the first row of a real round is taken is the round boundary, at which the core applies new control values.
+The round boundary, at which the core applies new control values, is the cycle after the distributor loads the first row of a real round into the register that offers it to the partitions.
+While full emit buffers hold the round back, the partitions take that row later, for as long as the shift is held, so a round that closes at the merge in between already uses the new escalate-all value; the rule enables are taken with row 12 and are not affected.
 
 Real round n pushes round n - W out of the windows once its rows are all in.
 Before the first row of round n (n >= W) is sent, the distributor must get a reorder slot for tag (n - W) mod 16 from the reorder.
