@@ -69,3 +69,23 @@ Sign-off of commit de77bee
   By the top bench alone, which binds at a release, 86.7% and 85.0% (bars 85% and 70%): the partition's own bench alone catches four mutants of all (an output queue's data bit, a correction slot's occupied bit, two terms of the correction emitter's last mark) and three of control (the correction emitter's last mark, the rule enables' load at the round end, and ``room_next``).
 * top: SIGNOFF PASS, 31 checks, with the figures of top-rcx-5; mutants 93.3% and 95.0%, the same three survivors.
 * Flat timing, budgets, clock report, scan shift (5 and 23 chains' checks), latency (16 of 16) and the four-state check as above.
+
+The top bench and the partition's mutants
+=========================================
+
+Commit 3a7dbe2 gives test=cancel a last phase in which full emit buffers hold a shift back while the rules are switched off, after the rows of the round to be decided have left the distributor (Massicot-PDU specification, Cancel rule); the round's pairs must still cancel.
+The partition mutant that takes the rule enables at every row, not with row 12, is now caught by the top bench; on a copy of the RTL with that change the test failed at every seed from 1 to 6.
+The whole sign-off of commit 3a7dbe2 passes at both levels (28 and 31 checks) with the figures above.
+Its partition draw is caught 96.7% of all and 100% of control logic (one survivor, below), and 90.0% and 90.0% by the top bench alone, which binds at a release; the top's draw 93.3% and 95.0%, with its three survivors.
+The partition mutants that only the partition's own bench catches, in this draw or in that of de77bee, show at no port of the top:
+
+* an output queue's data bit 6, which lies in the zero field of the event record, which the merge does not read;
+* a correction slot's occupied bit stuck at 1, which adds an all-zero local record that the XOR and the release drop, at the cost of a cycle;
+* terms of the correction emitter's last mark, which can send one more empty beat with the last mark, which the reorder counts the same, a cycle later;
+* the event buffer's ``room_next`` stuck at 0, whose one-cycle drop of ``syn_ready`` the distributor's nine-beat refill hides.
+
+The window's live bits never reset survive both benches: the window's clock gates stay open in reset, so the bits are loaded from cleared rounds at the first edge inside the reset, and they are read only for the oldest round, which is invalid after a reset.
+
+While that phase was written, a probe that is not part of the repository showed that the core applies CONTROL in the cycle after the distributor loads row 0 into its row register, which can come long before the partitions take the row when their emit buffers hold the round back; the specification had put the round boundary at the row's taking.
+The specification now settles the round boundary as the design has it (Massicot-PDU specification, Distributor): a round that closes at the merge while the partitions hold row 0 back already uses the new escalate-all value, and the rule enables, taken with row 12, are not affected.
+No test shows the difference at the ports: the testbench's own guard treats a round that closes near a CONTROL change as uncertain.

@@ -15,7 +15,7 @@ The picture is the routed top of run top-rcx-5 (commit 8f1c718), drawn by `scrip
 On the build of commit 8f1c718 (run top-rcx-5), `signoff run signoff/pdu_quad.toml` gives SIGNOFF PASS (28 checks) and `signoff run signoff/pdu_top.toml` gives SIGNOFF PASS (31 checks); the partition's layout, and its GDS byte for byte, are those of its own passing run on commit 664d7c1 (run top-rcx-3), which the top's levels and LVS checks find.
 Since run top-skew the flow extracts routed wires with an open extractor that reads them as the sign-off does, the routed repair's useful skew also serves recovery ends and the partitions' output budgets while holding port registers near the mean, and one partition input is routed on met4 and met5 for the antenna rule (commits d6599ec to 8f1c718, `runs/top-rcx.rst`).
 Run top-rebuild built the same commit again from an empty build folder and gave the same figures at every stage and in both sign-offs (`runs/top-rebuild.rst`); it also measured the SRAM margin below, whose check landed in commit 888b8b9.
-On the same layouts, `make signoff` at commit de77bee, whose later changes are checks, tests and records only, gives SIGNOFF PASS at both levels again (28 and 31 checks).
+On the same layouts, `make signoff` at commit 3a7dbe2, whose changes since 8f1c718 are checks, tests, documents and records only, gives SIGNOFF PASS at both levels again (28 and 31 checks); later commits change documents and records only.
 The late ECO on the partition has not started.
 Figures below come from the runs named in `runs/table.rst`, which gives the commit of each; excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
@@ -26,7 +26,7 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | partition sign-off (top-rcx-3, 664d7c1; same GDS in top-rcx-5) |
 | partition static IR drop (share 1.0%) | pass | pass, 3.88 mW | partition sign-off (top-rcx-3) |
 | partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | partition sign-off (top-rcx-3) |
-| mutants, all / control | 85% / 70% | pass at both levels: partition 96.7% / 100% (86.7% / 85.0% by the top bench alone), top 93.3% / 95.0%; survivors listed below | sign-off (top-rebuild, de77bee) |
+| mutants, all / control | 85% / 70% | pass at both levels: partition 96.7% / 100% (90.0% / 90.0% by the top bench alone, which binds at a release), top 93.3% / 95.0%; survivors listed below | sign-off (top-rebuild, 3a7dbe2) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.870 / +0.125 ns | quad-place-fix, top-strips |
 | top setup / hold, all corners, both modes | >= 0 ns | +0.119 / +0.071 ns (recovery met) | top sign-off (top-rcx-5, 8f1c718) |
 | top slew, load, clock-pin slew, port-register skew | sign-off limits | pass | top sign-off (top-rcx-5) |
@@ -52,9 +52,11 @@ The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns fla
 Mutants that survive, each a listed weakness of the tests:
 
 - in the top's draw, three with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`);
-- in the partition's draw, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. The event emit buffer's `room_next` stuck at 0 survived up to commit 8f1c718; the partition's own bench now checks that `syn_ready` stays high after a round while the emit buffer has room, and catches it. Seven of the partition's mutants are caught by its own bench and not by the top bench (`runs/top-rebuild.rst`).
+- in the partition's draw, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. The event emit buffer's `room_next` stuck at 0 survived up to commit 8f1c718; the partition's own bench now checks that `syn_ready` stays high after a round while the emit buffer has room, and catches it. Four of the partition's mutants are caught by its own bench and by no port of the top (`runs/top-rebuild.rst`).
 
 Other weaknesses, found by reading and probing the benches:
+
+- the core applies CONTROL when the distributor loads a round's first row, which can be long before the partitions take it while their emit buffers hold the shift back; the specification now states this boundary (Massicot-PDU specification, Distributor), and no test shows at the ports that a round closing at the merge in that time takes the new escalate-all value;
 
 - the testbench's package states W = 5 apart from the RTL's window-depth package; they agree, and a change of W must change both;
 - the top bench passes in a four-state simulation only from known start values: the generation register has no reset (Massicot-PDU specification, Resets), so every job carries an unknown generation, every return reads as stale, and the rounds are never released. The four-state check covers the control outputs after reset over ten frames, which end before the first release.
