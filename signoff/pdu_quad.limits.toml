@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 42000
+cells = 17500
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.3]
+
+[[goal]]
+figure = "die_area_um2"
+max = 218220

@@ -84,3 +84,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_round_cycles"
 max = 110
+
+[[goal]]
+figure = "die_area_um2"
+max = 6448540
