@@ -197,7 +197,7 @@ Ports of pdu_quad
    * - ``rule_enable``
      - in
      - 3
-     - bit 0 space rule, bit 1 time rule, bit 2 hook rule (reserved, no effect), taken with the last row of each round
+     - bit 0 space rule, bit 1 time rule, bit 2 hook rule (ignored by the frozen partition, used after the ECO), taken with the last row of each round
    * - ``syn_valid``
      - in
      - 1
@@ -671,7 +671,7 @@ Flits are handled one at a time and leave on ``w_rout`` in the order in which th
      - read and write
      - ring
      - 16'h0003
-     - [0] space rule, [1] time rule, [2] hook rule (reserved, no effect), [3] escalate-all, [15:4] held and read back, no effect
+     - [0] space rule, [1] time rule, [2] hook rule (no effect in the frozen design), [3] escalate-all, [15:4] held and read back, no effect
    * - 0x10
      - STATUS
      - read only

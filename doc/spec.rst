@@ -181,11 +181,27 @@ A time-like pair is a live event (a, t) and the event (a, t + 1), a owned.
 It is cancelled when the time rule is enabled and the only raw events on N[a] in all visible rounds are (a, t) and (a, t + 1).
 Cancelling clears the live bit of (a, t + 1), so that event is not emitted, and needs no correction.
 
+A hook pair is a live event (a, t) and the event (b, t + 1), where b = (xa + 1, ya + 1) is the south-east diagonal neighbour of a and both sites are owned.
+It is cancelled when the hook rule is enabled and the only raw events on N[a] and N[b] in all visible rounds are (a, t) and (b, t + 1).
+Cancelling clears the live bit of (b, t + 1), so that event is not emitted, and gives one flip of data qubit (xa, ya) in the basis of a, in the local corrections of round t.
+A pair whose later event lies on another diagonal neighbour of a (north-west, north-east or south-west) is not a hook pair.
+
+The direction follows from the syndrome schedule.
+Data qubit (xa, ya) is the south-east qubit of site a and the north-west qubit of site b.
+In both of the usual orders of a stabilizer's four gates (north-west, north-east, south-west, south-east, and north-west, south-west, north-east, south-east) a site reaches its north-west qubit first and its south-east qubit last.
+A data error in the three gate layers between b's gate and a's gate is therefore seen by a in round t and by b only in round t + 1, in both bases.
+On the anti-diagonal the two orders disagree and the gap is one layer, so those pairs are left to the global decoder.
+A chip whose schedule reaches the qubits in another order would need another direction.
+
 A pair with a halo site is not cancelled.
-The two conditions exclude each other and an event is in at most one cancelled pair, so the order in which pairs are examined does not matter.
+The corner site of the window is a halo site, so it is in no pair, but its events guard every pair whose region reaches it.
+The three conditions exclude each other.
+A space-like or time-like pair of (a, t) puts a second event on N[a] in round t or t + 1, which a hook pair of (a, t) forbids, and a space-like pair also forbids the time-like one.
+An event is in at most one cancelled pair, and an event whose live bit was cleared starts no pair, so the order in which pairs are examined does not matter.
 The residual events of round t are its live events on owned sites that are not cancelled at this shift.
 
-The rule enables come from the input ``rule_enable[2:0]``: bit 0 enables the space rule, bit 1 the time rule, and bit 2 is reserved for the hook rule and has no effect.
+The rule enables come from the input ``rule_enable[2:0]``: bit 0 enables the space rule, bit 1 the time rule and bit 2 the hook rule.
+The hook rule was added by an ECO on the partition, and the frozen partition ignores bit 2.
 The partition takes ``rule_enable`` with the last row of the incoming round and holds it until the shift.
 The arrival of round n triggers the decision of round n - W, which therefore uses the enables in force while the rows of round n were sent, even when a full emit buffer holds the shift back until round n + 1 starts.
 
@@ -196,7 +212,7 @@ The arrival of round n triggers the decision of round n - W, which therefore use
      - round t is decided when round ... comes in
      - visible rounds
      - rounds after t that guard a space-like pair
-     - rounds after t + 1 that guard a time-like pair
+     - rounds after t + 1 that guard a time-like or hook pair
    * - 2
      - t + 2
      - t - 1 to t + 2
@@ -218,8 +234,9 @@ The arrival of round n triggers the decision of round n - W, which therefore use
      - t + 1 to t + 5
      - t + 2 to t + 5
 
-Round t - 1 guards both kinds of pair at all W.
+Round t - 1 guards every kind of pair at all W.
 For example, when site a fires in rounds 9 and 10 and its diagonal neighbour b in round 10, the pair (a, 10), (b, 10) is kept, because (a, 9) lies on N[a] in round t - 1.
+At W = 2 the only later guard of a time-like or hook pair is round t + 2: an event on its region in round t + 2 keeps the pair, and one in round t + 3 does not.
 
 Emit
 ----
