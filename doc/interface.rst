@@ -671,7 +671,7 @@ Flits are handled one at a time and leave on ``w_rout`` in the order in which th
      - read and write
      - ring
      - 16'h0003
-     - [0] space rule, [1] time rule, [2] hook rule (no effect in the frozen design), [3] escalate-all, [15:4] held and read back, no effect
+     - [0] space rule, [1] time rule, [2] hook rule (off at reset; no effect in the frozen design), [3] escalate-all, [15:4] held and read back, no effect
    * - 0x10
      - STATUS
      - read only

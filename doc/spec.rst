@@ -196,14 +196,17 @@ A chip whose schedule reaches the qubits in another order would need another dir
 A pair with a halo site is not cancelled.
 The corner site of the window is a halo site, so it is in no pair, but its events guard every pair whose region reaches it.
 The three conditions exclude each other.
-A space-like or time-like pair of (a, t) puts a second event on N[a] in round t or t + 1, which a hook pair of (a, t) forbids, and a space-like pair also forbids the time-like one.
+A space-like or time-like pair of (a, t) puts an event other than (b, t + 1) on N[a] in round t or t + 1, which a hook pair of (a, t) forbids, and a space-like pair also forbids the time-like one.
+A time-like pair (b, t), (b, t + 1) and the hook pair of b's north-west neighbour share the event (b, t + 1), but each region holds the other pair's event in round t, so neither is cancelled.
 An event is in at most one cancelled pair, and an event whose live bit was cleared starts no pair, so the order in which pairs are examined does not matter.
 The residual events of round t are its live events on owned sites that are not cancelled at this shift.
 
 The rule enables come from the input ``rule_enable[2:0]``: bit 0 enables the space rule, bit 1 the time rule and bit 2 the hook rule.
 The hook rule was added by an ECO on the partition, and the frozen partition ignores bit 2.
+CONTROL resets to space and time rules on and the hook rule off, because the top, which holds CONTROL, is frozen, so software must set bit 2 to use the hook rule.
+The direction rests on the chip's syndrome schedule, which integration must confirm before the hook rule is enabled (Known limitations).
 The partition takes ``rule_enable`` with the last row of the incoming round and holds it until the shift.
-The arrival of round n triggers the decision of round n - W, which therefore uses the enables in force while the rows of round n were sent, even when a full emit buffer holds the shift back until round n + 1 starts.
+The arrival of round n triggers the decision of round n - W, which therefore uses the enables in force while the rows of round n were sent, even when the round boundary of round n + 1 (Distributor), at which new enables apply, comes before the held shift.
 
 .. list-table:: Cancel rule at each W
    :header-rows: 1
@@ -245,7 +248,7 @@ The residual events of the decided round leave in global raster order (y, then x
 The local corrections leave as one correction record per data row and basis with any flip, in order of data row and then basis 0 before basis 1.
 Both ports mark the last beat of the round, and an empty round sends one beat that holds no record and carries the last mark.
 
-Local flips of quadrant e fall only in data columns 0 to 10 (e = 0) or 12 to 22 (e = 1), and in data rows 0 to 10 (s = 0) or 12 to 22 (s = 1).
+Local flips of quadrant q fall only in data columns 0 to 10 (e = 0) or 12 to 22 (e = 1), and in data rows 0 to 10 (s = 0) or 12 to 22 (s = 1).
 Each local record uses half e.
 Data row 11 and data column 11 are only reached by returned corrections.
 
@@ -713,7 +716,7 @@ A core reset alone clears the core domain.
 The rounds in flight, the partitions' windows, the merge, the bin pointers, the outstanding jobs, the reorder slots and dirty bits, the error flags and the counters are all lost.
 The SRAM contents are not cleared, and none is read before it is written again.
 When the reset ends the generation is incremented, the distributor drops beats up to the next frame end, the next whole frame is the reference frame and the tags start again from 0.
-The core's copy of CONTROL starts at its default (space and time rules on, escalate-all off) and then takes the value that the ring holds, sent again over the crossing.
+The core's copy of CONTROL starts at its default (space and time rules on, hook rule and escalate-all off) and then takes the value that the ring holds, sent again over the crossing.
 The generation register has no reset, so its value at power-up is arbitrary and a four-state simulation shows it as unknown.
 The ring domain goes on working during a core reset and answers accesses to core registers as given in the Massicot-PDU interface, Register ring.
 
@@ -813,6 +816,10 @@ A ring reset clears the ring's copy of CONTROL asynchronously.
 If it lands within about two core cycles of the core capturing a value over the crossing, the core can take a mix of old and default bits.
 The ring sends the default again about six ring cycles later, so the mix holds for at most one round boundary.
 Sampling the value twice and taking it only when both samples agree would close the case; it is not done.
+
+The hook rule assumes a syndrome schedule in which every site of both bases reaches its north-west data qubit first and its south-east data qubit last (Cancel rule).
+A chip with another schedule must leave the hook rule off: the rule would then cancel pairs that a single fault does not make, and apply a flip for them.
+No pin selects the direction, since the ECO kept the partition's pins.
 
 
 Floorplan
