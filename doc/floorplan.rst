@@ -10,6 +10,12 @@ netlist, and the outline is frozen with these values at RTL freeze.
 Partition outline
 -----------------
 
+The partition is planned at about 8,700 cells, the size of its first synthesis at
+W = 5 (8,645 cells), and the design at about 57,000 with the top's 22,277. The first
+estimate of about 21,000 cells per partition, about 104,000 for the design, assumed
+that the window dominates the partition, but a round of the window costs only about
+180 flops and 170 gates (Massicot-PDU specification, Sizing parameter W).
+
 The outline is derived from the cell area of the synthesized netlist with the scan
 flops already counted, because every register is replaced by its muxed scan twin right
 after the floorplan. That area is divided by the starting utilization of 60%, and the

@@ -796,6 +796,11 @@ It changes neither the throughput nor the isolated-event latency, because the wi
 The window storage and the isolation logic grow with W, but they are a small part of the partition, which synthesizes to 7,702 cells at W = 2 and 8,645 at W = 5.
 The tag bound W + 1 + 5 < 16 holds over the whole range.
 
+The planned size is that of the first synthesis at W = 5: about 8,700 cells per partition and about 57,000 for the design (four partitions of 8,645 cells and 22,277 at the top, SRAMs not counted).
+The first estimate was about 21,000 cells per partition and about 104,000 for the design, on the assumption that the window and the cancel logic dominate the partition.
+They do not, because the window holds 169 raw events a round and a round costs only about 180 flops and 170 gates.
+The row input, the emit double buffer, the two emitters and the output queues make up the rest of the partition, and none of them depends on W.
+
 
 Known limitations
 =================

@@ -35,7 +35,8 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.007 / +0.208 ns | `make sram-margin` (top-rebuild, 8f1c718) |
 | top tree balanced to the partitions' insertion delay | one mean arrival | partitions 5.30 to 5.40 ns, top 5.24 ns (ss, mid of early and late); spread 0.74 ns, part of it the routed repair's useful skew | `make clock-report` (top-rcx-5) |
 | partition port budgets in all four placements | within budget | every timed pin within | top-rcx-5 (8f1c718) |
-| partition cells at W = 5 | about 21,000 | 8,645 | runs/sizing.rst |
+| partition cells at W = 5 | about 8,700, corrected estimate (first estimate about 21,000) | 8,645 | runs/sizing.rst |
+| design cells (four partitions and the top, without SRAMs) | about 57,000, corrected estimate (first estimate about 104,000) | 56,857 (4 x 8,645 + 22,277) | runs/sizing.rst, top-rcx-5 |
 | top cells (synthesis, without SRAMs and partitions) | about 20,000 | 22,277 | top-rcx-5 (8f1c718) |
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-balance |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
@@ -45,7 +46,7 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, the SRAM paths at twice the typical macro delay, and the partition budgets in all four placements.
 
 Open: the late ECO on the partition, which has not started.
-`signoff/pending` holds one row, which is no miss: the locked planned cell counts are twice the specification's estimates (see below).
+`signoff/pending` is empty.
 The top's figures were first recorded by a whole run from a second working tree of the repository, where the lock check was not applicable; the whole run from the main tree then passed all 31 checks, lock and record among them (`runs/top-rcx.rst`).
 The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat, both on the east returns' landing registers, whose input budget leaves about 1.7 ns for the input buffer, logic and wire.
 
@@ -63,7 +64,8 @@ Other weaknesses, found by reading and probing the benches:
 
 The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
-The locked planned sizes (42,000 cells for the partition, 40,000 for the top) are twice the specification's estimates; `signoff/pending` says so under its own key.
+The planned size was corrected by the partition's first synthesis: the window costs only about 180 flops and 170 gates a round, so no W comes near the first estimate, and the partition is planned at about 8,700 cells at W = 5 and the design at about 57,000 (Massicot-PDU specification, Sizing parameter W).
+The locked limits plan 17,500 cells for the partition, twice its first synthesis, and 40,000 for the top, and give each level a goal on die area at the outline fixed at RTL freeze (218,220 um2 for the partition, 6,448,540 um2 for the top).
 
 RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um).
 Later RTL changes, each with its reason from a timing or budget report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995), the reorder's release from its own copy of the dirty bits (801cef8), and the top's scan stage registers (afa99a6). No RTL changed in runs top-rcx to top-rcx-5.
