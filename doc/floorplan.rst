@@ -443,14 +443,18 @@ the 55% from which the freeze derived it.
 Top utilization is the top's standard-cell area over the placeable area, which is the
 core less the macros, their halos, the channels and the channels' soft blockages. The
 floorplan step prints the starting figure, and the floorplan check fails a placed top
-above 70%.
+above 70%. The figures below are those of run top-rebuild (commit 8f1c718), on which
+the floorplan check reads 35.2% after placement and 37.6% on the final layout, taps
+included. The check counts placed cells only, so on the floorplan's DEF it reads 3.0%,
+the taps alone, and fails on the unplaced cells; the starting figure is the floorplan
+step's.
 
 ======================================================  =================
 Quantity                                                Value
 ======================================================  =================
 placeable area (rows outside macros, halos, blockages)  1,381,030 um2
-cell area after synthesis, scan flops counted           301,629 um2
-starting utilization                                    21.8%
+cell area after synthesis, scan flops counted           305,026 um2
+starting utilization                                    22.1%
 ======================================================  =================
 
 ==========================================  =============
@@ -465,6 +469,21 @@ halos and row ends                          0.137
 margin outside the core                     0.154
 total                                       6.449
 ==========================================  =============
+
+The starting utilization is well under the 55% of the freeze, and the outline stays
+as frozen. A smaller outline would have to take its area from the placeable rows
+(1.381 mm2) or the north-south channels (1.020 mm2). The partitions and SRAMs
+(3.718 mm2, 58% of the die) are fixed, the channels between the partitions are
+already 20.24 um wide, and the margin carries the routes to the outer SRAM pins. Of
+the channels, the row gaps and the column gaps carry their nets at 19% to 31% of
+their tracks (see Channels, where these are the planned net counts at RTL freeze; no
+run has measured them on a routed layout), while the channels beside the block are at
+90% and 91%. The row gaps take about half of the channel area, but their width is
+what is left of the die width, which the block, its SRAM columns and the channels
+beside it set. They would narrow only with another arrangement of the SRAMs, so with
+this one the area would come from the height of the strips. By their busiest cuts
+the strips are about 110 um taller than their buses need (north 97.92 um against about
+59 um, read 142.36 um against about 98 um), which is about 0.3 mm2 over the die width.
 
 Pins
 ----

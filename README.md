@@ -41,12 +41,12 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | top-balance |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | partition sign-off |
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
-| top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
+| top utilization at the start | 55% | not met: 22.1% of the placeable rows at the floorplan, 35.2% after placement (floorplan check, limit 70%). The die is set by the SRAMs, partitions and channels. The rows sized for 55% at freeze were filled to 94.8% and 93.7% by repair (`runs/top-at-freeze.rst`, `runs/top-strips.rst`), so every strip now holds rows over its whole height; the north strip in its old rows and a region for the reorder's registers were tried and not kept. Listed in `signoff/pending` | top-rebuild (8f1c718) |
 
 Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, the SRAM paths at twice the typical macro delay, and the partition budgets in all four placements.
 
 Open: the late ECO on the partition, which has not started.
-`signoff/pending` is empty.
+`signoff/pending` holds one row of the project's own, `top_start_utilization`, which no sign-off check reads: the top starts at 22.1% of its placeable rows, against the 55% from which its outline was derived at RTL freeze.
 The top's figures were first recorded by a whole run from a second working tree of the repository, where the lock check was not applicable; the whole run from the main tree then passed all 31 checks, lock and record among them (`runs/top-rcx.rst`).
 The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat, both on the east returns' landing registers, whose input budget leaves about 1.7 ns for the input buffer, logic and wire.
 
@@ -62,7 +62,7 @@ Other weaknesses, found by reading and probing the benches:
 - the testbench's package states W = 5 apart from the RTL's window-depth package; they agree, and a change of W must change both;
 - the top bench passes in a four-state simulation only from known start values: the generation register has no reset (Massicot-PDU specification, Resets), so every job carries an unknown generation, every return reads as stale, and the rounds are never released. The four-state check covers the control outputs after reset over ten frames, which end before the first release.
 
-The top's starting utilization is 21.8%, not the 55% from which the freeze derived its strips: the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too (`doc/floorplan.rst`, Strips and utilization).
+The top's starting utilization is 22.1%, not the 55% from which the freeze derived its strips, because the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too. The outline is unchanged; the floorplan document names the parts of the die that a smaller one would have to take area from (Massicot-PDU floorplan, Strips and utilization).
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
 The planned size was corrected by the partition's first synthesis: the window costs only about 180 flops and 170 gates a round, so no W comes near the first estimate, and the partition is planned at about 8,700 cells at W = 5 and the design at about 57,000 (Massicot-PDU specification, Sizing parameter W).
 The locked limits plan 17,500 cells for the partition, twice its first synthesis, and 40,000 for the top, and give each level a goal on die area at the outline fixed at RTL freeze (218,220 um2 for the partition, 6,448,540 um2 for the top).
