@@ -48,7 +48,8 @@ Closed: the specification and interface documents, the protocol models (`make mo
 Open: the late ECO on the partition, which has not started.
 `signoff/pending` holds one row of the project's own, `top_start_utilization`, which no sign-off check reads: the top starts at 22.1% of its placeable rows, against the 55% from which its outline was derived at RTL freeze.
 The top's figures were first recorded by a whole run from a second working tree of the repository, where the lock check was not applicable; the whole run from the main tree then passed all 31 checks, lock and record among them (`runs/top-rcx.rst`).
-The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat, both on the east returns' landing registers, whose input budget leaves about 1.7 ns for the input buffer, logic and wire.
+The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat, both on the east return's skid and landing registers, whose input budget leaves about 1.7 ns for the input buffer, logic and wire.
+`runs/top-margins.rst` splits the worst paths of run top-rebuild and names where more margin would come from, mainly the hold delay cells on the worst path and the input buffering and row decode on the next ones.
 
 Mutants that survive, each a listed weakness of the tests:
 
