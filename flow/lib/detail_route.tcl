@@ -6,7 +6,8 @@ load_stage 5_1_grt 1
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route
+global_route -congestion_report_file $reports/5_2_route.congestion.rpt
+set congestion [congestion_total $reports/5_2_route.congestion.rpt]
 lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -output_drc $reports/5_2_route.drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
@@ -19,4 +20,4 @@ check_placement
 # the database goes out before extraction, which drops the router's patches
 save_stage 5_2_route
 extract_corners 5_2_route
-report_stage 5_2_route
+report_stage 5_2_route [concat $congestion [list drc [router_drc_count $reports/5_2_route.drc.rpt]]]

@@ -43,7 +43,8 @@ if {$antennas > 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $reports/6_final.route.congestion.rpt
+    set congestion [congestion_total $reports/6_final.route.congestion.rpt]
     detailed_route -output_drc $reports/6_final.route.drc.rpt \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     filler_placement $fill_cells
@@ -76,7 +77,8 @@ if {[info exists block_pin_layers]} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $reports/6_final.pins.congestion.rpt
+    set congestion [congestion_total $reports/6_final.pins.congestion.rpt]
     detailed_route -output_drc $reports/6_final.pins.drc.rpt \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     filler_placement $fill_cells
@@ -101,4 +103,7 @@ save_stage 6_final
 
 extract_corners 6_final
 report_clock_skew > $reports/6_final.skew.rpt
-report_stage 6_final
+
+# the last incremental global route, where this stage ran one
+set figures [expr {[info exists congestion] ? $congestion : {}}]
+report_stage 6_final [concat $figures [list drc [router_drc_count $reports/6_final.drc.rpt]]]

@@ -21,11 +21,12 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt.congestion.rpt
+set congestion [congestion_total $reports/5_1_grt.congestion.rpt]
 
 # antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_placement
 
 estimate_parasitics -global_routing
-report_stage 5_1_grt
+report_stage 5_1_grt $congestion
 save_stage 5_1_grt

@@ -459,7 +459,7 @@ proc repair_round {round} {
         }
     }
     puts "route repair: round $round, $added cells added, $resized resized, [llength $antennas] antenna nets below $top_layer, wires taken off $rerouted nets"
-    global_route -end_incremental
+    global_route -end_incremental -congestion_report_file $reports/5_3_repair.congestion.rpt
     lassign [split $routing_layers -] bottom_layer top_layer
     detailed_route -output_drc $reports/5_3_repair.drc.rpt \
         -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
@@ -486,4 +486,5 @@ check_placement
 
 save_stage 5_3_repair
 extract_corners 5_3_repair
-report_stage 5_3_repair
+report_stage 5_3_repair [concat [congestion_total $reports/5_3_repair.congestion.rpt] \
+    [list drc [router_drc_count $reports/5_3_repair.drc.rpt]]]
