@@ -26,7 +26,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sum
 # layout stages, each from the database of the one before
 layout_env = env DESIGN_NAME=$1 RESULTS_DIR=$(BUILD)/$1 REPORTS_DIR=$(BUILD)/$1/reports \
 	NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLOW_SCAN_FREE=1 \
-	ECO_PATCH=$(ECO_PATCH) LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTOR="$(EXTRACTOR)"
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTOR="$(EXTRACTOR)"
 layout = $(call timed,$1,$2,$(layout_env) $(LAYOUT) -exit $3)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sum
@@ -43,8 +43,13 @@ $(BUILD)/%/5_3_repair.odb: $(BUILD)/%/5_3_repair.sum
 	@$(call layout,$*,repair,flow/lib/route_repair.tcl)
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.sum
 	@$(call layout,$*,final,flow/lib/finish.tcl)
-$(BUILD)/%/6_eco.odb: $(BUILD)/%/6_eco.sum
-	@$(call layout,$*,eco,flow/$*/eco.tcl)
+
+# the ECO's partition, from the frozen database (Makefile, The ECO)
+ifdef FROZEN_BUILD
+$(BUILD)/pdu_quad/6_final.odb: $(BUILD)/pdu_quad/6_final.sum
+	@$(call timed,pdu_quad,eco,$(call layout_env,pdu_quad) FROZEN_RESULTS=$(FROZEN_BUILD)/pdu_quad \
+		ECO_PATCH=$(BUILD)/pdu_quad/eco_patch.tcl $(LAYOUT) -exit flow/pdu_quad/eco.tcl)
+endif
 
 # views for the top, one corner a session, without input drivers
 view = $(call timed,$1,abstract_$2,$(layout_env) CORNER=$2 ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
