@@ -1,7 +1,6 @@
 BUILD ?= build
 NUM_THREADS ?= 8
 ABSTRACT_SOURCE ?= 6_final
-ECO_PATCH ?= eco/$*_patch.tcl
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 SIGNOFF_SDC_DIR ?= /opt/signoff
@@ -36,7 +35,8 @@ BLOCK_VIEWS_pdu_top = $(PARTITION_VIEWS) $(SRAM_VIEW) $(SRAM_LEF_VIEW)
 
 help:
 	@echo "make LEVEL-STAGE, with LEVEL in $(LEVELS)"
-	@echo "  stages: synth floorplan place cts grt route repair final gds eco abstract equiv floorplan-check"
+	@echo "  stages: synth floorplan place cts grt route repair final gds abstract equiv floorplan-check"
+	@echo "make eco [ECO_TARGETS=...]: the hook ECO's levels, built in $(BUILD)/eco from the frozen ones"
 	@echo "make flat-timing budgets clock-report, across both final levels"
 	@echo "  BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE)"
 
@@ -50,7 +50,6 @@ help:
 %-repair: $(BUILD)/%/5_3_repair.odb ;
 %-final: $(BUILD)/%/6_final.odb ;
 %-gds: $(BUILD)/%/6_final.gds ;
-%-eco: $(BUILD)/%/6_eco.odb ;
 %-abstract: $(BUILD)/%/abstract.done ;
 %-equiv: $(BUILD)/%/equiv.done ;
 
@@ -95,11 +94,57 @@ $(BUILD)/%/6_final.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/lib/finish
 	$(checksum)
 $(BUILD)/%/gds.sum: $(BUILD)/%/6_final.def scripts/gds_merge.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE
 	$(checksum)
-$(BUILD)/%/6_eco.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/$$*/eco.tcl $$(wildcard $$(ECO_PATCH)) \
-		flow/lib/reports.tcl FORCE
-	$(checksum)
 $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/lib/abstract.tcl FORCE
 	$(checksum)
+
+# The ECO. The patches in eco/ are applied to a copy of the sources, and the levels are
+# built again in a folder of their own, named as in the frozen build. There the
+# partition's final database comes from the frozen one through the ECO stage, and the
+# top's is the frozen one, which takes the new partition's views and GDS.
+ECO_BUILD = $(BUILD)/eco
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.py tests/*.sv))
+
+$(ECO_BUILD)/source.sum: $(SOURCES) $(ECO_PATCHES) FORCE
+	$(checksum)
+$(ECO_BUILD)/source.done: $(ECO_BUILD)/source.sum
+	rm -rf $(ECO_BUILD)/source && mkdir -p $(ECO_BUILD)/source
+	tar cf - $(SOURCES) | tar xf - -C $(ECO_BUILD)/source
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/source < $$patch || exit 1; done
+	touch $@
+
+ECO_TARGETS ?= pdu_quad-gds pdu_quad-abstract pdu_top-gds
+.PHONY: eco
+eco: $(ECO_BUILD)/source.done pdu_quad-gds pdu_top-gds
+	$(MAKE) BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(ECO_TARGETS)
+
+ifdef FROZEN_BUILD
+RTL_pdu_quad := $(addprefix $(BUILD)/source/,$(RTL_pdu_quad))
+RTL_pdu_top := $(addprefix $(BUILD)/source/,$(RTL_pdu_top))
+
+# The changed cones, from the patched synthesis against the frozen layout. The RTL patch
+# keeps the frozen pairs' results as nets of their own, where the new logic joins the
+# frozen logic.
+ECO_JOINS = u_cancel.base_*
+$(BUILD)/pdu_quad/eco_patch.tcl: $(FROZEN_BUILD)/pdu_quad/6_final.odb $(FROZEN_BUILD)/pdu_quad/1_synth.v \
+		$(BUILD)/pdu_quad/1_synth.v scripts/eco_patch.py
+	python3 scripts/eco_patch.py --liberty $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+		--layout $(FROZEN_BUILD)/pdu_quad/6_final.v --synthesis $(FROZEN_BUILD)/pdu_quad/1_synth.v \
+		--patched $(BUILD)/pdu_quad/1_synth.v --inserted 'scan_out*' $(foreach join,$(ECO_JOINS),--joins '$(join)') --output $@ > $(@D)/eco_patch.log \
+		|| { cat $(@D)/eco_patch.log; rm -f $@; exit 1; }
+	@head -3 $(@D)/eco_patch.log
+$(BUILD)/pdu_quad/6_final.sum: $(FROZEN_BUILD)/pdu_quad/6_final.odb $(BUILD)/pdu_quad/eco_patch.tcl \
+		flow/lib/database.tcl flow/lib/extract.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/pdu_quad/setup.tcl \
+		constraints/pdu_quad_func.sdc flow/pdu_quad/eco.tcl $$(LAYOUT_HOOKS) FORCE
+	$(checksum)
+
+# the top as frozen
+ECO_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.slow.spef 6_final.fast.spef
+$(BUILD)/pdu_top/6_final.sum: $(addprefix $(FROZEN_BUILD)/pdu_top/,$(ECO_TOP_FILES)) FORCE
+	$(checksum)
+$(BUILD)/pdu_top/6_final.odb: $(BUILD)/pdu_top/6_final.sum
+	for file in $(ECO_TOP_FILES); do cp $(FROZEN_BUILD)/pdu_top/$$file $(@D)/ || exit 1; done
+endif
 
 # the partition's output budgets, which the top's routed repair reads
 REPAIR_INPUTS_pdu_top = constraints/pdu_quad_func.sdc
