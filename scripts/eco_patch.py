@@ -762,12 +762,16 @@ def main():
         for name in re.findall(r"\{net ([^{}\s]+)\}", line):
             used_by_new.add(name)
     loads = {net: list(terms) for net, terms in layout.loads.items()}
+    queue = []
     for instance, pin in changed:
         net = layout.instances[instance][1].get(pin)
         if net is not None:
             loads[net] = [term for term in loads[net] if term != (instance, pin)]
+            driver = layout.driver.get(net)
+            if driver is not None and driver[0] != "<port>":
+                queue.append(driver[0])
     dead = set()
-    queue = sorted(layout.instances)
+    queue = sorted(set(queue))
     while queue:
         following = []
         for instance in queue:

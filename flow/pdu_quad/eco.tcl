@@ -176,6 +176,7 @@ proc eco_remove {name} {
 }
 
 snapshot
+set frozen_cells [dict keys $standing]
 global_route -start_incremental
 set eco_cells {}
 set eco_ties {}
@@ -218,10 +219,24 @@ proc misses {} {
         [format %.3f [sta::worst_slack -max -corner slow]] [format %.3f [sta::worst_slack -min -corner fast]]
 }
 
+# Repair sizes and buffers the new cells and their nets alone, and the frozen cells stay
+# locked, since the repair also moves cells off sagging rails and diodes push neighbours.
 proc repair_round {stage} {
-    global setup_margin hold_margin reports routing_layers diode_cell
+    global setup_margin hold_margin reports routing_layers diode_cell frozen_cells block
     snapshot
     global_route -start_incremental
+    set locked {}
+    foreach name $frozen_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
@@ -230,6 +245,15 @@ proc repair_round {stage} {
     global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
     puts "eco: $stage, wires taken off $rerouted nets, [congestion_total $reports/$stage.congestion.rpt]"
     repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name $frozen_cells {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setDoNotTouch 0
+        }
+    }
     check_placement
     lassign [split $routing_layers -] bottom_layer top_layer
     detailed_route -output_drc $reports/$stage.drc.rpt \
