@@ -195,17 +195,17 @@ puts "eco: [llength $eco_cells] cells added, $eco_removed removed, $emptied empt
 # New cells are placed among the frozen ones, which stay where they are, with room for
 # their wires: placed at the centre of their neighbours alone, they crowded the cancel
 # logic's area and the router left violations there (run eco-first).
+set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $standing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 set eco_density 0.75
 global_placement -incremental -routability_driven -density $eco_density
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $standing [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 legalize
 set rerouted [unroute_changed]
