@@ -103,7 +103,7 @@ $(BUILD)/%/abstract.sum: $(BUILD)/%/$(ABSTRACT_SOURCE).odb $(FLOW_COMMON) flow/l
 # top's is the frozen one, which takes the new partition's views and GDS.
 ECO_BUILD = $(BUILD)/eco
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.py tests/*.sv))
+SOURCES = $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/models/*.v model/*.py tests/*.py tests/*.sv tools/*.mk))
 
 $(ECO_BUILD)/source.sum: $(SOURCES) $(ECO_PATCHES) FORCE
 	$(checksum)
@@ -197,6 +197,28 @@ signoff:
 	-python3 tests/scan_check.py pdu_top --flow-build $(BUILD)
 	-python3 tests/latency_check.py
 	-python3 tests/xcheck.py
+	$(MAKE) NUM_THREADS=$(NUM_THREADS) eco ECO_TARGETS="pdu_quad-gds pdu_quad-abstract pdu_top-gds"
+	-signoff run signoff/pdu_quad_eco.toml -D build=$(ECO_BUILD) -D frozen=$(BUILD) -j $(NUM_THREADS) \
+		--out $(ECO_BUILD)/signoff/pdu_quad
+	-signoff run signoff/pdu_top_eco.toml -D build=$(ECO_BUILD) -D frozen=$(BUILD) -j $(NUM_THREADS) \
+		--out $(ECO_BUILD)/signoff/pdu_top
+	-$(MAKE) NUM_THREADS=$(NUM_THREADS) eco-checks
+
+# the project's own checks on the ECO's layouts and its patched sources
+.PHONY: eco-checks
+eco-checks:
+	-$(MAKE) NUM_THREADS=$(NUM_THREADS) eco ECO_TARGETS="pdu_quad-equiv flat-timing budgets clock-report"
+	-python3 scripts/check_frozen_layout.py partition --frozen-def $(BUILD)/pdu_quad/6_final.def \
+		--eco-def $(ECO_BUILD)/pdu_quad/6_final.def --frozen-lef $(BUILD)/pdu_quad/pdu_quad.lef \
+		--eco-lef $(ECO_BUILD)/pdu_quad/pdu_quad.lef
+	-python3 scripts/check_frozen_layout.py top --frozen-def $(BUILD)/pdu_top/6_final.def \
+		--eco-def $(ECO_BUILD)/pdu_top/6_final.def
+	-python3 scripts/eco_changes.py --frozen $(BUILD)/pdu_quad/6_final.def --eco $(ECO_BUILD)/pdu_quad/6_final.def \
+		--out $(ECO_BUILD)/pdu_quad/eco_changes.txt
+	-python3 tests/scan_check.py pdu_quad --flow-build $(ECO_BUILD) --build $(ECO_BUILD)/scan
+	-python3 tests/scan_check.py pdu_top --flow-build $(ECO_BUILD) --build $(ECO_BUILD)/scan
+	-python3 $(ECO_BUILD)/source/tests/latency_check.py --build $(abspath $(ECO_BUILD))/latency
+	-python3 $(ECO_BUILD)/source/tests/xcheck.py --build $(abspath $(ECO_BUILD))/xcheck
 
 # the views handed to chip integration, gathered in one folder
 HANDOFF = $(BUILD)/handoff
