@@ -78,13 +78,40 @@ proc unroute_changed {} {
 proc eco_find_net {name} {
     global block
     set net [$block findNet $name]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL" && [$block findBTerm $name] ne "NULL"} {
+        set net [port_net $name]
+    }
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        return [eco_input_side $net]
+    }
+    return $net
+}
+
+# New loads of an input port go behind its input buffer, as placement gave every port
+# one; a port that had no load gets its own.
+proc eco_input_side {net} {
+    global block eco_cells
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set buffer [[lindex $loads 0] getInst]
+        if {[string match sky130_fd_sc_hd__buf_* [[$buffer getMaster] getName]]} {
+            return [[$buffer findITerm X] getNet]
+        }
+    }
+    if {[llength $loads] > 0} {
         return $net
     }
-    if {[$block findBTerm $name] ne "NULL"} {
-        return [port_net $name]
-    }
-    error "eco: no net $name"
+    set name [[lindex [$net getBTerms] 0] getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_1] eco_input_[llength $eco_cells]]
+    set inside [odb::dbNet_create $block eco_input_net_[llength $eco_cells]]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inside
+    lappend eco_cells $buffer
+    puts "eco: input buffer [$buffer getName] for port $name"
+    return $inside
 }
 
 proc eco_resolve {reference} {
@@ -95,7 +122,7 @@ proc eco_resolve {reference} {
             return [eco_find_net $name]
         }
         port {
-            return [port_net $name]
+            return [eco_input_side [port_net $name]]
         }
         const {
             set count [llength $eco_ties]
