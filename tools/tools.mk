@@ -49,6 +49,9 @@ ifdef FROZEN_BUILD
 $(BUILD)/pdu_quad/6_final.odb: $(BUILD)/pdu_quad/6_final.sum
 	@$(call timed,pdu_quad,eco,$(call layout_env,pdu_quad) FROZEN_RESULTS=$(FROZEN_BUILD)/pdu_quad \
 		ECO_PATCH=$(BUILD)/pdu_quad/eco_patch.tcl $(LAYOUT) -exit flow/pdu_quad/eco.tcl)
+$(BUILD)/pdu_top/6_final.odb: $(BUILD)/pdu_top/6_final.sum
+	@$(call timed,pdu_top,eco,$(call layout_env,pdu_top) FROZEN_RESULTS=$(FROZEN_BUILD)/pdu_top \
+		$(LAYOUT) -exit flow/pdu_top/eco.tcl)
 endif
 
 # views for the top, one corner a session, without input drivers
