@@ -67,6 +67,8 @@ $(if $(filter-out FORCE $(BUILD)/%,$^),@sha256sum $(filter-out FORCE $(BUILD)/%,
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+FLOW_COMMON_pdu_top = flow/lib/database.tcl flow/lib/extract.tcl flow/pdu_top/setup.tcl constraints/pdu_top_func.sdc \
+	$(BLOCK_VIEWS_pdu_top)
 FLOW_COMMON = flow/lib/database.tcl flow/lib/extract.tcl flow/$$*/setup.tcl constraints/$$*_func.sdc $$(BLOCK_VIEWS_$$*)
 
 $(BUILD)/%/synth.sum: $$(RTL_$$*) $$(VIEWS_$$*) $(SRAM_VIEW) constraints/$$*_func.sdc tools/synth.tcl FORCE
@@ -138,12 +140,11 @@ $(BUILD)/pdu_quad/6_final.sum: $(FROZEN_BUILD)/pdu_quad/6_final.odb $(BUILD)/pdu
 		constraints/pdu_quad_func.sdc flow/pdu_quad/eco.tcl $$(LAYOUT_HOOKS) FORCE
 	$(checksum)
 
-# the top as frozen
-ECO_TOP_FILES = 6_final.odb 6_final.def 6_final.v 6_final.slow.spef 6_final.fast.spef
-$(BUILD)/pdu_top/6_final.sum: $(addprefix $(FROZEN_BUILD)/pdu_top/,$(ECO_TOP_FILES)) FORCE
+# the top as frozen, with the new partition's abstract
+$(BUILD)/pdu_top/6_final.sum: $(FROZEN_BUILD)/pdu_top/6_final.def $(FROZEN_BUILD)/pdu_top/6_final.slow.spef \
+		$(FROZEN_BUILD)/pdu_top/6_final.fast.spef $(BUILD)/pdu_quad/pdu_quad.lef $(FLOW_COMMON_pdu_top) \
+		flow/pdu_top/eco.tcl $$(LAYOUT_HOOKS) flow/lib/reports.tcl FORCE
 	$(checksum)
-$(BUILD)/pdu_top/6_final.odb: $(BUILD)/pdu_top/6_final.sum
-	for file in $(ECO_TOP_FILES); do cp $(FROZEN_BUILD)/pdu_top/$$file $(@D)/ || exit 1; done
 endif
 
 # the partition's output budgets, which the top's routed repair reads
