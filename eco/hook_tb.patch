@@ -153,7 +153,7 @@ index 8f07d9d..57a5634 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/pdu_tb.sv b/tb/pdu_tb.sv
-index cdeeb76..6edd5de 100644
+index cdeeb76..946de19 100644
 --- a/tb/pdu_tb.sv
 +++ b/tb/pdu_tb.sv
 @@ -349,7 +349,7 @@ module pdu_tb;
@@ -231,7 +231,7 @@ index cdeeb76..6edd5de 100644
    task automatic send_plan();
      for (int i = 0; i < 10; i++)
        send_round(plan[i]);
-@@ -2521,6 +2571,60 @@ module pdu_tb;
+@@ -2521,6 +2571,96 @@ module pdu_tb;
        send_plan();
      end
  
@@ -289,10 +289,46 @@ index cdeeb76..6edd5de 100644
 +      send_plan();
 +    end
 +
++    // every site as the first of a hook pair: kept with the hook rule off, and with it on kept when
++    // the site fires again in another visible round, or cancelled when alone
++    for (int k = 0; k < 32; k++) begin
++      int offsets[5] = '{1, 4, 5, 6, 7};
++      if (k % 16 == 0)
++        set_control(k == 0 ? 16'h0003 : 16'h0007);
++      next_round_index(base);
++      for (int i = 0; i < 6; i++)
++        for (int j = 0; j < 6; j++) begin
++          int ax;
++          int ay;
++          ax = k % 4 + 4 * i;
++          ay = (k / 4) % 4 + 4 * j;
++          if (ax < 23 && ay < 23 && present(ax, ay) && present(ax + 1, ay + 1))
++            hook_case((k < 16 || (i + j) % 3 == 0) ? 0 : 1 + 8 * offsets[(i + j + k) % 5], ax, ay, base, k >= 16,
++                      1'b1);
++        end
++      send_plan();
++    end
++
++    // time-like pairs on every present site, each guarded by a third event on the same site in round
++    // t - 1 or t + 2, one parity class of positions a plan
++    set_control(CONTROL_DEFAULT);
++    for (int k = 0; k < 4; k++) begin
++      next_round_index(base);
++      for (int y = k / 2; y < 24; y += 2)
++        for (int x = k % 2; x < 24; x += 2)
++          if (present(x, y)) begin
++            plan_event(x, y, 2);
++            plan_event(x, y, 3);
++            plan_event(x, y, ((x + y) / 2) % 2 == 0 ? 1 : 4);
++            plan_expect(1'b1, base, x, y, 2, 1'b1);
++          end
++      send_plan();
++    end
++
      // each rule combination through CONTROL
      begin
        bit [3:0] settings[8] = '{4'h1, 4'h2, 4'h0, 4'h7, 4'h4, 4'h5, 4'h6, 4'h3};
-@@ -2529,7 +2633,10 @@ module pdu_tb;
+@@ -2529,7 +2669,10 @@ module pdu_tb;
          next_round_index(base);
          for (int i = 0; i < 5; i++)
            for (int j = 0; j < 5; j++)
@@ -304,7 +340,7 @@ index cdeeb76..6edd5de 100644
          send_plan();
          for (int k2 = 0; k2 < 4; k2++)
            send_round(error_round(500, 300, 0, 22, 0, 22));
-@@ -2539,7 +2646,7 @@ module pdu_tb;
+@@ -2539,7 +2682,7 @@ module pdu_tb;
      // rules off from round t + W + 1 while full emit buffers hold back the shift of round t + W.
      // Rounds t - 2 and t - 1 fire on every site and fill both halves, and round t must still be
      // decided with the rules of round t + W.
@@ -313,7 +349,7 @@ index cdeeb76..6edd5de 100644
      send_empty(W);
      wait_quiet(15000);
      begin
-@@ -2550,7 +2657,8 @@ module pdu_tb;
+@@ -2550,7 +2693,8 @@ module pdu_tb;
        int anchor_y[4] = '{3, 3, 14, 14};
        int t;
  
@@ -323,7 +359,7 @@ index cdeeb76..6edd5de 100644
        holes = '0;
        pairs = '0;
        repeats = '0;
-@@ -2559,13 +2667,15 @@ module pdu_tb;
+@@ -2559,13 +2703,15 @@ module pdu_tb;
          int y;
          x = anchor_x[q];
          y = anchor_y[q];
@@ -340,7 +376,7 @@ index cdeeb76..6edd5de 100644
        end
        next_round_index(t);
        t += 3;
-@@ -2573,6 +2683,8 @@ module pdu_tb;
+@@ -2573,6 +2719,8 @@ module pdu_tb;
          expect_model(t, anchor_x[q], anchor_y[q], 1'b0);
          expect_model(t, anchor_x[q] + 1, anchor_y[q] + 1, 1'b0);
          expect_model(t, anchor_x[q] + 4, anchor_y[q], 1'b0);
@@ -349,7 +385,7 @@ index cdeeb76..6edd5de 100644
        end
        send_round('0);
        send_round(present_sites);
-@@ -2595,6 +2707,38 @@ module pdu_tb;
+@@ -2595,6 +2743,38 @@ module pdu_tb;
        send_round_uncertain('0, 4'h0);
        send_empty(W);
      end

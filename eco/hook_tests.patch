@@ -1,5 +1,5 @@
 diff --git a/tests/quad_model_check.py b/tests/quad_model_check.py
-index 1179924..61d79b1 100755
+index 1179924..e155448 100755
 --- a/tests/quad_model_check.py
 +++ b/tests/quad_model_check.py
 @@ -144,6 +144,54 @@ def edge_session():
@@ -74,8 +74,8 @@ index 1179924..61d79b1 100755
                      if rng.random() < data_rate:
                          persistent ^= pdu.frame_from_sites(data_sites(column, row, basis_bit))
 -        measured = persistent
-+                # a data error between the gates of (column, row) and (column + 1, row + 1), which the
-+                # second site sees one round later
++                # a data error on qubit (column, row) after the gate of (column + 1, row + 1) and before
++                # that of (column, row), which the second site sees one round later
 +                if hook_rate and rng.random() < hook_rate:
 +                    pair = pdu.frame_from_sites([s for s in ((column, row), (column + 1, row + 1)) if pdu.is_present(*s)])
 +                    persistent ^= pair
