@@ -5,6 +5,7 @@ Massicot-PDU design review
 The architecture was reviewed against the requirements before any design work, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R13 come from that review.
 The architecture as fixed was reviewed again, which gave S1 to S5.
+The specification of the hook change was reviewed in the same way before the ECO, against the requirements alone, which gave H1 to H6.
 All findings were taken, and their fixes stand in the Massicot-PDU specification, the Massicot-PDU interface and the Massicot-PDU floorplan.
 L1 is a limitation of the design that has no fix.
 
@@ -138,6 +139,46 @@ The counterexamples of the protocol models are not listed as findings, because e
      - serious
      - The partition input ``rule_enable[2:0]`` (space, time, and hook reserved), taken with the last row of each incoming round.
      - ``test=cancel`` with each rule combination set through CONTROL, ``tests/quad_model_check.py`` with the enables, and ``test=ring``
+
+.. list-table:: Review of the hook change
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - CONTROL resets to 16'h0003, so after power-up or a ring reset the ECO partition cancels no hook pair: with events at (5, 5) in round 3 and (6, 6) in round 4 it emits both, as the frozen partition does, and the specification did not say that the rule is off at reset.
+     - moderate
+     - Stated in the Massicot-PDU specification (Cancel rule, Resets) and interface (CONTROL): the top, which holds CONTROL, is frozen, so the hook rule is off at reset and software sets bit 2.
+     - ``test=cancel`` with CONTROL 3, 4 and 7, the partition's own bench, which fails unless the hook rule changes decisions with its enable both set and clear, and ``tests/quad_model_check.py`` with hook sessions under both enables
+   * - H2
+     - The hook enable must be held from row 12 to the shift, which a full emit buffer can delay past the next round boundary, so the ECO needs a register that the frozen partition lacks, and the specification did not say how it enters scan.
+     - moderate
+     - The ECO adds the scan flop ``u_row_input.incoming_rules[2]`` to the chain of ``incoming_rules[1]``, right after it, so that chain is one flop longer in every partition (``runs/eco-placed.rst``).
+     - the scan shift check on the ECO's layouts, 23 of 23 chains, and ``test=cancel``'s held shift with CONTROL changed from 7 to 0
+   * - H3
+     - The argument that the pair kinds exclude each other covered only pairs that share their earlier event and was wrong for round t + 1; a time-like pair and a hook pair can share their later event.
+     - minor
+     - The Cancel rule now excludes events other than (b, t + 1) and shows that a time-like pair and the hook pair of its north-west neighbour block each other.
+     - the reference model's self-test of conflicts, the hook sessions of ``tests/quad_model_check.py`` at W = 2, 4 and 5, and ``test=cancel``'s conflict cases
+   * - H4
+     - The sentence on a held shift read as if round n + 1 started before the shift, while the partition takes no row of it until then.
+     - minor
+     - The sentence names the round boundary of round n + 1 (Distributor), which can come before the held shift.
+     - ``test=cancel``'s held shift
+   * - H5
+     - A chip whose schedule reaches its data qubits in another order would have its hook pairs on the anti-diagonal, and the rule would cancel pairs that need two faults and flip a qubit for them; no pin selects the direction.
+     - minor
+     - The schedule is stated as an assumption that integration must confirm before enabling the rule (Massicot-PDU specification, Known limitations; Massicot-PDU integration notes).
+     - None: a property of the chip, not of the block.
+   * - H6
+     - The Emit section named the quadrant by the letter of its east bit.
+     - minor
+     - Corrected.
+     - None needed.
 
 .. list-table:: Limitation
    :header-rows: 1
