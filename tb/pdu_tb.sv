@@ -185,6 +185,14 @@ module pdu_tb;
   } cross_check_t;
   cross_check_t cross_checks[$];
 
+  // escalate-all of a round that closes at the merge after a later boundary than the one that
+  // decides it
+  typedef struct packed {
+    bit [31:0] round;
+    bit        escalate;
+  } close_control_t;
+  close_control_t close_controls[$];
+
   // statistics
   longint total_residual = 0;
   longint total_decided = 0;
@@ -344,6 +352,7 @@ module pdu_tb;
     frame_t previous;
     bit [11:0] words[WORDS];
     bit [7:0] crossed;
+    bit escalate;
     int slot;
     int count;
 
@@ -351,7 +360,11 @@ module pdu_tb;
     fill_raw(t, raw);
     decide(raw, round_live[slot], ctrl[0], ctrl[1], residual, clear_next, words);
     previous = (t >= 1) ? round_residual[(t - 1) % RB] : '0;
-    crossed = crossing(residual, previous, ctrl[3]);
+    escalate = ctrl[3];
+    for (int i = 0; i < close_controls.size(); i++)
+      if (close_controls[i].round == t)
+        escalate = close_controls[i].escalate;
+    crossed = crossing(residual, previous, escalate);
 
     if (uncertain) begin
       frame_t residual2;
@@ -1296,13 +1309,14 @@ module pdu_tb;
   endtask
 
   // north agent: frames queued by the tests, fillers after a reset or a drop
-  localparam bit [1:0] REQ_ROUND = 2'd0;
-  localparam bit [1:0] REQ_RAW = 2'd1;
-  localparam bit [1:0] REQ_UNCERTAIN = 2'd2;
-  localparam bit [1:0] REQ_ANY_SITE = 2'd3;
+  localparam bit [2:0] REQ_ROUND = 3'd0;
+  localparam bit [2:0] REQ_RAW = 3'd1;
+  localparam bit [2:0] REQ_UNCERTAIN = 3'd2;
+  localparam bit [2:0] REQ_ANY_SITE = 3'd3;
+  localparam bit [2:0] REQ_AHEAD = 3'd4;
 
   typedef struct packed {
-    bit [1:0] kind;
+    bit [2:0] kind;
     bit [3:0] alt;
     bit [3:0] beats;
     bit [3:0] last_at;
@@ -1391,7 +1405,7 @@ module pdu_tb;
     end
   end
 
-  task automatic north_request(bit [1:0] kind, frame_t data, int beats, int last_at, bit [3:0] alt);
+  task automatic north_request(bit [2:0] kind, frame_t data, int beats, int last_at, bit [3:0] alt);
     north_req_t r;
     r.kind = kind;
     r.alt = alt;
@@ -1417,6 +1431,12 @@ module pdu_tb;
   // the round it decides must not depend on it
   task automatic send_round_uncertain(frame_t events, bit [3:0] alt);
     north_request(REQ_UNCERTAIN, events, 9, 8, alt);
+  endtask
+
+  // a round sent at once with the CONTROL value that the ring holds, without waiting for the
+  // earlier rounds to close; the test states the escalate-all value of those that close after it
+  task automatic send_round_ahead(frame_t events);
+    north_request(REQ_AHEAD, events, 9, 8, 4'h0);
   endtask
 
   // beats 0 .. beats - 1, with n_syn_last on beat last_at (none when out of range)
@@ -1698,6 +1718,8 @@ module pdu_tb;
   // tests
   localparam int DATA_RATE = 9000;
   localparam int MEASUREMENT_RATE = 3900;
+  localparam int HOLD_EVENTS = 62;
+  localparam int HOLD_RETURNS = 40;
   int  background_active = 0;
   bit  north_busy = 1'b0;
   frame_t plan[10];
@@ -1781,6 +1803,22 @@ module pdu_tb;
             end
           end
     end
+    return f;
+  endfunction
+
+  // events on the present sites of quadrant q that leave every bin-round contained (none in the
+  // last column of a bin or on row 11), clear of the neighbourhoods of the events in avoid
+  function automatic frame_t contained_events(int q, int count, frame_t avoid);
+    frame_t f;
+    int placed;
+    f = '0;
+    placed = 0;
+    for (int y = 12 * (q / 2); y < 12 * (q / 2) + 12 && placed < count; y++)
+      for (int x = 12 * (q % 2); x < 12 * (q % 2) + 12 && placed < count; x++)
+        if (present(x, y) && x % 6 != 5 && y != 11 && clear_around(avoid, x, y)) begin
+          f[site(x, y)] = 1'b1;
+          placed++;
+        end
     return f;
   endfunction
 
@@ -2289,6 +2327,92 @@ module pdu_tb;
     send_round_uncertain(error_round(700, 400, 0, 22, 0, 22), 4'h3);
     for (int r = 0; r < 8; r++)
       send_round(error_round(700, 400, 0, 22, 0, 22));
+
+    escalate_in_hold();
+  endtask
+
+  // Round x has isolated pairs in NW, NE and SW, whose local records hold those partitions'
+  // correction halves, and round x + 1 has contained events in SE only. Once both are decided,
+  // row 0 of round x + W + 2 waits in the distributor while round x + 1 closes at the merge.
+  // CONTROL turns escalate-all on and the time rule off between the boundaries of rounds
+  // x + W + 1 and x + W + 2, so round x + 1 must be escalated.
+  task automatic escalate_in_hold();
+    frame_t pairs;
+    frame_t closing;
+    frame_t before_site;
+    frame_t after_site;
+    bit [7:0] occupied;
+    int x;
+    int id;
+
+    set_control(CONTROL_DEFAULT);
+    send_empty(W);
+    wait_quiet(15000);
+    rin_gap = 0;
+    rout_ready_pct = 100;
+
+    // time-like pairs in NE: one decided at the boundary before the write, which cancels it, and
+    // one at the boundary after it, which keeps it
+    pairs = dense_corrections(4'b0111);
+    before_site = '0;
+    before_site[site(21, 3)] = 1'b1;
+    after_site = '0;
+    after_site[site(21, 7)] = 1'b1;
+    closing = contained_events(3, HOLD_EVENTS, pairs | before_site | after_site);
+    occupied = '0;
+    for (int p = 0; p < 576; p++)
+      if (closing[p])
+        occupied[bin_of(p % 24, p / 24)] = 1'b1;
+    next_round_index(x);
+    close_controls.push_back('{32'(x + 1), 1'b1});
+    expect_cross(x + 1, occupied, occupied);
+    expect_model(x + 2, 21, 3, 1'b0);
+    expect_model(x + 3, 21, 7, 1'b1);
+
+    send_round(pairs);
+    send_round(closing);
+    send_round(before_site);
+    send_round(before_site | after_site);
+
+    // round x - 1 keeps its job open, and the rounds before it are released so that the next
+    // four rounds find free reorder slots
+    wait_north();
+    while (south_next < x - 1)
+      @(posedge core_clk);
+    hold_answers = 1'b1;
+    send_round(after_site);
+    wait_north();
+    while (!round_job_opened[(x - 1) % RB][8])
+      @(posedge core_clk);
+
+    // records returned for that job take one issue cycle in four from the local records of round
+    // x, which holds the correction halves longer
+    send_round('0);
+    send_round('0);
+    while (n_rounds < x + W + 1)
+      @(posedge core_clk);
+    for (int i = 0; i < HOLD_RETURNS; i++)
+      inject_return({4'(x - 1), 1'b1, 3'(rnd(8)), 1'b0, 1'b1, generation, 2'b00,
+                     make_record(4'(x - 1), rnd(2), rnd(23), rnd(2), 12'(1 + rnd(2047)))});
+    send_round('0);
+    while (!(n_rounds == x + W + 2 && frame_beat >= 1))
+      @(posedge core_clk);
+
+    // The write goes out with the first beat of round x + W + 2, and this design's core holds the
+    // value about two ring cycles after the node takes it, far inside the ten after the response
+    // that the interface allows. The two time-like pairs show at the ports where it landed.
+    ring_send({CMD_WRITE, NODE, REG_CONTROL, 16'h0009}, id);
+    while (control_for_core != 16'h0009)
+      @(posedge core_clk);
+    send_round_ahead('0);
+    while (return_q.size() > 0 || return_current_valid)
+      @(posedge core_clk);
+    release_held();
+    hold_answers = 1'b0;
+    send_empty(W);
+    set_control(CONTROL_DEFAULT);
+    rin_gap = 10;
+    rout_ready_pct = 60;
   endtask
 
   task automatic test_errors();

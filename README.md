@@ -56,7 +56,7 @@ Mutants that survive, each a listed weakness of the tests:
 
 Other weaknesses, found by reading and probing the benches:
 
-- the core applies CONTROL when the distributor loads a round's first row, which can be long before the partitions take it while their emit buffers hold the shift back; the specification now states this boundary (Massicot-PDU specification, Distributor), and no test shows at the ports that a round closing at the merge in that time takes the new escalate-all value;
+- the core applies CONTROL when the distributor loads a round's first row, which can be long before the partitions take it while their emit buffers hold the shift back (Massicot-PDU specification, Distributor). The ring run now closes a round at the merge in that time, after a CONTROL write that turns escalate-all on, and finds it escalated; a copy of the distributor that applied CONTROL when the partitions take the row fails it. The case rests on this design's latencies: the round closes four cycles after the row is loaded and six before it is taken, the write lands about two ring cycles after the node takes it (the interface allows ten after the response), and the ports show where the write landed, through two time-like pairs, but not where the close fell;
 
 - the testbench's package states W = 5 apart from the RTL's window-depth package; they agree, and a change of W must change both;
 - the top bench passes in a four-state simulation only from known start values: the generation register has no reset (Massicot-PDU specification, Resets), so every job carries an unknown generation, every return reads as stale, and the rounds are never released. The four-state check covers the control outputs after reset over ten frames, which end before the first release.
