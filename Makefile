@@ -152,6 +152,7 @@ signoff:
 	-python3 tests/scan_check.py pdu_top --flow-build $(BUILD)
 	-python3 tests/latency_check.py
 	-python3 tests/xcheck.py
+	-python3 tests/sram_model_check.py
 
 # the views handed to chip integration, gathered in one folder
 HANDOFF = $(BUILD)/handoff
@@ -220,3 +221,4 @@ clock-report: $(CLOCK_SESSIONS:%=$(BUILD)/clocks/%.txt)
 include tools/tools.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/sram_model.mk

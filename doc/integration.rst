@@ -207,6 +207,7 @@ These figures rest on the typical view and are estimates:
 On run top-rebuild, the build of commit 8f1c718 from an empty build folder, the worst such path from an SRAM's read port had +1.007 ns and the worst into an SRAM's pins +0.208 ns (+1.373 and +0.300 ns at the constraints' 1.1 times), and the check failed, as it should, at five times the typical view (-0.330 and -0.101 ns).
 
 The bin SRAMs also rely on behaviour that the macro's data sheet leaves open, a read of a word whose other bytes port 0 writes in the same cycle, as given in the Massicot-PDU specification, Known limitations.
+Simulation shows only the behavioural model, which returns those bytes as stored, so the behaviour of the macro itself must be confirmed before it is relied on.
 
 
 Hand-off views

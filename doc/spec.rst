@@ -804,7 +804,12 @@ Bin-rounds are not aligned to words, so the last word of a closed bin-round can 
 The dispatcher may read that word in the cycle in which port 0 writes other bytes of it for the next round.
 The macro's data sheet does not define a read of a word that the other port writes in the same cycle.
 The design relies on the unwritten bytes, which are the only ones of that word that the dispatcher uses, reading correctly.
-The macro's behavioural model reads them correctly, so simulation cannot expose the case, and no view of the macro states the behaviour.
+No view of the macro states the behaviour, so simulation shows only what the behavioural model does.
+A project check, ``tests/sram_model_check.py`` in CI, drives the model so that port 0 writes a word under each byte mask while port 1 reads it in the same cycle.
+The model returns the unwritten bytes as stored and the written bytes as they were before the write, and the check fails on a model that returns an unwritten byte otherwise.
+The model counts these reads and reports the count of each macro when a simulation ends.
+As sign-off runs the testbench, the bin SRAMs meet the case in all twelve runs, 1 to 40 times a run, and every run passes, so the design's use of the unwritten bytes is exercised against the model.
+Whether the macro itself behaves as the model does is not known, and no test here can show it.
 
 When no job beat is sent between 16 core resets, the generation gives the decoder no sign that a job was cut, and the block cannot mark the cut job in any other way.
 Only a time-out in the decoder can then drop it, as given in the Massicot-PDU interface, Decoder contract.

@@ -78,6 +78,9 @@ step quad_model_check python3 tests/quad_model_check.py --build build/quad_model
 step latency python3 tests/latency_check.py
 step xcheck python3 tests/xcheck.py
 
+# the SRAM model's read of a word that port 0 writes in the same cycle
+step sram_model python3 tests/sram_model_check.py
+
 # bench and mutants on the RTL
 # they run beside the flow, each on four cores
 rm -f build/ci/*.status

@@ -60,4 +60,19 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         end
     end
 
+    // Port 1 reads the stored word while port 0 writes it: the bytes that port 0 writes read as
+    // before the write, the others as stored. The macro's data sheet leaves this case open, so
+    // the model counts it and reports the count when the run ends.
+    integer same_cycle_reads = 0;
+
+    always @(negedge clk1) begin
+        if (!csb1_reg && !csb0_reg && !web0_reg && addr1_reg == addr0_reg) begin
+            same_cycle_reads = same_cycle_reads + 1;
+        end
+    end
+
+    final begin
+        $display("SRAM %m: %0d reads of a word that port 0 wrote in the same cycle", same_cycle_reads);
+    end
+
 endmodule

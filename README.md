@@ -42,7 +42,7 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
 | top utilization | 55% at the start | 21.8% at the floorplan, 36.4% after placement (check limit 70%); the die is set by the macros | top-strips |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, the SRAM paths at twice the typical macro delay, and the partition budgets in all four placements.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, the SRAM paths at twice the typical macro delay, and the partition budgets in all four placements.
 
 Open: the late ECO on the partition, which has not started.
 `signoff/pending` holds one row, which is no miss: the locked planned cell counts are twice the specification's estimates (see below).
@@ -74,7 +74,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the partition against the model, the latency and four-state checks, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
+It runs the reference model's self-test, the partition against the model, the latency and four-state checks, the SRAM model's check, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
 
 Other targets:
 
@@ -105,7 +105,7 @@ The project also uses Verilator, OpenROAD (the extraction of routed wires, pictu
 | `rtl/` | the RTL: `common/` wrappers and the window-depth package, `quad/` the partition, `top/` the top |
 | `tb/` | the top-level testbench and the SRAM simulation model |
 | `model/` | the Python reference model and the protocol models |
-| `tests/` | the project's own checks: partition against the model, latency, four-state, scan shift |
+| `tests/` | the project's own checks: partition against the model, latency, four-state, scan shift, the SRAM model's read of a word written in the same cycle |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the flow library and each level's setup, floorplan, clock and ECO scripts |
 | `scripts/` | CI driver, floorplan check, flow gate, GDS merge, pictures |
