@@ -150,6 +150,8 @@ When all 13 rows of a round are in, the window shifts if the emit buffer has a f
 Otherwise ``syn_ready`` stays low after row 12 until the shift has taken place.
 If the emit buffer has a free half in the cycle in which row 12 is taken, ``syn_ready`` stays high: the shift takes place in the next cycle, and a row offered in that cycle is taken as row 0 of the next round.
 The emit buffer has a free half whenever at most one decided round with its valid bit set has not yet left both output ports whole, its last marks taken.
+The shift does not wait for a free half when the oldest window round is invalid, because that round loads nothing into the emit buffer.
+No port shows this term: the oldest round is invalid only in the first W shifts after a reset, which empties the emit buffer as well, and those shifts load nothing, so a free half is always there.
 
 The round that comes in first after a core reset only loads the previous syndrome and does not shift the window.
 At each later round the incoming events enter the window with their valid bit set and all their live bits set, the oldest round is decided, and its raw events become the retired round.
@@ -306,6 +308,8 @@ Bin b = 4s + floor(x / 6), with s = 1 for y >= 12, covers 6 x 12 positions, so b
 An event is stored as one byte, its site index in the bin (y mod 12) * 6 + (x mod 6).
 Each bin SRAM is a circular buffer of 2048 bytes, written with the byte mask.
 The write-combining register writes each byte in the cycle after it arrives and holds bytes that cross into the next word for the next cycle, so a bin takes up to four events a cycle with one write a cycle.
+Each lane's byte takes its slot from the pointer and the count of the bin's bytes in lower lanes, the same for all four lanes, so the logic also covers a third or fourth byte of the bin in one cycle, which would land in the second or third byte of the next word.
+No port shows those terms, because a bin lies in one quadrant and the merge takes at most two items of a stream a cycle, so a bin never gets more than two events a cycle.
 A bin's bytes follow one another with no gap, also from one round to the next, so bin-rounds are not aligned to words and the last word of one bin-round can hold the first bytes of the next.
 
 Cluster tracker
@@ -378,6 +382,8 @@ Job done is the last return of a job, so a record of the job that comes after it
 
 Local records from the four partitions and returned records share one write port.
 An arbiter issues one beat a cycle, and each stream's beats in their order.
+It grants round robin, from the stream after the one granted last, so that no stream waits long behind the others.
+The order between streams is free, and a pointer that fell back to the lowest waiting stream after some grant would still issue a record in every cycle with one waiting, so no port can show a fault in the pointer.
 A record is XORed into its word by a read-modify-write pipeline, with a bypass for a word that is still in the pipeline.
 A dirty bit per word, held in flops, makes the first write of a word plain and lets the release read only dirty words.
 The order in which records reach a word does not matter, because XOR commutes.

@@ -51,7 +51,10 @@ The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns fla
 
 Mutants that survive, each a listed weakness of the tests:
 
-- in the top's draw, three with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`);
+- in the top's draw, three with no port that can show them (`runs/top-signoff-2.rst`, `runs/top-reorder.rst`), each tried again with a directed case and explained in its unit's section of the specification:
+  - bin 2's writer placing the bytes of lanes 1 and 2 in the second byte of the next word, which needs three events of one bin in one cycle, while the merge gives a bin at most two (Bins and bin writers). The wrap run already carries two bin-2 events in lanes 0 and 2, 1 and 2, and 2 and 3 at every pointer offset, and a round of one NW and one bin-2 event a row added nothing.
+  - NE's room term `~slot_valid[0]` stuck at 0, which the shared reset of window and emit buffer keeps from mattering (Row input and window). Three core resets while NE's emit halves were full left it alive.
+  - bit 2 of the arbiter's pointer after a SW grant, which makes the arbiter fall back to the lowest waiting stream, while the order between streams is free (Reorder). 300 returned records against the local records of all four partitions left it alive.
 - in the partition's draw, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. The event emit buffer's `room_next` stuck at 0 survived up to commit 8f1c718; the partition's own bench now checks that `syn_ready` stays high after a round while the emit buffer has room, and catches it. Four of the partition's mutants are caught by its own bench and by no port of the top (`runs/top-rebuild.rst`).
 
 Other weaknesses, found by reading and probing the benches:
