@@ -198,6 +198,7 @@ signoff:
 	-python3 tests/scan_check.py pdu_top --flow-build $(BUILD)
 	-python3 tests/latency_check.py
 	-python3 tests/xcheck.py
+	-python3 tests/sram_model_check.py
 	$(MAKE) NUM_THREADS=$(NUM_THREADS) eco ECO_TARGETS="pdu_quad-gds pdu_quad-abstract pdu_top-gds"
 	-signoff run signoff/pdu_quad_eco.toml -D build=$(ECO_BUILD) -D frozen=$(BUILD) -j $(NUM_THREADS) \
 		--out $(ECO_BUILD)/signoff/pdu_quad
@@ -288,3 +289,4 @@ clock-report: $(CLOCK_SESSIONS:%=$(BUILD)/clocks/%.txt)
 include tools/tools.mk
 include tools/scan.mk
 include tools/xcheck.mk
+include tools/sram_model.mk

@@ -150,6 +150,8 @@ When all 13 rows of a round are in, the window shifts if the emit buffer has a f
 Otherwise ``syn_ready`` stays low after row 12 until the shift has taken place.
 If the emit buffer has a free half in the cycle in which row 12 is taken, ``syn_ready`` stays high: the shift takes place in the next cycle, and a row offered in that cycle is taken as row 0 of the next round.
 The emit buffer has a free half whenever at most one decided round with its valid bit set has not yet left both output ports whole, its last marks taken.
+The shift does not wait for a free half when the oldest window round is invalid, because that round loads nothing into the emit buffer.
+No port shows this term: the oldest round is invalid only in the first W shifts after a reset, which empties the emit buffer as well, and those shifts load nothing, so a free half is always there.
 
 The round that comes in first after a core reset only loads the previous syndrome and does not shift the window.
 At each later round the incoming events enter the window with their valid bit set and all their live bits set, the oldest round is decided, and its raw events become the retired round.
@@ -309,6 +311,8 @@ Bin b = 4s + floor(x / 6), with s = 1 for y >= 12, covers 6 x 12 positions, so b
 An event is stored as one byte, its site index in the bin (y mod 12) * 6 + (x mod 6).
 Each bin SRAM is a circular buffer of 2048 bytes, written with the byte mask.
 The write-combining register writes each byte in the cycle after it arrives and holds bytes that cross into the next word for the next cycle, so a bin takes up to four events a cycle with one write a cycle.
+Each lane's byte takes its slot from the pointer and the count of the bin's bytes in lower lanes, the same for all four lanes, so the logic also covers a third or fourth byte of the bin in one cycle, which would land in the second or third byte of the next word.
+No port shows those terms, because a bin lies in one quadrant and the merge takes at most two items of a stream a cycle, so a bin never gets more than two events a cycle.
 A bin's bytes follow one another with no gap, also from one round to the next, so bin-rounds are not aligned to words and the last word of one bin-round can hold the first bytes of the next.
 
 Cluster tracker
@@ -381,6 +385,8 @@ Job done is the last return of a job, so a record of the job that comes after it
 
 Local records from the four partitions and returned records share one write port.
 An arbiter issues one beat a cycle, and each stream's beats in their order.
+It grants round robin, from the stream after the one granted last, so that no stream waits long behind the others.
+The order between streams is free, and a pointer that fell back to the lowest waiting stream after some grant would still issue a record in every cycle with one waiting, so no port can show a fault in the pointer.
 A record is XORed into its word by a read-modify-write pipeline, with a bypass for a word that is still in the pipeline.
 A dirty bit per word, held in flops, makes the first write of a word plain and lets the release read only dirty words.
 The order in which records reach a word does not matter, because XOR commutes.
@@ -812,7 +818,12 @@ Bin-rounds are not aligned to words, so the last word of a closed bin-round can 
 The dispatcher may read that word in the cycle in which port 0 writes other bytes of it for the next round.
 The macro's data sheet does not define a read of a word that the other port writes in the same cycle.
 The design relies on the unwritten bytes, which are the only ones of that word that the dispatcher uses, reading correctly.
-The macro's behavioural model reads them correctly, so simulation cannot expose the case, and no view of the macro states the behaviour.
+No view of the macro states the behaviour, so simulation shows only what the behavioural model does.
+A project check, ``tests/sram_model_check.py`` in CI, drives the model so that port 0 writes a word under each byte mask while port 1 reads it in the same cycle.
+The model returns the unwritten bytes as stored and the written bytes as they were before the write, and the check fails on a model that returns an unwritten byte otherwise.
+The model counts these reads and reports the count of each macro when a simulation ends.
+As sign-off runs the testbench, the bin SRAMs meet the case in all twelve runs, 1 to 40 times a run, and every run passes, so the design's use of the unwritten bytes is exercised against the model.
+Whether the macro itself behaves as the model does is not known, and no test here can show it.
 
 When no job beat is sent between 16 core resets, the generation gives the decoder no sign that a job was cut, and the block cannot mark the cut job in any other way.
 Only a time-out in the decoder can then drop it, as given in the Massicot-PDU interface, Decoder contract.

@@ -43,7 +43,7 @@ Figures below come from the runs named in `runs/table.rst`, which gives the comm
 | channels between partitions | at most 25 um | 20.24 um | top-freeze |
 | top utilization at the start | 55% | not met: 22.1% of the placeable rows at the floorplan, 35.2% after placement (floorplan check, limit 70%). The die is set by the SRAMs, partitions and channels. The rows sized for 55% at freeze were filled to 94.8% and 93.7% by repair (`runs/top-at-freeze.rst`, `runs/top-strips.rst`), so every strip now holds rows over its whole height; the north strip in its old rows and a region for the reorder's registers were tried and not kept. Listed in `signoff/pending` | top-rebuild (8f1c718) |
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, the SRAM paths at twice the typical macro delay, and the partition budgets in all four placements.
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5, the RTL of both levels, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, the mutation and coverage checks at both levels, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain at both levels, equivalence of both final netlists with the RTL, placed timing at both levels within the specification's 5% of the period, the floorplan check at both levels, the sign-off of both levels (SIGNOFF PASS), flat timing across both levels in both modes at both corners, the SRAM paths at twice the typical macro delay, and the partition budgets in all four placements.
 
 Open: the late ECO on the partition, which has not started.
 `signoff/pending` holds one row of the project's own, `top_start_utilization`, which no sign-off check reads: the top starts at 22.1% of its placeable rows, against the 55% from which its outline was derived at RTL freeze.
@@ -53,12 +53,15 @@ The top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns fla
 
 Mutants that survive, each a listed weakness of the tests:
 
-- in the top's draw, three with no port that can show them: a bin writer's third-lane term and a partition's room term (`runs/top-signoff-2.rst`), and one bit of the reorder arbiter's round-robin pointer, whose mutant stays work-conserving while the specification leaves the priority free (`runs/top-reorder.rst`);
+- in the top's draw, three with no port that can show them (`runs/top-signoff-2.rst`, `runs/top-reorder.rst`), each tried again with a directed case and explained in its unit's section of the specification:
+  - bin 2's writer placing the bytes of lanes 1 and 2 in the second byte of the next word, which needs three events of one bin in one cycle, while the merge gives a bin at most two (Bins and bin writers). The wrap run already carries two bin-2 events in lanes 0 and 2, 1 and 2, and 2 and 3 at every pointer offset, and a round of one NW and one bin-2 event a row added nothing.
+  - NE's room term `~slot_valid[0]` stuck at 0, which the shared reset of window and emit buffer keeps from mattering (Row input and window). Three core resets while NE's emit halves were full left it alive.
+  - bit 2 of the arbiter's pointer after a SW grant, which makes the arbiter fall back to the lowest waiting stream, while the order between streams is free (Reorder). 300 returned records against the local records of all four partitions left it alive.
 - in the partition's draw, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. The event emit buffer's `room_next` stuck at 0 survived up to commit 8f1c718; the partition's own bench now checks that `syn_ready` stays high after a round while the emit buffer has room, and catches it. Four of the partition's mutants are caught by its own bench and by no port of the top (`runs/top-rebuild.rst`).
 
 Other weaknesses, found by reading and probing the benches:
 
-- the core applies CONTROL when the distributor loads a round's first row, which can be long before the partitions take it while their emit buffers hold the shift back; the specification now states this boundary (Massicot-PDU specification, Distributor), and no test shows at the ports that a round closing at the merge in that time takes the new escalate-all value;
+- the core applies CONTROL when the distributor loads a round's first row, which can be long before the partitions take it while their emit buffers hold the shift back (Massicot-PDU specification, Distributor). The ring run now closes a round at the merge in that time, after a CONTROL write that turns escalate-all on, and finds it escalated; a copy of the distributor that applied CONTROL when the partitions take the row fails it. The case rests on this design's latencies: the round closes four cycles after the row is loaded and six before it is taken, the write lands about two ring cycles after the node takes it (the interface allows ten after the response), and the ports show where the write landed, through two time-like pairs, but not where the close fell;
 
 - the testbench's package states W = 5 apart from the RTL's window-depth package; they agree, and a change of W must change both;
 - the top bench passes in a four-state simulation only from known start values: the generation register has no reset (Massicot-PDU specification, Resets), so every job carries an unknown generation, every return reads as stale, and the rounds are never released. The four-state check covers the control outputs after reset over ten frames, which end before the first release.
@@ -77,7 +80,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the partition against the model, the latency and four-state checks, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
+It runs the reference model's self-test, the partition against the model, the latency and four-state checks, the SRAM model's check, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
 
 Other targets:
 
@@ -108,7 +111,7 @@ The project also uses Verilator, OpenROAD (the extraction of routed wires, pictu
 | `rtl/` | the RTL: `common/` wrappers and the window-depth package, `quad/` the partition, `top/` the top |
 | `tb/` | the top-level testbench and the SRAM simulation model |
 | `model/` | the Python reference model and the protocol models |
-| `tests/` | the project's own checks: partition against the model, latency, four-state, scan shift |
+| `tests/` | the project's own checks: partition against the model, latency, four-state, scan shift, the SRAM model's read of a word written in the same cycle |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the flow library and each level's setup, floorplan, clock and ECO scripts |
 | `scripts/` | CI driver, floorplan check, flow gate, GDS merge, pictures |
