@@ -112,7 +112,7 @@ $(ECO_BUILD)/source.sum: $(SOURCES) $(ECO_PATCHES) FORCE
 $(ECO_BUILD)/source.done: $(ECO_BUILD)/source.sum
 	rm -rf $(ECO_BUILD)/source && mkdir -p $(ECO_BUILD)/source
 	tar cf - $(SOURCES) | tar xf - -C $(ECO_BUILD)/source
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/source < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do patch -s --no-backup-if-mismatch -p1 -d $(ECO_BUILD)/source < $$patch || exit 1; done
 	touch $@
 
 ECO_TARGETS ?= pdu_quad-gds pdu_quad-abstract pdu_top-gds

@@ -153,19 +153,19 @@ index 8f07d9d..57a5634 100644
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/pdu_tb.sv b/tb/pdu_tb.sv
-index cdeeb76..946de19 100644
+index 799a8f1..f632682 100644
 --- a/tb/pdu_tb.sv
 +++ b/tb/pdu_tb.sv
-@@ -349,7 +349,7 @@ module pdu_tb;
+@@ -358,7 +358,7 @@ module pdu_tb;
  
      slot = t % RB;
      fill_raw(t, raw);
 -    decide(raw, round_live[slot], ctrl[0], ctrl[1], residual, clear_next, words);
 +    decide_rules(raw, round_live[slot], ctrl[2:0], residual, clear_next, words);
      previous = (t >= 1) ? round_residual[(t - 1) % RB] : '0;
-     crossed = crossing(residual, previous, ctrl[3]);
- 
-@@ -359,7 +359,7 @@ module pdu_tb;
+     escalate = ctrl[3];
+     for (int i = 0; i < close_controls.size(); i++)
+@@ -372,7 +372,7 @@ module pdu_tb;
        bit [11:0] words2[WORDS];
        bit [7:0] crossed2;
        bit same;
@@ -174,7 +174,7 @@ index cdeeb76..946de19 100644
        crossed2 = crossing(residual2, previous, alt[3]);
        same = (residual2 == residual) && (clear2 == clear_next) && (crossed2 == crossed);
        for (int w = 0; w < WORDS; w++)
-@@ -2037,6 +2037,56 @@ module pdu_tb;
+@@ -2075,6 +2075,56 @@ module pdu_tb;
      end
    endfunction
  
@@ -231,7 +231,7 @@ index cdeeb76..946de19 100644
    task automatic send_plan();
      for (int i = 0; i < 10; i++)
        send_round(plan[i]);
-@@ -2521,6 +2571,96 @@ module pdu_tb;
+@@ -2645,6 +2695,96 @@ module pdu_tb;
        send_plan();
      end
  
@@ -328,7 +328,7 @@ index cdeeb76..946de19 100644
      // each rule combination through CONTROL
      begin
        bit [3:0] settings[8] = '{4'h1, 4'h2, 4'h0, 4'h7, 4'h4, 4'h5, 4'h6, 4'h3};
-@@ -2529,7 +2669,10 @@ module pdu_tb;
+@@ -2653,7 +2793,10 @@ module pdu_tb;
          next_round_index(base);
          for (int i = 0; i < 5; i++)
            for (int j = 0; j < 5; j++)
@@ -340,7 +340,7 @@ index cdeeb76..946de19 100644
          send_plan();
          for (int k2 = 0; k2 < 4; k2++)
            send_round(error_round(500, 300, 0, 22, 0, 22));
-@@ -2539,7 +2682,7 @@ module pdu_tb;
+@@ -2663,7 +2806,7 @@ module pdu_tb;
      // rules off from round t + W + 1 while full emit buffers hold back the shift of round t + W.
      // Rounds t - 2 and t - 1 fire on every site and fill both halves, and round t must still be
      // decided with the rules of round t + W.
@@ -349,7 +349,7 @@ index cdeeb76..946de19 100644
      send_empty(W);
      wait_quiet(15000);
      begin
-@@ -2550,7 +2693,8 @@ module pdu_tb;
+@@ -2674,7 +2817,8 @@ module pdu_tb;
        int anchor_y[4] = '{3, 3, 14, 14};
        int t;
  
@@ -359,7 +359,7 @@ index cdeeb76..946de19 100644
        holes = '0;
        pairs = '0;
        repeats = '0;
-@@ -2559,13 +2703,15 @@ module pdu_tb;
+@@ -2683,13 +2827,15 @@ module pdu_tb;
          int y;
          x = anchor_x[q];
          y = anchor_y[q];
@@ -376,7 +376,7 @@ index cdeeb76..946de19 100644
        end
        next_round_index(t);
        t += 3;
-@@ -2573,6 +2719,8 @@ module pdu_tb;
+@@ -2697,6 +2843,8 @@ module pdu_tb;
          expect_model(t, anchor_x[q], anchor_y[q], 1'b0);
          expect_model(t, anchor_x[q] + 1, anchor_y[q] + 1, 1'b0);
          expect_model(t, anchor_x[q] + 4, anchor_y[q], 1'b0);
@@ -385,7 +385,7 @@ index cdeeb76..946de19 100644
        end
        send_round('0);
        send_round(present_sites);
-@@ -2595,6 +2743,38 @@ module pdu_tb;
+@@ -2719,6 +2867,38 @@ module pdu_tb;
        send_round_uncertain('0, 4'h0);
        send_empty(W);
      end

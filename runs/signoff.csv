@@ -15,6 +15,22 @@ pdu_quad,setup_slack_ns,0.520636
 pdu_quad,synth_cells,8632
 pdu_quad,timed_endpoints,17312
 pdu_quad,wire_length_um,464722
+pdu_quad_eco,bench_dense_round_cycles,96
+pdu_quad_eco,bench_round_cycles,102
+pdu_quad_eco,bench_slow_round_cycles,138
+pdu_quad_eco,bench_split_round_cycles,100
+pdu_quad_eco,cell_area_um2,146863
+pdu_quad_eco,core_area_um2,208940
+pdu_quad_eco,die_area_um2,218219
+pdu_quad_eco,excepted_endpoints,0
+pdu_quad_eco,exceptions,4
+pdu_quad_eco,hold_slack_ns,0.082673
+pdu_quad_eco,period_ns,9.09
+pdu_quad_eco,power_mw,3.9038
+pdu_quad_eco,setup_slack_ns,0.113722
+pdu_quad_eco,synth_cells,9554
+pdu_quad_eco,timed_endpoints,17318
+pdu_quad_eco,wire_length_um,538946
 pdu_top,bench_dense_round_cycles,96
 pdu_top,bench_round_cycles,102
 pdu_top,bench_slow_round_cycles,138
