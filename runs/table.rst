@@ -103,6 +103,19 @@ top-rebuild      pdu_top     grt      -0.052      -0.05        +0.102       not 
 top-rebuild      pdu_top     route    -0.360      -4.36        +0.097       n/a         0      n/a           8f1c718
 top-rebuild      pdu_top     repair   +0.096      0            +0.071       n/a         0      n/a           8f1c718
 top-rebuild      pdu_top     final    +0.067      0            +0.071       n/a         0      477,700       8f1c718
+overflow-read    pdu_quad    grt      +0.429      0            +0.106       609         n/a    n/a           d6e9292
+overflow-read    pdu_quad    route    +0.455      0            +0.104       551         0      n/a           d6e9292
+overflow-read    pdu_top     grt      -0.052      -0.05        +0.102       25,674      n/a    n/a           d6e9292
+overflow-read    pdu_top     route    -0.360      -4.36        +0.097       26,278      0      n/a           d6e9292
+overflow-read    pdu_top     repair   +0.096      0            +0.071       120         0      n/a           d6e9292
+eco-first        pdu_quad    eco-grt  -9.581      -2,859.28    -0.310       23,775      n/a    n/a           trial
+eco-first        pdu_quad    eco      n/a         n/a          n/a          n/a         45395  n/a           trial
+eco-joins        pdu_quad    eco-grt  -1.689      -207.64      -0.308       3,425       n/a    n/a           trial
+eco-joins        pdu_quad    eco      +0.085      0            +0.123       n/a         1,369  n/a           trial
+eco-placed       pdu_quad    eco-grt  -1.456      -101.89      -0.300       344         n/a    n/a           b4586cc
+eco-placed       pdu_quad    eco      +0.106      0            +0.110       n/a         0      n/a           b4586cc
+eco-placed-5     pdu_quad    eco-grt  -1.551      -114.63      -0.242       355         n/a    n/a           960e26d
+eco-placed-5     pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,860       960e26d
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -118,3 +131,8 @@ Top-ports-routed stopped in the second round of its repair stage and has no row;
 Runs top-rcx to top-rcx-5 are recorded in ``runs/top-rcx.rst``; from top-rcx on, the flow reads the wires with the open extractor, so their figures are not comparable with earlier rows by more than about 0.1 ns; top-rcx-4 is the port-skew step of that record, built from a working tree that landed with top-rcx-5.
 Run top-rebuild, recorded in ``runs/top-rebuild.rst``, builds commit 8f1c718 again from an empty build folder at 8 threads and gives the figures of top-rcx-5 at every stage; its area figures are sign-off's cell area.
 Runs quad-budgets to top-skew are recorded in ``runs/top-reorder.rst``; top-reorder-2's rows are those of commit 5abd1a1 with the job registers of 8724e12 beside their pins and without the skew margin, and top-reorder-1 is a trial of an earlier state of the reorder change.
+
+From run overflow-read on, every global-route stage reads the congestion report that it writes and gives its total (tracks used above the adjusted capacity) as the overflow; the router itself stops on any overflow above the full capacity, since no stage allows congestion.
+Run overflow-read is the build of commit d6e9292, which only added these readings: every slack equals that of top-rebuild.
+Runs eco-first, eco-joins and eco-placed are recorded in ``runs/eco-first.rst``, ``runs/eco-joins.rst`` and ``runs/eco-placed.rst``; their stage eco-grt is the ECO stage's incremental global route after placing the new cells, and eco its routed end.
+Eco-first and eco-joins ran from working trees that did not land as such (trial), on the frozen layouts of 8f1c718; eco-placed-5 is the last step of eco-placed, whose area is sign-off's cell area.
