@@ -215,6 +215,7 @@ eco-checks:
 		--eco-lef $(ECO_BUILD)/pdu_quad/pdu_quad.lef
 	-python3 scripts/check_frozen_layout.py top --frozen-def $(BUILD)/pdu_top/6_final.def \
 		--eco-def $(ECO_BUILD)/pdu_top/6_final.def
+	-cmp $(BUILD)/pdu_top/6_final.def $(ECO_BUILD)/pdu_top/6_final.def && echo "eco top: the layout is the frozen one, byte for byte"
 	-python3 scripts/eco_changes.py --frozen $(BUILD)/pdu_quad/6_final.def --eco $(ECO_BUILD)/pdu_quad/6_final.def \
 		--out $(ECO_BUILD)/pdu_quad/eco_changes.txt
 	-python3 tests/scan_check.py pdu_quad --flow-build $(ECO_BUILD) --build $(ECO_BUILD)/scan
