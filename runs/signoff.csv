@@ -48,3 +48,20 @@ pdu_top,setup_slack_ns,0.11945
 pdu_top,synth_cells,22277
 pdu_top,timed_endpoints,33003
 pdu_top,wire_length_um,3.71427e+06
+pdu_top_eco,bench_dense_round_cycles,96
+pdu_top_eco,bench_round_cycles,102
+pdu_top_eco,bench_slow_round_cycles,138
+pdu_top_eco,bench_split_round_cycles,100
+pdu_top_eco,cell_area_um2,477699
+pdu_top_eco,core_area_um2,6.29135e+06
+pdu_top_eco,die_area_um2,6.44854e+06
+pdu_top_eco,excepted_endpoints,176
+pdu_top_eco,exceptions,14
+pdu_top_eco,hold_slack_ns,0.071466
+pdu_top_eco,max_delays_ns,9
+pdu_top_eco,period_ns,9.09
+pdu_top_eco,power_mw,175.095
+pdu_top_eco,setup_slack_ns,0.11945
+pdu_top_eco,synth_cells,22277
+pdu_top_eco,timed_endpoints,33011
+pdu_top_eco,wire_length_um,3.71427e+06
