@@ -215,8 +215,8 @@ eco-checks:
 		--eco-def $(ECO_BUILD)/pdu_top/6_final.def
 	-python3 scripts/eco_changes.py --frozen $(BUILD)/pdu_quad/6_final.def --eco $(ECO_BUILD)/pdu_quad/6_final.def \
 		--out $(ECO_BUILD)/pdu_quad/eco_changes.txt
-	-python3 tests/scan_check.py pdu_quad --flow-build $(ECO_BUILD) --build $(ECO_BUILD)/scan
-	-python3 tests/scan_check.py pdu_top --flow-build $(ECO_BUILD) --build $(ECO_BUILD)/scan
+	-python3 tests/scan_check.py pdu_quad --flow-build $(ECO_BUILD) --frozen-build $(BUILD) --build $(ECO_BUILD)/scan
+	-python3 tests/scan_check.py pdu_top --flow-build $(ECO_BUILD) --frozen-build $(BUILD) --build $(ECO_BUILD)/scan
 	-python3 $(ECO_BUILD)/source/tests/latency_check.py --build $(abspath $(ECO_BUILD))/latency
 	-python3 $(ECO_BUILD)/source/tests/xcheck.py --build $(abspath $(ECO_BUILD))/xcheck
 

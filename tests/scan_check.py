@@ -16,6 +16,7 @@ CELL_MODELS = (KIT_MODELS / "primitives.v", KIT_MODELS / "sky130_fd_sc_hd.v")
 SRAM_MODEL = ROOT / "tb" / "models" / "sky130_sram_2kbyte_1rw1r_32x512_8.v"
 PATTERN_BITS = 96
 STITCH_REPORT = re.compile(r"scan: chain (\d+) has (\d+) flops")
+ECO_INSERTION = re.compile(r"eco: (\S+) goes into the scan chain between")
 
 # Chains of each level: the partitions' chains come first, four to an instance in this
 # order, and the level's own chains follow.
@@ -480,11 +481,30 @@ def trace_level(design, count, partition_chains):
     return chains, len(flops), off_chain
 
 
-def stitch_report(netlist):
+def stitch_report(netlist, frozen_build=None):
+    # An ECO's netlist has no placement of its own: its lengths are the frozen stitch
+    # report's, with one more for each flop that the ECO's log says it inserted.
     log = netlist.parent / "logs" / "place.log"
+    if not log.exists() and frozen_build is not None:
+        log = frozen_build.resolve() / netlist.parent.name / "logs" / "place.log"
     if not log.exists():
         return None
     return {int(index): int(length) for index, length in STITCH_REPORT.findall(log.read_text())}
+
+
+def eco_insertions(netlist):
+    log = netlist.parent / "logs" / "eco.log"
+    if not log.exists():
+        return []
+    return [name.replace("\\", "") for name in ECO_INSERTION.findall(log.read_text())]
+
+
+def add_insertions(report, chains, inserted):
+    holders = {flop.name.lstrip("\\").replace("\\", ""): chain.index for chain in chains for flop in chain.flops}
+    for name in inserted:
+        if name not in holders:
+            raise CannotRun("the ECO's inserted flop %s is on no chain" % name)
+        report[holders[name]] = report.get(holders[name], 0) + 1
 
 
 # broken copies, to see the check fail
@@ -676,6 +696,8 @@ def main():
     parser.add_argument("--netlist", type=Path, help="the level's netlist, in place of the flow's final one")
     parser.add_argument("--partition-netlist", type=Path,
                         help="the partition's netlist for the top, in place of the flow's final one")
+    parser.add_argument("--frozen-build", type=Path,
+                        help="for an ECO's build, the frozen build whose stitch reports give the lengths")
     parser.add_argument("--break", dest="breakage", choices=("swap", "cut"),
                         help="check a copy with two flops' SCD connections swapped, or one left open, "
                              "to see the check fail")
@@ -700,8 +722,10 @@ def main():
         for path in needed:
             if not path.exists():
                 raise CannotRun("%s not found" % path)
-        report = stitch_report(netlist)
-        inner_report = stitch_report(partition_netlist) if partition_netlist else None
+        report = stitch_report(netlist, arguments.frozen_build)
+        inner_report = stitch_report(partition_netlist, arguments.frozen_build) if partition_netlist else None
+        inserted = eco_insertions(netlist)
+        inner_inserted = eco_insertions(partition_netlist) if partition_netlist else []
         folder.mkdir(parents=True, exist_ok=True)
         library = read_models(list(CELL_MODELS) + [SRAM_MODEL])
         design, chains, checks, partition_chains = load(level, arguments.level, netlist, partition_netlist, library)
@@ -723,6 +747,12 @@ def main():
                 note = break_netlist(netlist, broken, arguments.breakage, victim)
                 netlist = broken
             design, chains, checks, partition_chains = load(level, arguments.level, netlist, partition_netlist, library)
+        inserted = inserted if report is not None else []
+        inner_inserted = inner_inserted if inner_report is not None else []
+        if inserted:
+            add_insertions(report, chains, inserted)
+        if inner_inserted:
+            add_insertions(inner_report, partition_chains[PARTITION], inner_inserted)
         set_lengths(level, chains, report, inner_report)
 
         # the shift itself
@@ -749,6 +779,8 @@ def main():
         print("broken copy: %s" % note)
     if report is None or (level["partitions"] and inner_report is None):
         print("a stitch report is missing beside a netlist, so those lengths are the traced ones")
+    for name in inserted + inner_inserted:
+        print("inserted by the ECO, one more than the frozen stitch report: %s" % name)
     print("clocks driven with a 40 ns period: %s" % ", ".join(sorted(clocks)))
     print()
     print("%-5s  %-6s  %-8s  %-8s  %-7s  %-6s  %s" % ("chain", "length", "reported", "clock", "falling", "result", "path"))
