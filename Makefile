@@ -113,10 +113,15 @@ $(ECO_BUILD)/source.done: $(ECO_BUILD)/source.sum
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_BUILD)/source < $$patch || exit 1; done
 	touch $@
 
+# ECO_FROZEN names the frozen targets that are made first. CI builds the frozen top beside
+# the ECO's partition, so it sets none, to keep two makes off the same stamps.
 ECO_TARGETS ?= pdu_quad-gds pdu_quad-abstract pdu_top-gds
-.PHONY: eco
-eco: $(ECO_BUILD)/source.done pdu_quad-gds pdu_top-gds
+ECO_FROZEN ?= pdu_quad-gds pdu_top-gds
+.PHONY: eco eco-source
+eco: $(ECO_BUILD)/source.done $(ECO_FROZEN)
 	$(MAKE) BUILD=$(ECO_BUILD) FROZEN_BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) $(ECO_TARGETS)
+
+eco-source: $(ECO_BUILD)/source.done
 
 ifdef FROZEN_BUILD
 RTL_pdu_quad := $(addprefix $(BUILD)/source/,$(RTL_pdu_quad))

@@ -4,48 +4,53 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.status
 passed=0
 failed=0
 failures=()
 threads=${NUM_THREADS:-4}
 
-step() {
+# each step's output and its exit code with its time, under build/ci
+run() {
     local name=$1
     shift
-    echo "== $name: $*"
     local start=$(date +%s)
-    if "$@" > "build/ci/$name.log" 2>&1; then
+    "$@" > "build/ci/$name.log" 2>&1
+    echo "$? $(( $(date +%s) - start ))" > "build/ci/$name.status"
+}
+
+verdict() {
+    local name=$1
+    local code=none seconds=?
+    if [ -f "build/ci/$name.status" ]; then
+        read -r code seconds < "build/ci/$name.status"
+    fi
+    if [ "$code" = 0 ]; then
         passed=$((passed + 1))
-        echo "   pass in $(( $(date +%s) - start )) s: $(tail -n 1 "build/ci/$name.log")"
+        echo "   pass in $seconds s: $(tail -n 1 "build/ci/$name.log")"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAIL in $(( $(date +%s) - start )) s, last lines of build/ci/$name.log:"
-        tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
+        echo "   FAIL in $seconds s, last lines of build/ci/$name.log:"
+        tail -n 30 "build/ci/$name.log" 2>/dev/null | sed 's/^/   | /'
     fi
 }
 
-# a long step in the background, with its verdict collected by collect
-background() {
-    local name=$1
+step() {
+    echo "== $1: ${*:2}"
+    run "$@"
+    verdict "$1"
+}
+
+# Long steps run in background lanes, one after another within a lane, and their
+# verdicts are printed once every lane is done.
+later=()
+lane() {
+    local steps=$1
     shift
-    echo "== $name (in the background): $*"
-    ( "$@" > "build/ci/$name.log" 2>&1; echo $? > "build/ci/$name.status" ) &
-}
-
-collect() {
-    local name=$1
-    wait
-    echo "== $name"
-    if [ "$(cat "build/ci/$name.status" 2>/dev/null)" = "0" ]; then
-        passed=$((passed + 1))
-        echo "   pass: $(tail -n 1 "build/ci/$name.log")"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL, last lines of build/ci/$name.log:"
-        tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
-    fi
+    echo "== $steps (in the background, one after another)"
+    later+=($steps)
+    "$@" &
 }
 
 # a project check whose miss is listed in signoff/pending under its key counts as open, not failed
@@ -70,6 +75,28 @@ own_step() {
     fi
 }
 
+# the ECO's patched sources, which its function groups read
+step eco_source make NUM_THREADS="$threads" eco-source
+
+# bench, coverage and mutants on the RTL of both levels, frozen and ECO, in two lanes
+# beside the flow, each on four cores; each lane pairs a long top run with a short
+# partition run
+function_groups=lock,design,bench,coverage,mutants
+eco_vars=(-D build=build/eco -D frozen=build)
+
+top_then_quad_eco() {
+    run function_top signoff run signoff/pdu_top.toml --only $function_groups -j 4 --out build/signoff/ci_top_function
+    run function_quad_eco signoff run signoff/pdu_quad_eco.toml --only $function_groups "${eco_vars[@]}" -j 4 \
+        --out build/signoff/ci_quad_eco_function
+}
+quad_then_top_eco() {
+    run function_quad signoff run signoff/pdu_quad.toml --only $function_groups -j 4 --out build/signoff/ci_quad_function
+    run function_top_eco signoff run signoff/pdu_top_eco.toml --only $function_groups "${eco_vars[@]}" -j 4 \
+        --out build/signoff/ci_top_eco_function
+}
+lane "function_top function_quad_eco" top_then_quad_eco
+lane "function_quad function_top_eco" quad_then_top_eco
+
 # reference model and the partition against it
 step model_selftest python3 model/test_pdu_model.py
 step quad_model_check python3 tests/quad_model_check.py --build build/quad_model
@@ -78,14 +105,29 @@ step quad_model_check python3 tests/quad_model_check.py --build build/quad_model
 step latency python3 tests/latency_check.py
 step xcheck python3 tests/xcheck.py
 
-# bench and mutants on the RTL
-# they run beside the flow, each on four cores
-rm -f build/ci/*.status
-background function_top signoff run signoff/pdu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_top_function
-background function_quad signoff run signoff/pdu_quad.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_quad_function
-
-# both levels at full size through detailed routing, the partition to its final views first
+# the partition to its final views first
 step flow_quad make NUM_THREADS="$threads" pdu_quad-repair pdu_quad-abstract
+
+# The ECO's partition from the frozen one, beside the top's flow: synthesis of the
+# patched RTL and the ECO stage, which routes and extracts, then its constraints and
+# taps, equivalence with the patched RTL, its pins and outline against the frozen
+# layout, and its scan chains. ECO_FROZEN is left empty, so that this make does not
+# also build the frozen top, which the top's flow is building at the same time.
+eco_partition() {
+    run eco_flow make NUM_THREADS="$threads" eco ECO_FROZEN= \
+        ECO_TARGETS="pdu_quad-synth pdu_quad-final pdu_quad-abstract"
+    run eco_early signoff run signoff/pdu_quad_eco.toml --early build/eco/pdu_quad/6_final.def "${eco_vars[@]}" \
+        -j "$threads" --out build/signoff/ci_quad_eco_early
+    run eco_equiv make NUM_THREADS="$threads" eco ECO_FROZEN= ECO_TARGETS=pdu_quad-equiv
+    run eco_frozen_layout python3 scripts/check_frozen_layout.py partition \
+        --frozen-def build/pdu_quad/6_final.def --eco-def build/eco/pdu_quad/6_final.def \
+        --frozen-lef build/pdu_quad/pdu_quad.lef --eco-lef build/eco/pdu_quad/pdu_quad.lef
+    run eco_scan_quad python3 tests/scan_check.py pdu_quad --flow-build build/eco --frozen-build build --build build/eco/scan
+}
+lane "eco_flow eco_early eco_equiv eco_frozen_layout eco_scan_quad" eco_partition
+eco_lane=$!
+
+# the top through detailed routing
 step flow_top make NUM_THREADS="$threads" pdu_top-repair
 
 # constraints and taps on the placed layouts and the floorplan targets
@@ -102,14 +144,20 @@ step flow_final make NUM_THREADS="$threads" pdu_top-final
 step flow_gate python3 scripts/flow_gate.py pdu_quad pdu_top
 step scan_quad python3 tests/scan_check.py pdu_quad --netlist build/pdu_quad/6_final.v
 step scan_top python3 tests/scan_check.py pdu_top --netlist build/pdu_top/6_final.v --partition-netlist build/pdu_quad/6_final.v
+wait "$eco_lane"
+step scan_top_eco python3 tests/scan_check.py pdu_top --netlist build/pdu_top/6_final.v \
+    --partition-netlist build/eco/pdu_quad/6_final.v --frozen-build build --build build/eco/scan
 step equiv_quad make NUM_THREADS="$threads" pdu_quad-equiv
 step equiv_top make NUM_THREADS="$threads" pdu_top-equiv
 own_step flat_timing make NUM_THREADS="$threads" flat-timing
 own_step budgets_pdu_quad make NUM_THREADS="$threads" budgets
 own_step sram_margin make NUM_THREADS="$threads" sram-margin
 
-collect function_top
-collect function_quad
+wait
+for name in "${later[@]}"; do
+    echo "== $name"
+    verdict "$name"
+done
 
 echo
 echo "failed steps: ${failures[*]:-none}"

@@ -77,7 +77,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the partition against the model, the latency and four-state checks, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
+It runs the reference model's self-test, the partition against the model, the latency and four-state checks, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate.
+Beside the top's flow it builds the ECO's partition through its routed stage and runs on it the early sign-off check, equivalence with the patched RTL, the frozen-layout check and the scan shift check, and `signoff run` on both ECO configurations for the testbench and mutants.
+It ends with a count of passed and failed steps.
 
 Other targets:
 
