@@ -225,20 +225,38 @@ eco-checks:
 	-python3 $(ECO_BUILD)/source/tests/latency_check.py --build $(abspath $(ECO_BUILD))/latency
 	-python3 $(ECO_BUILD)/source/tests/xcheck.py --build $(abspath $(ECO_BUILD))/xcheck
 
-# the views handed to chip integration, gathered in one folder
+# The views handed to chip integration, the frozen design's in $(HANDOFF)/frozen and the
+# ECO's in $(HANDOFF)/eco, each gathered by handoff-views from its own build folder.
 HANDOFF = $(BUILD)/handoff
-.PHONY: handoff
-handoff: pdu_quad-gds pdu_quad-abstract pdu_top-gds pdu_top-abstract
-	mkdir -p $(HANDOFF)
+HANDOFF_VIEWS = pdu_quad-gds pdu_quad-abstract pdu_top-gds pdu_top-abstract
+.PHONY: handoff handoff-views
+handoff: $(HANDOFF_VIEWS)
+	$(MAKE) NUM_THREADS=$(NUM_THREADS) HANDOFF_OUT=$(HANDOFF)/frozen handoff-views
+	$(MAKE) NUM_THREADS=$(NUM_THREADS) HANDOFF_OUT=$(HANDOFF)/eco eco ECO_TARGETS="$(HANDOFF_VIEWS) handoff-views"
+	cp $(ECO_BUILD)/pdu_quad/6_final.odb $(HANDOFF)/eco/pdu_quad.odb
+
+# The flow extracts the top at the slow and fast corners alone, so its typical SPEF is
+# the one that the session of its typical view extracts from the final database. The
+# slow and fast sessions write their SPEF again, equal but for the date line, so the
+# next make eco copies the frozen top into the ECO's build again.
+handoff-views: $(HANDOFF_VIEWS) $$(patsubst %,$(BUILD)/flat/%.done,$$(FLAT_SESSIONS))
+	@test -n "$(HANDOFF_OUT)" || { echo "handoff-views: HANDOFF_OUT names no folder"; exit 1; }
+	rm -rf $(HANDOFF_OUT) && mkdir -p $(HANDOFF_OUT)/flat
 	for level in $(LEVELS); do \
-		cp $(BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds && \
-		cp $(BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v && \
-		cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/ && \
+		cp $(BUILD)/$$level/6_final.gds $(HANDOFF_OUT)/$$level.gds && \
+		cp $(BUILD)/$$level/6_final.v $(HANDOFF_OUT)/$$level.v && \
+		cp $(BUILD)/$$level/$$level.lef $(HANDOFF_OUT)/ && \
 		for corner in slow typical fast; do \
-			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/ && \
-			cp $(BUILD)/$$level/6_final.$$corner.spef $(HANDOFF)/$$level.$$corner.spef || exit 1; \
+			cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF_OUT)/ && \
+			cp $(BUILD)/$$level/6_final.$$corner.spef $(HANDOFF_OUT)/$$level.$$corner.spef || exit 1; \
 		done && \
-		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/ || exit 1; \
+		cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF_OUT)/ || exit 1; \
+	done
+	python3 scripts/partition_budgets.py --flat $(BUILD)/flat --limits signoff/pdu_quad$(if $(FROZEN_BUILD),_eco).toml \
+		--output $(HANDOFF_OUT)/pdu_quad_budgets.txt > /dev/null
+	$(MAKE) -s NUM_THREADS=$(NUM_THREADS) flat-timing > $(HANDOFF_OUT)/flat/summary.txt
+	for session in $(FLAT_SESSIONS); do \
+		mkdir -p $(HANDOFF_OUT)/flat/$$session && cp $(BUILD)/flat/$$session/* $(HANDOFF_OUT)/flat/$$session/ || exit 1; \
 	done
 
 # project checks

@@ -94,13 +94,38 @@ def shares(clocks, period, ports):
     return found
 
 
+def budget_lines(path):
+    """The budgets as the configuration gives them, in its order."""
+    with open(path, "rb") as source:
+        entries = tomllib.load(source).get("timing", {}).get("port", [])
+    lines = [f"budgets of {path}, first match binding; delay outside the partition, least..most, ns",
+             f"  {'ports':12s} {'modes':10s} {'input':>10s} {'output':>10s}"]
+    for entry in entries:
+        shown = [f"{entry[key][0]:.1f}..{entry[key][1]:.1f}" if key in entry else "-" for key in ("input_ns", "output_ns")]
+        lines.append(f"  {entry['name']:12s} {','.join(entry.get('modes', ['all'])):10s} {shown[0]:>10s} {shown[1]:>10s}")
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--flat", required=True, help="flat timing folder with one MODE.CORNER folder a session")
     parser.add_argument("--limits", default="signoff/pdu_quad.toml", help="the partition's sign-off configuration")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--output", help="also write the budgets and the tables to this file")
     args = parser.parse_args()
+
+    lines = []
+
+    def show(line=""):
+        print(line)
+        lines.append(line)
+
+    def write():
+        if args.output:
+            with open(args.output, "w") as target:
+                target.write(f"# written by scripts/partition_budgets.py from {args.flat} and {args.limits}\n\n")
+                target.write("\n".join(budget_lines(args.limits) + lines) + "\n")
 
     failures = []
     for mode in args.modes:
@@ -136,9 +161,9 @@ def main():
 
         # one table per mode: the worst pin of each group, latest and earliest over the corners
         order = sorted(instances)
-        print(f"{mode}: time outside the partition from the mean clock arrival of its registers, ns "
-              f"(latest / earliest over {', '.join(args.corners)})")
-        print(f"  {'group':17s} {'dir':6s} {'budget':>10s}  " + "  ".join(f"{name:>13s}" for name in order))
+        show(f"{mode}: time outside the partition from the mean clock arrival of its registers, ns "
+             f"(latest / earliest over {', '.join(args.corners)})")
+        show(f"  {'group':17s} {'dir':6s} {'budget':>10s}  " + "  ".join(f"{name:>13s}" for name in order))
         names = [name for name, _ in GROUPS]
         for group, direction in sorted({(g, d) for g, d, _ in worst},
                                        key=lambda item: (names.index(item[0]) if item[0] in names else 99, item)):
@@ -152,20 +177,22 @@ def main():
                 mark = "!" if entry["late"][0] > entry["limit"][1] + SLACK or entry["early"][0] < entry["limit"][0] - SLACK else " "
                 cells.append(f"{entry['late'][0]:6.2f}/{entry['early'][0]:5.2f}{mark}")
             budget = f"{limit[0]:.1f}..{limit[1]:.1f}" if limit else "-"
-            print(f"  {group:17s} {direction:6s} {budget:>10s}  " + "  ".join(cells))
+            show(f"  {group:17s} {direction:6s} {budget:>10s}  " + "  ".join(cells))
         for instance in order:
             untimed = sorted(port for (owner, port), kind in quiet.items() if owner == instance)
             if untimed:
-                print(f"  {instance}: {len(untimed)} pins without a timed path "
-                      f"({', '.join(untimed[:6])}{', ...' if len(untimed) > 6 else ''})")
-        print()
+                show(f"  {instance}: {len(untimed)} pins without a timed path "
+                     f"({', '.join(untimed[:6])}{', ...' if len(untimed) > 6 else ''})")
+        show()
 
     if failures:
-        print(f"partition_budgets: {len(failures)} pin figures over their budget, the worst:")
+        show(f"partition_budgets: {len(failures)} pin figures over their budget, the worst:")
         for _, line in sorted(failures, reverse=True)[:20]:
-            print(f"  {line}")
+            show(f"  {line}")
+        write()
         return 1
-    print("partition_budgets: every timed pin of every instance within its budget")
+    show("partition_budgets: every timed pin of every instance within its budget")
+    write()
     return 0
 
 

@@ -90,7 +90,7 @@ Other targets:
 | `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, repair, final, gds, equiv |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make signoff` | both levels to GDS, then the sign-off command at each level and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the partition budgets and flat timing, for the frozen design in `build/handoff/frozen` and with the ECO in `build/handoff/eco` |
 | `make flat-timing budgets clock-report` | flat timing across the levels, the partition budgets in the four placements, clock insertion |
 | `make sram-margin` | flat timing at the slow corner with the SRAMs at twice their typical delay (`SRAM_FACTOR`) |
 
