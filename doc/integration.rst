@@ -212,34 +212,79 @@ The bin SRAMs also rely on behaviour that the macro's data sheet leaves open, a 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from their final databases and gathers them in ``build/handoff``.
+``make handoff`` builds both levels to their views, builds the ECO's levels from them with ``make eco``, and gathers each design in a folder of its own.
+``build/handoff/frozen`` holds the frozen design and ``build/handoff/eco`` the design with the hook ECO (The hook ECO, below).
+Both folders hold the same files under the same names, and the ECO's folder also holds the partition's database.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``pdu_quad``
-     - ``pdu_top``
-   * - GDS
-     - yes
-     - yes, partitions and SRAMs merged
-   * - LEF
-     - yes
-     - yes
-   * - Liberty
-     - slow, typical and fast corners, each written in a session of its own
-     - slow, typical and fast corners, each written in a session of its own
-   * - netlist
-     - routed, with scan
-     - routed, with scan
-   * - SPEF
-     - slow, typical and fast corners
-     - slow, typical and fast corners
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - file
+     - contents
+   * - ``pdu_quad.gds``, ``pdu_top.gds``
+     - layout, the top's with its partitions and SRAMs merged
+   * - ``pdu_quad.lef``, ``pdu_top.lef``
+     - outline, pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views, each corner written in a session of its own, without input drivers
+   * - ``pdu_quad.v``, ``pdu_top.v``
+     - routed netlist, with scan
+   * - ``LEVEL.slow.spef``, ``LEVEL.typical.spef``, ``LEVEL.fast.spef``
+     - parasitics of the routed layout
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of both modes, as the flow and sign-off read them
+   * - ``pdu_quad_budgets.txt``
+     - the partition's port budgets and, for each port group in each of the four placements, the time that the top takes outside the partition, written by ``scripts/partition_budgets.py`` from flat timing
+   * - ``flat/summary.txt``
+     - slack of flat timing across both levels in each mode and corner, as ``make flat-timing`` prints it
+   * - ``flat/MODE.CORNER/``
+     - the worst setup and hold paths, those through partition pins, and the arrival at every partition pin
+   * - ``pdu_quad.odb``
+     - the ECO's partition database, in ``build/handoff/eco`` alone
 
-The Liberty views of the partition are written from its constraints without input drivers, one corner per session.
+The flow extracts the slow and fast corners of each level.
+The typical SPEF comes from the session that writes the level's typical timing view, which extracts the same final database with the typical rules, and at the top it is the only typical extraction.
+The SDC files take the procedure ``at_mean_arrival``, with which the port delays count from the mean clock arrival at the registers (Port budgets), from the sign-off's ``/opt/signoff/sdc.tcl``, so the timing tools of integration must provide it.
+
+In ``build/handoff/eco`` the top's netlist, SPEF, LEF and constraints are those of the frozen top.
+Its GDS merges the ECO's partition, and its timing views, written again with the ECO's partition views, differ from the frozen views only in the cell area that they state.
+
+
+The hook ECO
+============
+
+The hook pair of the cancel rule (Massicot-PDU specification, Cancel rule) was added after the freeze as an ECO on the partition, and its RTL change is kept as a patch in ``eco/``.
+``make eco`` applies the patch to a copy of the sources, synthesizes the patched partition, and edits the frozen partition's routed database.
+The new cells are placed among the frozen cells, which stay where they are, and the changed nets are routed and extracted again.
+The ECO's levels are built in ``build/eco`` under the frozen names, and the top there is the frozen top, which takes the ECO's partition views and GDS.
+``make eco-checks`` runs equivalence of the ECO's netlist with the patched RTL, the frozen-layout check of both levels, the scan shift check and the flat timing on the ECO's levels.
+
+Nothing changes at the ports.
+``scripts/check_frozen_layout.py`` compares each level with its frozen layout and finds the following unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unchanged
+   * - ``pdu_quad``
+     - outline (466.44 x 467.84 um), all 144 pins with their places, layers and shapes in the DEF and the LEF, so the pin order too
+   * - ``pdu_top``
+     - die (2745.74 x 2348.56 um), all 319 pins, the places and orientations of the four partitions and ten SRAMs
+
+The hook rule is enabled by CONTROL bit 2, which drives ``rule_enable[2]`` of every partition.
+CONTROL keeps the frozen top's reset value 16'h0003, so the hook rule is off after reset, and software must set bit 2 to use it.
+The rule assumes a syndrome schedule in which every site reaches its north-west data qubit first and its south-east data qubit last.
+Integration must confirm the chip's schedule before the rule is enabled, and a chip with another schedule must leave it off (Massicot-PDU specification, Known limitations).
+
+The ECO adds one register to the partition, ``u_row_input.incoming_rules[2]``.
+It is placed in partition chain 1 between ``u_row_input.incoming_rules[1]`` and ``u_window.g_round[5].events[107]``, so that chain grows from 711 to 712 flops in every partition.
+The top's chains 1, 5, 9 and 13 grow from 713 to 714 flops at the top's ports, and every other chain keeps its length.
+
+The ECO's partition holds 11,373 cells placed after routing, against 9,709 frozen.
+In the ECO's build of commit a3a35b8, the partition's final stage reads setup +0.113 ns and hold +0.110 ns (frozen +0.455 and +0.104 ns), and flat timing across both levels reads setup +0.031 ns and hold +0.071 ns (frozen +0.053 and +0.071 ns).
+Every partition pin stays within its budget in all four placements.
+These are figures of the flow and of flat timing, not of sign-off.
 
 
 Measured figures
@@ -283,4 +328,4 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - both pass sign-off's IR check (partition 3.88 mW, top 175.0 mW; the SRAMs' power is an estimate from their typical view)
    * - scan chain lengths
      -
-     - partition 710 and 711 flops, 712 and 713 at the top's ports with the two stage registers; top core chains 1496 and 1497, ring chain 141
+     - partition chains 0 to 3 hold 710, 711, 710 and 711 flops, and two more each at the top's ports with the two stage registers; with the ECO, partition chain 1 holds 712 (714 at the top's ports); top core chains 1496 and 1497, ring chain 141
