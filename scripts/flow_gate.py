@@ -25,11 +25,14 @@ def last_stage(folder):
         log = folder / "logs" / (LOGS[stage] + ".log")
         if log.exists():
             text = log.read_text(errors="replace")
-            found = re.findall(r"^report: (\S+) cells (\d+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+)$", text, re.M)
+            # the routing stages add their own figures after hold_wns, drc among them
+            found = re.findall(r"^report: (\S+) cells (\d+) setup_wns (\S+) setup_tns (\S+) hold_wns (\S+)((?: \w+ \S+)*)$",
+                               text, re.M)
             if not found:
                 raise ValueError("%s has no report line" % log)
-            name, cells, wns, tns, hold = found[-1]
-            violations = re.findall(r"Number of violations = (\d+)", text)
+            name, cells, wns, tns, hold, more = found[-1]
+            figures = dict(zip(more.split()[::2], more.split()[1::2]))
+            violations = re.findall(r"Number of violations = (\d+)", text) or ([figures["drc"]] if "drc" in figures else [])
             return name, int(cells), float(wns), float(tns), float(hold), int(violations[-1]) if violations else None
     raise ValueError("no stage log in %s" % folder)
 
