@@ -80,7 +80,9 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the partition against the model, the latency and four-state checks, the SRAM model's check, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate, and ends with a count of passed and failed steps.
+It runs the reference model's self-test, the partition against the model, the latency and four-state checks, the SRAM model's check, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate.
+Beside the top's flow it builds the ECO's partition through its routed stage and runs on it the early sign-off check, equivalence with the patched RTL, the frozen-layout check and the scan shift check, and `signoff run` on both ECO configurations for the testbench and mutants.
+It ends with a count of passed and failed steps.
 
 Other targets:
 
@@ -91,7 +93,7 @@ Other targets:
 | `make LEVEL-STAGE` | one stage: synth, floorplan, place, cts, grt, route, repair, final, gds, equiv |
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make signoff` | both levels to GDS, then the sign-off command at each level and the project's own checks |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the partition budgets and flat timing, for the frozen design in `build/handoff/frozen` and with the ECO in `build/handoff/eco` |
 | `make flat-timing budgets clock-report` | flat timing across the levels, the partition budgets in the four placements, clock insertion |
 | `make sram-margin` | flat timing at the slow corner with the SRAMs at twice their typical delay (`SRAM_FACTOR`) |
 
