@@ -753,6 +753,7 @@ The stage registers hold no state of the design, have no reset and are not scan 
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
 The SRAMs are not scanned.
 The chain order on ``scan_in`` and ``scan_out`` is given in the Massicot-PDU integration notes, Scan.
+The hook ECO adds one scan flop to each partition, the held hook enable ``u_row_input.incoming_rules[2]``, which follows ``u_row_input.incoming_rules[1]`` in partition chain 1, so that chain is one flop longer after the ECO.
 
 
 Memories
