@@ -116,6 +116,12 @@ eco-placed       pdu_quad    eco-grt  -1.456      -101.89      -0.300       344 
 eco-placed       pdu_quad    eco      +0.106      0            +0.110       n/a         0      n/a           b4586cc
 eco-placed-5     pdu_quad    eco-grt  -1.551      -114.63      -0.242       355         n/a    n/a           960e26d
 eco-placed-5     pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,860       960e26d
+release-1.0      pdu_quad    grt      +0.429      0            +0.106       609         n/a    n/a           bb13823
+release-1.0      pdu_quad    final    +0.455      0            +0.104       n/a         0      137,280       bb13823
+release-1.0      pdu_top     grt      -0.052      -0.05        +0.102       25,674      n/a    n/a           bb13823
+release-1.0      pdu_top     final    +0.067      0            +0.071       n/a         0      477,700       bb13823
+release-1.0      pdu_quad    eco-grt  -1.551      -114.63      -0.242       355         n/a    n/a           bb13823
+release-1.0      pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,860       bb13823
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -136,3 +142,4 @@ From run overflow-read on, every global-route stage reads the congestion report 
 Run overflow-read is the build of commit d6e9292, which only added these readings: every slack equals that of top-rebuild.
 Runs eco-first, eco-joins and eco-placed are recorded in ``runs/eco-first.rst``, ``runs/eco-joins.rst`` and ``runs/eco-placed.rst``; their stage eco-grt is the ECO stage's incremental global route after placing the new cells, and eco its routed end.
 Eco-first and eco-joins ran from working trees that did not land as such (trial), on the frozen layouts of 8f1c718; eco-placed-5 is the last step of eco-placed, whose area is sign-off's cell area.
+Run release-1.0, recorded in ``runs/release-1.0.rst``, builds commit bb13823 from a clean clone with ``make signoff`` at 8 threads; its areas are sign-off's cell area.
