@@ -278,6 +278,11 @@ CONTROL keeps the frozen top's reset value 16'h0003, so the hook rule is off aft
 The rule assumes a syndrome schedule in which every site reaches its north-west data qubit first and its south-east data qubit last.
 Integration must confirm the chip's schedule before the rule is enabled, and a chip with another schedule must leave it off (Massicot-PDU specification, Known limitations).
 
+The ECO's testbench runs the workload with CONTROL at 16'h0007, so the ECO's ``round_cycles`` figure and its sign-off power are taken with the hook rule on, and the run fails if a round is decided with it off.
+At the workload's error rates the hook rule changed none of the run's 164 decisions, so the power figure holds the switching of the hook logic but no cancelled hook pair.
+The testbench also changes the hook enable in both directions while a full emit buffer holds back the shift, and the round taken before the change must still be decided with the old enable.
+The partition's own testbench counts the held shifts in which the enable rose and those in which it fell, and fails when either count is zero.
+
 The ECO adds one register to the partition, ``u_row_input.incoming_rules[2]``.
 It is placed in partition chain 1 between ``u_row_input.incoming_rules[1]`` and ``u_window.g_round[5].events[107]``, so that chain grows from 711 to 712 flops in every partition.
 The top's chains 1, 5, 9 and 13 grow from 713 to 714 flops at the top's ports, and every other chain keeps its length.

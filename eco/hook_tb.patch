@@ -1,19 +1,20 @@
 diff --git a/tb/pdu_quad_tb.sv b/tb/pdu_quad_tb.sv
-index 8f07d9d..57a5634 100644
+index 8f07d9d..bbbc31e 100644
 --- a/tb/pdu_quad_tb.sv
 +++ b/tb/pdu_quad_tb.sv
-@@ -173,6 +173,10 @@ module pdu_quad_tb;
+@@ -173,6 +173,11 @@ module pdu_quad_tb;
    int     empty_event_rounds = 0;
    int     empty_correction_rounds = 0;
    int     rule_mattered = 0;
 +  int     hook_cancelled = 0;
 +  int     hook_kept = 0;
 +  int     hook_guards[W + 4];
-+  int     rule_held_changes = 0;
++  int     hook_held_rises = 0;
++  int     hook_held_falls = 0;
    int     resets = 0;
    int     resets_holding = 0;
    int     resets_mid_round = 0;
-@@ -195,16 +199,25 @@ module pdu_quad_tb;
+@@ -195,16 +200,25 @@ module pdu_quad_tb;
      raw[0] = (t >= 1) ? round_raw[(t - 1) % RB] : '0;
      for (int k = 0; k <= W; k++)
        raw[k + 1] = round_raw[(t + k) % RB];
@@ -45,7 +46,7 @@ index 8f07d9d..57a5634 100644
      end
  
      round_live[(t + 1) % RB] &= ~clear_next;
-@@ -287,14 +300,15 @@ module pdu_quad_tb;
+@@ -287,14 +301,15 @@ module pdu_quad_tb;
      return m;
    endfunction
  
@@ -63,7 +64,7 @@ index 8f07d9d..57a5634 100644
      br = (kind == 2) ? r : r + 1;
      if (!in_window(c, r) || !in_window(bc, br))
        return 1'b0;
-@@ -306,11 +320,11 @@ module pdu_quad_tb;
+@@ -306,11 +321,11 @@ module pdu_quad_tb;
          return 1'b0;
      if (plan_reserved[t % AHEAD][a] || plan_reserved[t % AHEAD][b])
        return 1'b0;
@@ -78,7 +79,7 @@ index 8f07d9d..57a5634 100644
      else
        plan_events[t % AHEAD][b] = 1'b1;
      for (int k = t - 1; k <= t + W; k++)
-@@ -324,8 +338,11 @@ module pdu_quad_tb;
+@@ -324,8 +339,11 @@ module pdu_quad_tb;
        gc = c - 1 + rnd(4);
        gr = r - 1 + rnd(4);
        k = t - 2 + rnd(W + 4);
@@ -91,7 +92,7 @@ index 8f07d9d..57a5634 100644
      end
      return 1'b1;
    endfunction
-@@ -349,12 +366,12 @@ module pdu_quad_tb;
+@@ -349,12 +367,12 @@ module pdu_quad_tb;
      // pairs decided at round k + 2, the first at the next place of a sweep over every site and kind
      for (int i = 0; i < pair_attempts; i++) begin
        if (i == 0) begin
@@ -106,7 +107,7 @@ index 8f07d9d..57a5634 100644
            tries++;
        end
      end
-@@ -547,6 +564,8 @@ module pdu_quad_tb;
+@@ -547,6 +565,8 @@ module pdu_quad_tb;
    bit        cor_hold = 1'b0;
    bit [33:0] cor_hold_value = '0;
    bit        ready_hold = 1'b0;
@@ -115,15 +116,21 @@ index 8f07d9d..57a5634 100644
  
    // syn_ready after row 12, counted from the last core reset
    int        after_rounds = 0;
-@@ -682,6 +701,16 @@ module pdu_quad_tb;
+@@ -682,6 +702,22 @@ module pdu_quad_tb;
      end
      low_prev = !core_rst_n;
  
-+    // the hook enable changes while a full emit buffer holds the shift
-+    if (!core_rst_n || syn_ready)
++    // the hook enable changes while a full emit buffer holds the shift, each held shift counted once
++    // by the direction of its first change
++    if (!core_rst_n || syn_ready) begin
 +      shift_waiting = 1'b0;
-+    else if (shift_waiting && rule_enable[2] != rules_taken[2])
-+      rule_held_changes++;
++    end else if (shift_waiting && rule_enable[2] != rules_taken[2]) begin
++      if (rules_taken[2])
++        hook_held_falls++;
++      else
++        hook_held_rises++;
++      shift_waiting = 1'b0;
++    end
 +    if (core_rst_n && syn_valid && syn_ready && syn_last) begin
 +      shift_waiting = 1'b1;
 +      rules_taken = rule_enable;
@@ -132,12 +139,16 @@ index 8f07d9d..57a5634 100644
      // rows, offered through a reset so that the first cycle after it has one
      if (!row_active && (traffic_on || reference_pending))
        start_round();
-@@ -869,12 +898,19 @@ module pdu_quad_tb;
+@@ -869,12 +905,23 @@ module pdu_quad_tb;
        fail("bench: no back-pressure on an output or no row held by syn_ready");
      if (after_armed == 0)
        fail("bench: no row 12 taken with a free emit buffer, so syn_ready after it was never checked");
-+    if (hook_cancelled == 0 || hook_kept == 0 || rule_held_changes == 0)
-+      fail("bench: no hook pair cancelled, none kept by a clear enable, or no enable change while a shift was held");
++    if (hook_cancelled == 0 || hook_kept == 0)
++      fail("bench: no hook pair cancelled, or none kept by a clear enable");
++    if (hook_held_rises == 0)
++      fail("bench: the hook enable never rose while a shift was held");
++    if (hook_held_falls == 0)
++      fail("bench: the hook enable never fell while a shift was held");
 +    for (int k = 0; k < W + 4; k++)
 +      if (hook_guards[k] == 0)
 +        fail($sformatf("bench: no hook pair with a guard event %0d rounds from its first round", k - 2));
@@ -147,25 +158,47 @@ index 8f07d9d..57a5634 100644
               cor_beats, cycle);
      $display("summary [%s]: syn_ready after row 12 checked %0d times, %0d of them with a valid oldest round",
               test_name, after_armed, after_armed_oldest);
-+    $display("summary [%s]: hook rule changed %0d decisions with its enable set and %0d with it clear, %0d cycles of a held shift with a new hook enable",
-+             test_name, hook_cancelled, hook_kept, rule_held_changes);
++    $display("summary [%s]: hook rule changed %0d decisions with its enable set and %0d with it clear, hook enable rose in %0d and fell in %0d held shifts",
++             test_name, hook_cancelled, hook_kept, hook_held_rises, hook_held_falls);
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
 diff --git a/tb/pdu_tb.sv b/tb/pdu_tb.sv
-index 799a8f1..f632682 100644
+index 799a8f1..bd0877f 100644
 --- a/tb/pdu_tb.sv
 +++ b/tb/pdu_tb.sv
-@@ -358,7 +358,7 @@ module pdu_tb;
+@@ -196,6 +196,8 @@ module pdu_tb;
+   // statistics
+   longint total_residual = 0;
+   longint total_decided = 0;
++  longint hook_decisions = 0;
++  longint hook_changed = 0;
+   int     quad_residual[4];
+ 
+   // bench counters, mirroring the core registers
+@@ -358,8 +360,20 @@ module pdu_tb;
  
      slot = t % RB;
      fill_raw(t, raw);
 -    decide(raw, round_live[slot], ctrl[0], ctrl[1], residual, clear_next, words);
 +    decide_rules(raw, round_live[slot], ctrl[2:0], residual, clear_next, words);
      previous = (t >= 1) ? round_residual[(t - 1) % RB] : '0;
++
++    // decisions with the hook rule on, and those that it changed
++    if (ctrl[2] && !uncertain) begin
++      frame_t residual_off;
++      frame_t clear_off;
++      bit [11:0] words_off[WORDS];
++      hook_decisions++;
++      decide_rules(raw, round_live[slot], {1'b0, ctrl[1:0]}, residual_off, clear_off, words_off);
++      if (residual_off != residual)
++        hook_changed++;
++    end
++
      escalate = ctrl[3];
      for (int i = 0; i < close_controls.size(); i++)
-@@ -372,7 +372,7 @@ module pdu_tb;
+       if (close_controls[i].round == t)
+@@ -372,7 +386,7 @@ module pdu_tb;
        bit [11:0] words2[WORDS];
        bit [7:0] crossed2;
        bit same;
@@ -174,7 +207,16 @@ index 799a8f1..f632682 100644
        crossed2 = crossing(residual2, previous, alt[3]);
        same = (residual2 == residual) && (clear2 == clear_next) && (crossed2 == crossed);
        for (int w = 0; w < WORDS; w++)
-@@ -2075,6 +2075,56 @@ module pdu_tb;
+@@ -1675,6 +1689,8 @@ module pdu_tb;
+              (total_decided > 0) ? real'(total_residual) / real'(total_decided) : 0.0,
+              quad_residual[0], quad_residual[1], quad_residual[2], quad_residual[3], core_resets,
+              count_stale, count_unmatched, deferred_sent, deferred_to_empty, cycle);
++    $display("summary [%s]: %0d rounds decided with the hook rule on, %0d of them changed by it", test_name,
++             hook_decisions, hook_changed);
+     finishing = 1'b1;
+     if (errors == 0) begin
+       $display("BENCH PASS");
+@@ -2075,6 +2091,56 @@ module pdu_tb;
      end
    endfunction
  
@@ -231,7 +273,98 @@ index 799a8f1..f632682 100644
    task automatic send_plan();
      for (int i = 0; i < 10; i++)
        send_round(plan[i]);
-@@ -2645,6 +2695,96 @@ module pdu_tb;
+@@ -2102,10 +2168,17 @@ module pdu_tb;
+     share_pct = 50;
+     inner_random = 1'b0;
+     rounds = 160;
++
++    // The hook rule is on for the whole run, so that the power figure includes it. Every round
++    // decided so far must have been decided with it.
++    set_control(16'h0007);
+     for (int r = 0; r < rounds; r++)
+       send_round(workload_round());
+     wait_north();
+     $display("FIGURE round_cycles %0d", round_cycles(12, rounds - 1));
++    if (total_decided < rounds - W || hook_decisions != total_decided)
++      fail($sformatf("bench: %0d of %0d workload rounds decided with the hook rule on", hook_decisions,
++                     total_decided));
+ 
+     // empty rounds at the end carry the last deferred corrections
+     send_empty(4);
+@@ -2509,6 +2582,72 @@ module pdu_tb;
+       send_round(moderate_round());
+   endtask
+ 
++  // CONTROL goes from old_control to new_control while full emit buffers hold back the shift of
++  // round t + W, so the new value applies from round t + W + 1. Rounds t - 2 and t - 1 fire on every
++  // site and fill both halves, and round t must still be decided with the rules of round t + W.
++  task automatic held_shift_rules(bit [15:0] old_control, bit [15:0] new_control);
++    frame_t holes;
++    frame_t pairs;
++    frame_t repeats;
++    int anchor_x[4] = '{3, 14, 3, 14};
++    int anchor_y[4] = '{3, 3, 14, 14};
++    int t;
++
++    set_control(old_control);
++    send_empty(W);
++    wait_quiet(15000);
++
++    // space-like pair a, a + (1, 1), time-like pair on a + (4, 0) and hook pair a + (1, 4), a + (2, 5),
++    // quiet around in round t - 1
++    holes = '0;
++    pairs = '0;
++    repeats = '0;
++    for (int q = 0; q < 4; q++) begin
++      int x;
++      int y;
++      x = anchor_x[q];
++      y = anchor_y[q];
++      for (int v = y - 2; v <= y + 7; v++)
++        for (int u = x - 2; u <= x + 6; u++)
++          holes[site(u, v)] = 1'b1;
++      pairs[site(x, y)] = 1'b1;
++      pairs[site(x + 1, y + 1)] = 1'b1;
++      pairs[site(x + 4, y)] = 1'b1;
++      repeats[site(x + 4, y)] = 1'b1;
++      pairs[site(x + 1, y + 4)] = 1'b1;
++      repeats[site(x + 2, y + 5)] = 1'b1;
++    end
++    next_round_index(t);
++    t += 3;
++    for (int q = 0; q < 4; q++) begin
++      expect_model(t, anchor_x[q], anchor_y[q], !old_control[0]);
++      expect_model(t, anchor_x[q] + 1, anchor_y[q] + 1, !old_control[0]);
++      expect_model(t, anchor_x[q] + 4, anchor_y[q], !old_control[1]);
++      expect_model(t, anchor_x[q] + 1, anchor_y[q] + 4, !old_control[2]);
++      expect_model(t + 1, anchor_x[q] + 2, anchor_y[q] + 5, !old_control[2]);
++    end
++    send_round('0);
++    send_round(present_sites);
++    send_round(present_sites & ~holes);
++    send_round(pairs);
++    send_round(repeats);
++    send_empty(W - 1);
++
++    // n_syn_ready rises again only once the rows of round t + W have left the frame register,
++    // so the write reaches the core after that round's boundary
++    wait_north();
++    repeat (2)
++      @(posedge core_clk);
++    do
++      @(negedge core_clk);
++    while (!n_syn_ready);
++    ring_write(REG_CONTROL, new_control);
++
++    // round t + 1, which round t + W + 1 decides, starts no pair, so either value may apply
++    send_round_uncertain('0, new_control[3:0]);
++    send_empty(W);
++  endtask
++
+   task automatic test_cancel();
+     int base;
+     latency_min = 10;
+@@ -2645,6 +2784,96 @@ module pdu_tb;
        send_plan();
      end
  
@@ -328,7 +461,7 @@ index 799a8f1..f632682 100644
      // each rule combination through CONTROL
      begin
        bit [3:0] settings[8] = '{4'h1, 4'h2, 4'h0, 4'h7, 4'h4, 4'h5, 4'h6, 4'h3};
-@@ -2653,7 +2793,10 @@ module pdu_tb;
+@@ -2653,71 +2882,50 @@ module pdu_tb;
          next_round_index(base);
          for (int i = 0; i < 5; i++)
            for (int j = 0; j < 5; j++)
@@ -340,56 +473,49 @@ index 799a8f1..f632682 100644
          send_plan();
          for (int k2 = 0; k2 < 4; k2++)
            send_round(error_round(500, 300, 0, 22, 0, 22));
-@@ -2663,7 +2806,7 @@ module pdu_tb;
-     // rules off from round t + W + 1 while full emit buffers hold back the shift of round t + W.
-     // Rounds t - 2 and t - 1 fire on every site and fill both halves, and round t must still be
-     // decided with the rules of round t + W.
+       end
+     end
+ 
+-    // rules off from round t + W + 1 while full emit buffers hold back the shift of round t + W.
+-    // Rounds t - 2 and t - 1 fire on every site and fill both halves, and round t must still be
+-    // decided with the rules of round t + W.
 -    set_control(CONTROL_DEFAULT);
-+    set_control(16'h0007);
-     send_empty(W);
-     wait_quiet(15000);
-     begin
-@@ -2674,7 +2817,8 @@ module pdu_tb;
-       int anchor_y[4] = '{3, 3, 14, 14};
-       int t;
+-    send_empty(W);
+-    wait_quiet(15000);
+-    begin
+-      frame_t holes;
+-      frame_t pairs;
+-      frame_t repeats;
+-      int anchor_x[4] = '{3, 14, 3, 14};
+-      int anchor_y[4] = '{3, 3, 14, 14};
+-      int t;
++    // the hook rule off to on and all rules on to off, each while a held shift waits
++    held_shift_rules(16'h0003, 16'h0007);
++    held_shift_rules(16'h0007, 16'h0000);
  
 -      // space-like pair a, a + (1, 1) and time-like pair on a + (4, 0), quiet around in round t - 1
-+      // space-like pair a, a + (1, 1), time-like pair on a + (4, 0) and hook pair a + (1, 4), a + (2, 5),
-+      // quiet around in round t - 1
-       holes = '0;
-       pairs = '0;
-       repeats = '0;
-@@ -2683,13 +2827,15 @@ module pdu_tb;
-         int y;
-         x = anchor_x[q];
-         y = anchor_y[q];
+-      holes = '0;
+-      pairs = '0;
+-      repeats = '0;
+-      for (int q = 0; q < 4; q++) begin
+-        int x;
+-        int y;
+-        x = anchor_x[q];
+-        y = anchor_y[q];
 -        for (int v = y - 2; v <= y + 3; v++)
-+        for (int v = y - 2; v <= y + 7; v++)
-           for (int u = x - 2; u <= x + 6; u++)
-             holes[site(u, v)] = 1'b1;
-         pairs[site(x, y)] = 1'b1;
-         pairs[site(x + 1, y + 1)] = 1'b1;
-         pairs[site(x + 4, y)] = 1'b1;
-         repeats[site(x + 4, y)] = 1'b1;
-+        pairs[site(x + 1, y + 4)] = 1'b1;
-+        repeats[site(x + 2, y + 5)] = 1'b1;
-       end
-       next_round_index(t);
-       t += 3;
-@@ -2697,6 +2843,8 @@ module pdu_tb;
-         expect_model(t, anchor_x[q], anchor_y[q], 1'b0);
-         expect_model(t, anchor_x[q] + 1, anchor_y[q] + 1, 1'b0);
-         expect_model(t, anchor_x[q] + 4, anchor_y[q], 1'b0);
-+        expect_model(t, anchor_x[q] + 1, anchor_y[q] + 4, 1'b0);
-+        expect_model(t + 1, anchor_x[q] + 2, anchor_y[q] + 5, 1'b0);
-       end
-       send_round('0);
-       send_round(present_sites);
-@@ -2719,6 +2867,38 @@ module pdu_tb;
-       send_round_uncertain('0, 4'h0);
-       send_empty(W);
-     end
-+
+-          for (int u = x - 2; u <= x + 6; u++)
+-            holes[site(u, v)] = 1'b1;
+-        pairs[site(x, y)] = 1'b1;
+-        pairs[site(x + 1, y + 1)] = 1'b1;
+-        pairs[site(x + 4, y)] = 1'b1;
+-        repeats[site(x + 4, y)] = 1'b1;
+-      end
+-      next_round_index(t);
+-      t += 3;
+-      for (int q = 0; q < 4; q++) begin
+-        expect_model(t, anchor_x[q], anchor_y[q], 1'b0);
+-        expect_model(t, anchor_x[q] + 1, anchor_y[q] + 1, 1'b0);
+-        expect_model(t, anchor_x[q] + 4, anchor_y[q], 1'b0);
 +    // a core reset while hook pairs are in the windows. Round numbers start again from 0, so the
 +    // directed checks must all have run and are cleared first. The core takes CONTROL again over
 +    // the crossing, bit 2 included.
@@ -412,7 +538,27 @@ index 799a8f1..f632682 100644
 +        while (n_rounds < base + 6)
 +          @(posedge core_clk);
 +        core_reset(2 + rnd(3));
-+      end
+       end
+-      send_round('0);
+-      send_round(present_sites);
+-      send_round(present_sites & ~holes);
+-      send_round(pairs);
+-      send_round(repeats);
+-      send_empty(W - 1);
+-
+-      // n_syn_ready rises again only once the rows of round t + W have left the frame register,
+-      // so the write reaches the core after that round's boundary
+-      wait_north();
+-      repeat (2)
+-        @(posedge core_clk);
+-      do
+-        @(negedge core_clk);
+-      while (!n_syn_ready);
+-      ring_write(REG_CONTROL, 16'h0000);
+-
+-      // round t + 1, which round t + W + 1 decides, has no pair, so either value may apply
+-      send_round_uncertain('0, 4'h0);
+-      send_empty(W);
 +    end
 +    for (int k = 0; k < 2; k++) begin
 +      next_round_index(base);
@@ -420,10 +566,9 @@ index 799a8f1..f632682 100644
 +        for (int j = 0; j < 5; j++)
 +          hook_case(rnd(HOOK_CASES), 2 + 4 * i, 2 + 4 * j, base, 1'b1, 1'b1);
 +      send_plan();
-+    end
+     end
      set_control(CONTROL_DEFAULT);
    endtask
- 
 diff --git a/tb/pdu_tb_pkg.sv b/tb/pdu_tb_pkg.sv
 index 7b5d434..70bfc49 100644
 --- a/tb/pdu_tb_pkg.sv
