@@ -43,11 +43,11 @@ set macro_halo 5.0
 set vertical_tracks 2.06
 set horizontal_tracks 2.55
 
-# nets across the busiest cut of each channel and band
-set block_channel_nets 360
+# nets across the busiest cut of each channel and band, counted on a routed layout
+set block_channel_nets 282
 set upper_gap_nets 212
 set lower_gap_nets 128
-set band_nets [dict create north 150 merge 440 read 250 south 250]
+set band_nets [dict create north 113 merge 179 read 147 south 54]
 
 # rows for this share of the cell area with scan flops
 set start_utilization 0.55
