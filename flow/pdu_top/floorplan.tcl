@@ -87,6 +87,7 @@ proc ceil_to {value step} {
 set block_channel [ceil_to [expr {$block_channel_nets / $vertical_tracks}] 0.92]
 set upper_gap_channel [ceil_to [expr {$upper_gap_nets / $vertical_tracks}] 0.46]
 set lower_gap_channel [ceil_to [expr {$lower_gap_nets / $vertical_tracks}] 0.46]
+set column_channel [expr {[ceil_to [expr {$column_channel_nets / $horizontal_tracks}] 2.72] + 2 * $macro_halo}]
 set bands [dict create]
 dict for {strip nets} $band_nets {
     dict set bands $strip [ceil_to [expr {$nets / $horizontal_tracks}] 2.72]
@@ -125,7 +126,8 @@ proc plan_outline {rows} {
             pin_sides east_step west_step jobs returns margin_x core_width core_right sram_right
             block_x block_right east_x upper_gap_channel lower_gap_channel
             lower_y lower_top upper_y upper_top band_y band_top core_height core_top
-            column_lower_y column_upper_y south_strip read_strip merge_strip north_strip channels} {
+            column_lower_y column_upper_y column_channel west_x south_strip read_strip merge_strip north_strip
+            channels} {
         global $name
     }
     set south_strip [expr {max([dict get $bands south] + $macro_halo + [dict get $rows south], \
@@ -143,18 +145,22 @@ proc plan_outline {rows} {
     set band_top [expr {$band_y + $block_height}]
     set core_height [expr {ceil(($band_top + $north_strip - $margin_y) / 2.72) * 2.72}]
     set core_top [expr {$margin_y + $core_height}]
-    set column_lower_y [sram_bottom [expr {$band_y + $sram_height + 6.9}] $sram_height]
     set column_upper_y [sram_bottom $band_top $sram_height]
+    set column_lower_y [sram_bottom [expr {$column_upper_y - $column_channel}] $sram_height]
 
-    # The channels beside the block and in the SRAM rows' gaps, and the bands of the
-    # strips, are soft blockages: global placement keeps logic out of them, because cells
-    # there take the tracks of the buses, while repair may still put repeaters on the long
-    # nets that cross them. Each row gap's channel lies under the block channel on its
-    # side, and the rest of the gap holds rows, as does the gap between the SRAMs of each
-    # column.
+    # The channels beside the block, between the SRAMs of each column and in the SRAM
+    # rows' gaps, and the bands of the strips, are soft blockages: global placement keeps
+    # logic out of them, because cells there take the tracks of the buses, while repair
+    # may still put repeaters on the long nets that cross them. Each row gap's channel
+    # lies under the block channel on its side, and the rest of the gap holds rows. A
+    # column's two SRAMs stand one channel apart at the top of the block's height, so that
+    # the rows below them open onto the merge strip.
+    set column_lower_top [expr {$column_lower_y + $sram_height}]
     set channels [list \
         [list $sram_right $band_y $block_x $band_top] \
         [list $block_right $band_y $east_x $band_top] \
+        [list $west_x $column_lower_top $sram_right $column_upper_y] \
+        [list $east_x $column_lower_top $core_right $column_upper_y] \
         [list $sram_right $upper_y [expr {$sram_right + $upper_gap_channel}] $upper_top] \
         [list [expr {$east_x - $upper_gap_channel}] $upper_y $east_x $upper_top] \
         [list $sram_right $lower_y [expr {$sram_right + $lower_gap_channel}] $lower_top] \
@@ -228,7 +234,7 @@ proc placeable_rows {} {
 }
 
 # Rows for the starting utilization: the gaps of the SRAM rows beside their channels and
-# the gaps of the SRAM columns hold rows by their shape. The six macro edges that face a
+# the feet of the SRAM columns hold rows by their shape. The six macro edges that face a
 # strip start with two rows each, and the read strip's, the north strip's, the merge
 # strip's and the south strip's edges take one more row in turn until the rows hold the
 # cell area at the starting utilization.
@@ -250,8 +256,8 @@ puts [format "floorplan: rows for %.0f%% of %.0f um2: %.0f um2, edge rows %s" \
     [expr {100 * $start_utilization}] $cell_area [placeable_rows] $edge_rows]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %.2f mm2" \
     $die_width $die_height $core_width $core_height [expr {$die_width * $die_height / 1e6}]]
-puts [format "floorplan: block channels %.2f um, gap channels %.2f and %.2f um" \
-    $block_channel $upper_gap_channel $lower_gap_channel]
+puts [format "floorplan: block channels %.2f um, gap channels %.2f and %.2f um, column channels %.2f um" \
+    $block_channel $upper_gap_channel $lower_gap_channel $column_channel]
 puts [format "floorplan: strips south %.2f, read %.2f, merge %.2f, north %.2f um" \
     $south_strip $read_strip $merge_strip $north_strip]
 

@@ -47,6 +47,7 @@ set horizontal_tracks 2.55
 set block_channel_nets 282
 set upper_gap_nets 212
 set lower_gap_nets 128
+set column_channel_nets 100
 set band_nets [dict create north 113 merge 179 read 147 south 54]
 
 # rows for this share of the cell area with scan flops
