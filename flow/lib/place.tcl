@@ -16,7 +16,7 @@ global_placement -density $place_density
 source flow/lib/scan_stitch.tcl
 
 # placement with the chains, timing driven
-global_placement -density $place_density -timing_driven -incremental -keep_resize_below_overflow 0
+global_placement -density $place_density -timing_driven -incremental
 if {[llength $port_register_cells] > 0} {
     release_port_registers $port_register_cells
 }

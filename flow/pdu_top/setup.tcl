@@ -32,26 +32,23 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set max_utilization 0.70
 
-# outline in um; every channel and band is sized from the nets that cross it, in the
-# floorplan document
+# outline in um, with each strip and channel sized in the floorplan document
 set die_margin {20.24 10.88}
 set partition_channel 20.24
+set west_channel 193.2
+set east_channel 193.2
+set north_strip 97.92
+set merge_strip 190.4
+set read_strip 136.0
+set south_strip 97.92
+
+# The north strip serves the distributor over the block and the read ports of u_bin0
+# and u_bin2 over the columns; above these rows it is a routing band, so that no logic
+# of the merge strip drifts there through the channels.
+set north_rows 48.96
+set column_rows 10.88
+
 set macro_halo 5.0
-
-# routing tracks per um: north-south on met2 and met4, east-west on met1, met3 and met5,
-# after the router's reserve and the supply straps
-set vertical_tracks 2.06
-set horizontal_tracks 2.55
-
-# nets across the busiest cut of each channel and band, counted on a routed layout
-set block_channel_nets 282
-set upper_gap_nets 212
-set lower_gap_nets 128
-set column_channel_nets 100
-set band_nets [dict create north 113 merge 179 read 147 south 54]
-
-# rows for this share of the cell area with scan flops
-set start_utilization 0.55
 
 # Each SRAM has a slot and an orientation. Its read port (top and right edges at R0)
 # faces a strip where the read data is caught, and its write port the merge strip or
