@@ -472,18 +472,66 @@ total                                       6.449
 
 The starting utilization is well under the 55% of the freeze, and the outline stays
 as frozen. A smaller outline would have to take its area from the placeable rows
-(1.381 mm2) or the north-south channels (1.020 mm2). The partitions and SRAMs
+(1.381 mm2) or the north-south channels (1.020 mm2), since the partitions and SRAMs
 (3.718 mm2, 58% of the die) are fixed, the channels between the partitions are
-already 20.24 um wide, and the margin carries the routes to the outer SRAM pins. Of
-the channels, the row gaps and the column gaps carry their nets at 19% to 31% of
-their tracks (see Channels, where these are the planned net counts at RTL freeze; no
-run has measured them on a routed layout), while the channels beside the block are at
-90% and 91%. The row gaps take about half of the channel area, but their width is
-what is left of the die width, which the block, its SRAM columns and the channels
-beside it set. They would narrow only with another arrangement of the SRAMs, so with
-this one the area would come from the height of the strips. By their busiest cuts
-the strips are about 110 um taller than their buses need (north 97.92 um against about
-59 um, read 142.36 um against about 98 um), which is about 0.3 mm2 over the die width.
+already 20.24 um wide, and the margin carries the routes to the outer SRAM pins.
+
+Placed utilization
+------------------
+
+A placed top may fill its placeable rows to 70%, taps included, which is the limit of
+the floorplan check. From a start of 55%, that leaves 15 points for what placement
+and repair add among the logic (port buffers, sizing, the buffers of long nets that
+stand beside their logic, hold cells), and it keeps about a third of the sites free
+near every path, which the routed repair needs to legalize new and larger cells next
+to the cells that it locks. The repeaters that repair puts under the soft blockages
+of channels and bands count in the cell area as well, so on an outline whose bands
+take much of the die the check reads high. The frozen outline reads 35.2%.
+
+Outline from 55%
+----------------
+
+An outline that follows from a starting utilization of 55% was derived from the
+release's netlist and tried three times (``runs/top-outline.rst``). It keeps the
+arrangement above, because the block with its SRAM columns and the channels beside it
+sets the width at any size, and the rows of three SRAMs below it fit that width. The
+floorplan step of those attempts took these steps.
+
+#. The cell area with scan flops (305,026 um2) at 55% asks for 554,593 um2 of rows.
+#. The macros (3.718 mm2) each keep a 5 um halo, and the block keeps its 20.24 um
+   channels.
+#. Each channel and band is sized from the nets that cross its busiest cut, at 2.06
+   tracks per um north-south and 2.55 east-west. With the counts read on the routed
+   layout of the first attempt these were 282 nets beside the block (137.08 um), 212
+   and 128 in the gaps of the upper and lower SRAM rows (the frozen counts, 103.04 and
+   62.56 um), and 113, 179, 147 and 54 along the north, merge, read and south strips
+   (46.24, 70.72, 59.84 and 21.76 um, in whole rows).
+#. Each strip is at least as tall as the pin groups on its die edges, which set the
+   south strip to 78.00 um (the east returns) and the read strip to 107.92 um (the
+   west group).
+#. The gaps of the SRAM rows beside their channels and the gaps of the SRAM columns
+   hold rows by their shape (443,000 um2). Every macro edge that faces a strip gets
+   two rows, and the read strip's edges one more each, which brings the rows to
+   554,560 um2.
+
+The die then comes to 2634.42 x 2162.40 um (5.697 mm2, aspect ratio 1.22) at 55.0%.
+Each choice gives something up. Rows in the gaps beside the SRAMs put the logic on the
+tracks of the buses that cross the gaps. The column gaps are pockets that open only
+onto the block channel. Thin rows along the strips spread a unit over the die's width.
+Counts read on one placement do not hold for another. Bins 6 and 7 are written from
+the south strip, about 0.9 mm from the merge network, so that the read strip serves
+both SRAM rows, and the queue and the reorder keep the east ends beside the east and
+south pins.
+
+No attempt closed. The outline above failed global routing at the mouths of the
+column gaps, where placement had packed the merge network, the bin writers and the
+distributor (627 nets against 355 tracks). With the column SRAMs one channel apart and
+rows at the columns' feet (5.732 mm2 at 54.9%), the units spread along the thin rows
+and the merge band overflowed. With the frozen counts (6.265 mm2 at 49.4%) the layout
+routed, but the routed repair did not converge in the lower east gap. The gaps between
+the SRAMs are where rows can go, and at 55% they are all the rows there are, so the
+frozen outline, at 22.1%, stays as the best one that closes. Its starting utilization
+is listed as unmet in ``signoff/pending`` (row ``top_start_utilization``).
 
 Pins
 ----

@@ -122,6 +122,20 @@ release-1.0      pdu_top     grt      -0.052      -0.05        +0.102       25,6
 release-1.0      pdu_top     final    +0.067      0            +0.071       n/a         0      477,700       bb13823
 release-1.0      pdu_quad    eco-grt  -1.551      -114.63      -0.242       355         n/a    n/a           bb13823
 release-1.0      pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,860       bb13823
+top-outline-0    pdu_top     place    +0.205      0            +0.029       n/a         n/a    n/a           18ea510*
+top-outline-0    pdu_top     cts      +0.149      0            +0.101       n/a         n/a    n/a           18ea510*
+top-outline-0    pdu_top     grt      failed      n/a          n/a          too high    n/a    n/a           18ea510*
+top-outline-1    pdu_top     place    -1.416      -2.83        +0.050       n/a         n/a    n/a           18d5c1c
+top-outline-1    pdu_top     cts      +0.055      0            +0.101       n/a         n/a    n/a           18d5c1c
+top-outline-1    pdu_top     grt      -0.337      -19.39       +0.090       13,112      n/a    n/a           18d5c1c
+top-outline-1    pdu_top     route    -0.453      -15.93       +0.071       12,946      0      n/a           18d5c1c
+top-outline-1    pdu_top     repair   -2.373      -1,306.57    +0.025       331         0      n/a           18d5c1c
+top-outline-2    pdu_top     place    -0.095      -1.03        +0.046       n/a         n/a    n/a           0577811
+top-outline-2    pdu_top     cts      -0.094      -1.51        +0.102       n/a         n/a    n/a           0577811
+top-outline-2    pdu_top     grt      failed      n/a          n/a          failed      n/a    n/a           0577811
+top-outline-3    pdu_top     place    -5.700      -112.87      +0.021       n/a         n/a    n/a           6a55bc5
+top-outline-3    pdu_top     cts      -0.200      -2.91        +0.100       n/a         n/a    n/a           6a55bc5
+top-outline-3    pdu_top     grt      -2.412      -804.49      +0.036       47,064      n/a    n/a           6a55bc5
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -143,3 +157,5 @@ Run overflow-read is the build of commit d6e9292, which only added these reading
 Runs eco-first, eco-joins and eco-placed are recorded in ``runs/eco-first.rst``, ``runs/eco-joins.rst`` and ``runs/eco-placed.rst``; their stage eco-grt is the ECO stage's incremental global route after placing the new cells, and eco its routed end.
 Eco-first and eco-joins ran from working trees that did not land as such (trial), on the frozen layouts of 8f1c718; eco-placed-5 is the last step of eco-placed, whose area is sign-off's cell area.
 Run release-1.0, recorded in ``runs/release-1.0.rst``, builds commit bb13823 from a clean clone with ``make signoff`` at 8 threads; its areas are sign-off's cell area.
+Runs top-outline-0 to top-outline-3 are recorded in ``runs/top-outline.rst``, on the netlists of release 1.0; top-outline-0 is commit 18ea510 with ``-keep_resize_below_overflow 0`` on the timing-driven placement (marked with an asterisk), and its global-route stage stopped on congestion before it wrote a summary.
+The runs of attempt 1 are at 4 threads up to global routing and at 8 from detailed routing, the others at 4 or 8 threads, and each attempt's commit builds its floorplan again byte for byte.
