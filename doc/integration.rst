@@ -288,7 +288,7 @@ It is placed in partition chain 1 between ``u_row_input.incoming_rules[1]`` and 
 The top's chains 1, 5, 9 and 13 grow from 713 to 714 flops at the top's ports, and every other chain keeps its length.
 
 The ECO's partition holds 11,373 cells placed after routing, against 9,709 frozen.
-In run release-1.0 (commit bb13823), the ECO partition's final stage reads setup +0.113 ns and hold +0.110 ns (frozen +0.455 and +0.104 ns), and flat timing across both levels reads setup +0.031 ns and hold +0.071 ns (frozen +0.053 and +0.071 ns).
+In runs release-1.0 and release-1.1 (commits bb13823 and cbfefa8, whose layouts are equal), the ECO partition's final stage reads setup +0.113 ns and hold +0.110 ns (frozen +0.455 and +0.104 ns), and flat timing across both levels reads setup +0.031 ns and hold +0.071 ns (frozen +0.053 and +0.071 ns).
 Every partition pin stays within its budget in all four placements.
 These are figures of the flow and of flat timing, not of sign-off.
 

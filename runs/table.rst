@@ -136,6 +136,9 @@ top-outline-2    pdu_top     grt      failed      n/a          n/a          fail
 top-outline-3    pdu_top     place    -5.700      -112.87      +0.021       n/a         n/a    n/a           6a55bc5
 top-outline-3    pdu_top     cts      -0.200      -2.91        +0.100       n/a         n/a    n/a           6a55bc5
 top-outline-3    pdu_top     grt      -2.412      -804.49      +0.036       47,064      n/a    n/a           6a55bc5
+release-1.1      pdu_quad    final    +0.455      0            +0.104       n/a         0      137,280       cbfefa8
+release-1.1      pdu_top     final    +0.067      0            +0.071       n/a         0      477,700       cbfefa8
+release-1.1      pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,860       cbfefa8
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -159,3 +162,4 @@ Eco-first and eco-joins ran from working trees that did not land as such (trial)
 Run release-1.0, recorded in ``runs/release-1.0.rst``, builds commit bb13823 from a clean clone with ``make signoff`` at 8 threads; its areas are sign-off's cell area.
 Runs top-outline-0 to top-outline-3 are recorded in ``runs/top-outline.rst``, on the netlists of release 1.0; top-outline-0 is commit 18ea510 with ``-keep_resize_below_overflow 0`` on the timing-driven placement (marked with an asterisk), and its global-route stage stopped on congestion before it wrote a summary.
 The runs of attempt 1 are at 4 threads up to global routing and at 8 from detailed routing, the others at 4 or 8 threads, and each attempt's commit builds its floorplan again byte for byte.
+Run release-1.1, recorded in ``runs/release-1.1.rst``, builds commit cbfefa8 from a clean clone with ``make signoff`` at 8 threads; its layouts equal those of release-1.0 byte for byte, and its areas are sign-off's cell area.

@@ -8,12 +8,13 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-rcx-5 (commit 8f1c718), drawn by `scripts/layout_picture.tcl`; the release and its ECO have the same top layout.
+The picture is the routed top of run release-1.1 (commit cbfefa8), drawn by `scripts/layout_picture.tcl`; releases 1.0 and 1.1 and the ECO have the same top layout.
 
 ## Status
 
-Release 1.0 is commit bb13823.
-From a clean checkout of it, `make signoff` (run release-1.0, `runs/release-1.0.rst`) rebuilt both levels and the hook ECO to GDS and ran all four sign-off configurations and the project's own checks; each configuration was also run with `--release` on the same build.
+Release 1.1 is commit cbfefa8.
+From a clean checkout of it, `make signoff` (run release-1.1, `runs/release-1.1.rst`) rebuilt both levels and the hook ECO to GDS and ran all four sign-off configurations and the project's own checks; each configuration was also run with `--release` on the same build.
+Release 1.0 (commit bb13823, `runs/release-1.0.rst`) still builds from its tag.
 
 | configuration | verdict |
 |---|---|
@@ -23,8 +24,26 @@ From a clean checkout of it, `make signoff` (run release-1.0, `runs/release-1.0.
 | `signoff/pdu_top_eco.toml`, the top with the ECO's partitions | SIGNOFF OPEN, 30 checks passed, the frozen check open (`make signoff`); SIGNOFF FAIL with `--release`, 31 passed, on the frozen check alone |
 
 The frozen design is signed off.
-The ECO's top is the frozen top, byte for byte, with the ECO partition in its four placements; sign-off's frozen check cannot judge a layout that equals its start, and stops (`signoff/pending`, row `pdu_top_eco:frozen`, a fault of the command).
+The ECO's top is the frozen top, byte for byte, with the ECO partition in its four placements; sign-off's frozen check cannot judge a layout that equals its start, and stops, and it cannot read the ECO top's own database either (`signoff/pending`, row `pdu_top_eco:frozen`, a fault of the command).
 A byte comparison of the two top layouts and the project's check of pins and macro placements stand in (`make eco-checks`), so the ECO top is SIGNOFF OPEN (and SIGNOFF FAIL under `--release`, where no item may be open), not signed off by the command, while every other check of it passes.
+
+Release 1.1 keeps the top's frozen outline.
+Three outlines derived from a starting utilization of 55% were built (`runs/top-outline.rst`, and Massicot-PDU floorplan, Outline from 55%): 6.265 mm2 at 49.4% with the frozen net counts, 5.697 mm2 at 55.0% with counts read on a routed layout, and 5.732 mm2 at 54.9% with channels between the column SRAMs.
+None closed: the second and third failed global routing (the column gaps' mouths, the merge band), and the first routed but its routed repair did not converge (-2.373 ns).
+On this arrangement the rows can only go into the gaps between the SRAMs, and logic packed there at 55% shares their tracks with the buses that cross them.
+The frozen outline, at 22.1%, is the best one that closes, so the layouts of release 1.1 are those of release 1.0 byte for byte.
+What changed is the ECO's testbench patch: its workload runs with the hook rule on and gives the ECO configurations' power, and its held-shift case changes the hook enable in both directions.
+
+| figure | release 1.0 | release 1.1, frozen | release 1.1, ECO |
+|---|---|---|---|
+| top die, aspect | 2745.74 x 2348.56 um (6.449 mm2), 1.17 | the same | the same |
+| top starting / placed utilization | 22.1% / 35.2% | the same | the same |
+| top cells after repair | 43,101 | 43,101 | 43,101 |
+| partition setup / hold | +0.521 / +0.078 ns | +0.521 / +0.078 ns | +0.114 / +0.083 ns |
+| top setup / hold | +0.119 / +0.071 ns | +0.119 / +0.071 ns | +0.119 / +0.071 ns |
+| flat setup / hold | +0.053 / +0.071 ns | +0.053 / +0.071 ns | +0.031 / +0.071 ns |
+| clock insertion at ss, top / partition registers (mean) | 5.239 / 5.302 to 5.403 ns | the same | 5.239 / 5.333 to 5.434 ns |
+| power, partition / top | 3.88 / 175.0 mW | 3.88 / 175.0 mW | 3.89 / 174.9 mW (hook rule on) |
 
 The hook ECO adds the diagonal space-time pair to the partition's cancel rule (Massicot-PDU specification, Cancel rule), enabled by CONTROL bit 2, which is off at reset.
 It is a scripted stage on the frozen partition's routed database (`flow/pdu_quad/eco.tcl`, `scripts/eco_patch.py`): the patched RTL is synthesized, its changed cones are brought into the database, and the new cells are placed among the locked frozen cells and routed incrementally.
@@ -40,23 +59,23 @@ The touched cells are listed by name in `build/eco/pdu_quad/eco_changes.txt`, ma
 | fill cells replaced | 2,081 removed, 1,060 added |
 | top instances with the new partition (`u_quad_nw`, `u_quad_ne`, `u_quad_sw`, `u_quad_se`) | 4 |
 
-Figures below come from run release-1.0 unless a run is named; `runs/table.rst` gives the commit of each run, excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
+Figures below come from run release-1.1 unless a run is named; `runs/table.rst` gives the commit of each run, excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
 | target (specification) | limit | frozen | ECO |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 102 cycles | 102 cycles (hook rule off in the workload) |
+| sustained round time at 200 residual events | 110 cycles | 102 cycles | 104 cycles (hook rule on) |
 | isolated residual event to its bin SRAM | 11 cycles | 9 cycles | 9 cycles |
 | partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | +0.114 / +0.083 ns |
-| partition static IR drop (share 1.0%), power | pass | pass, 3.88 mW | pass, 3.90 mW |
+| partition static IR drop (share 1.0%), power | pass | pass, 3.88 mW | pass, 3.89 mW (hook rule on) |
 | partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
 | top setup / hold, all corners, both modes | >= 0 ns | +0.119 / +0.071 ns | +0.119 / +0.071 ns |
-| top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | pass, 175.0 mW (SRAM power estimated) | pass, 175.1 mW |
+| top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | pass (0.37%), 175.0 mW (SRAM power estimated) | pass, 174.9 mW (hook rule on) |
 | flat setup across both levels, func, slow / hold, fast | >= 0 ns | +0.053 / +0.071 ns | +0.031 / +0.071 ns |
 | partition port budgets in all four placements | within budget | every timed pin within | every timed pin within |
 | mutants, all / control (top bench alone, binding at a release) | 85% / 70% | partition 86.7% / 90.0%, top 93.3% / 95.0% | partition 90.0% / 90.0%, top 93.3% / 95.0% |
 | scan shift through every chain | all chains | 23 of 23 | 23 of 23 (partition chain 1 one flop longer) |
 | placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.765 / +0.315 ns | -1.551 ns at the ECO's global route, before repair (see below) |
-| SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.007 / +0.208 ns (`make sram-margin`, top-rebuild) | +1.007 / +0.208 ns (on the release build, after the run) |
+| SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.007 / +0.208 ns | +1.007 / +0.208 ns |
 | partition cells at synthesis, W = 5 | 17,500 (limit; corrected estimate about 8,700, first estimate about 21,000) | 8,632 | 9,554 |
 | design cells (four partitions and the top, without SRAMs) | about 57,000, corrected estimate (first estimate about 104,000) | 56,805 (4 x 8,632 + 22,277) | 60,493 (4 x 9,554 + 22,277) |
 | top cells (synthesis, without SRAMs and partitions) | 40,000 (limit; estimate about 20,000) | 22,277 | 22,277 |
@@ -65,16 +84,16 @@ Figures below come from run release-1.0 unless a run is named; `runs/table.rst` 
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | the same |
 | channels between partitions | at most 25 um | 20.24 um | the same |
 | partition utilization after routing, taps included | sign-off limits | 67.4% | 72.0% |
-| top utilization at the start | 55% | not met: 22.1% of the placeable rows at the floorplan, 35.2% after placement (floorplan check, limit 70%). The die is set by the SRAMs, partitions and channels. The rows sized for 55% at freeze were filled to 94.8% and 93.7% by repair (`runs/top-at-freeze.rst`, `runs/top-strips.rst`), so every strip now holds rows over its whole height; the north strip in its old rows and a region for the reorder's registers were tried and not kept. Listed in `signoff/pending` | the same |
+| top utilization at the start | 55% | not met: 22.1% of the placeable rows at the floorplan, 35.2% after placement (floorplan check, limit 70%). Three outlines derived from 55% (49.4%, 55.0%, 54.9%) did not close (`runs/top-outline.rst`); the frozen outline is the best one that closes. Listed in `signoff/pending` | the same |
 
 The ECO is judged at its global route like any other run: there its new cells are still at their synthesized sizes and its wires estimated, and setup reads -1.551 ns with an overflow of 355 (the frozen partition's own global route read 609); the routed ECO meets timing after one repair round (`runs/eco-placed.rst`).
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the sign-off of the frozen levels and of the ECO partition (SIGNOFF PASS), flat timing across both levels in both modes at both corners, frozen and ECO, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), and the hand-off views (`make handoff`).
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the sign-off of the frozen levels and of the ECO partition (SIGNOFF PASS), flat timing across both levels in both modes at both corners, frozen and ECO, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), the ECO testbench's workload with the hook rule on and its held-shift case in both directions, the derivation of an outline from 55% with its three attempts recorded (not closed, listed as open), and the hand-off views (`make handoff`).
 
 Open:
 
 - the ECO top's frozen check, a fault of the command as above; the ECO top is SIGNOFF OPEN;
-- `top_start_utilization` in `signoff/pending`, a project row that no sign-off check reads: the top starts at 22.1% of its placeable rows, against the 55% from which its outline was derived at RTL freeze;
+- `top_start_utilization` in `signoff/pending`, a project row that no sign-off check reads: the top starts at 22.1% of its placeable rows, against 55%; three outlines derived from 55% did not close, and the routed repair's run-away on the first of them (49.4%) was not mended (`runs/top-outline.rst`);
 - the top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat (+0.031 ns flat with the ECO's partitions), on the east return's skid and landing registers; `runs/top-margins.rst` splits the worst paths and names where more margin would come from;
 - the hook rule assumes a syndrome schedule that integration must confirm before enabling it (Massicot-PDU specification, Known limitations);
 
@@ -89,12 +108,13 @@ Mutants that survive, each a listed weakness of the tests:
 Other weaknesses, found by reading and probing the benches:
 
 - the core applies CONTROL when the distributor loads a round's first row, which can be long before the partitions take it while their emit buffers hold the shift back (Massicot-PDU specification, Distributor). The ring run now closes a round at the merge in that time, after a CONTROL write that turns escalate-all on, and finds it escalated; a copy of the distributor that applied CONTROL when the partitions take the row fails it. The case rests on this design's latencies: the round closes four cycles after the row is loaded and six before it is taken, the write lands about two ring cycles after the node takes it (the interface allows ten after the response), and the ports show where the write landed, through two time-like pairs, but not where the close fell;
-- the partition's own bench counts the hook guards by round but not by site, and asserts its edge and corner cases only through its sweep; its held-shift case turns the hook rule off, not on, and the workload runs with the hook rule off;
+- the partition's own bench counts the hook guards by round but not by site, and asserts its edge and corner cases only through its sweep; its counts of held shifts in which the hook enable rose and fell run in the coverage and mutant groups only, since the bench group runs the top bench;
+- the ECO's workload runs with the hook rule on, but at its error rates the rule changed none of its 164 decisions, so the ECO's power holds the hook logic's switching and no cancelled hook pair; the ECO configurations no longer run the workload with the hook rule off (the frozen ones do);
 - the ECO's patch generator joins the frozen pairs' results to the layout's register inputs by simulation; the equivalence check of the ECO's netlist with the patched RTL, not the generator, is what proves the join;
 - the testbench's package states W = 5 apart from the RTL's window-depth package; they agree, and a change of W must change both;
 - the top bench passes in a four-state simulation only from known start values: the generation register has no reset (Massicot-PDU specification, Resets), so every job carries an unknown generation, every return reads as stale, and the rounds are never released. The four-state check covers the control outputs after reset over ten frames, which end before the first release.
 
-The top's starting utilization is 22.1%, not the 55% from which the freeze derived its strips, because the die is set by the SRAMs, partitions and channels, and the strips' routing bands now hold rows too. The outline is unchanged; the floorplan document names the parts of the die that a smaller one would have to take area from (Massicot-PDU floorplan, Strips and utilization).
+The top's starting utilization is 22.1%, not 55%, because the die is set by the SRAMs, partitions and channels, and the strips' routing bands hold rows too. The floorplan document derives an outline from 55% and gives the placed utilization that repair is allowed (Massicot-PDU floorplan, Placed utilization and Outline from 55%); `runs/top-outline.rst` records the three outlines that were built from it, where the area that placement adds goes, and why none closed.
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
 The planned size was corrected by the partition's first synthesis: the window costs only about 180 flops and 170 gates a round, so no W comes near the first estimate, and the partition is planned at about 8,700 cells at W = 5 and the design at about 57,000 (Massicot-PDU specification, Sizing parameter W).
 The locked limits plan 17,500 cells for the partition, twice its first synthesis, and 40,000 for the top, and give each level a goal on die area at the outline fixed at RTL freeze; the ECO's configurations have the same limits.
