@@ -84,7 +84,7 @@ module pdu_control_core (
         end
     end
 
-    // control value, taken at presence or over the channel, applied at a round boundary
+    // control value, from the default at reset, then over the channel, applied at a round boundary
     logic [3:0] control_pending;
     logic [3:0] control_applied;
 
@@ -93,7 +93,7 @@ module pdu_control_core (
             control_pending <= CONTROL_DEFAULT;
             control_applied <= CONTROL_DEFAULT;
         end else begin
-            if (come_up || control_take) begin
+            if (control_take) begin
                 control_pending <= control_value;
             end
             if (round_start) begin

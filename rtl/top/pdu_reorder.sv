@@ -210,7 +210,9 @@ module pdu_reorder (
     logic [2:0]  south_count;
     logic        release_eligible;
     logic        release_credit;
+    logic        release_asks;
     logic        release_wants;
+    logic        release_first;
     logic        release_finish;
 
     logic       release_live;
@@ -243,13 +245,14 @@ module pdu_reorder (
                             & ~(write_valid & (write_slot == release_slot));
     assign release_credit = ({1'b0, south_count} + {3'd0, release_read_valid} + {3'd0, release_data_valid})
                           < 4'(SOUTH_DEPTH);
-    assign release_wants = release_eligible & release_found & release_credit;
+    assign release_asks = release_eligible & release_found & release_credit;
     assign release_finish = release_eligible & ~release_found & ~release_read_valid & ~release_data_valid
                           & (south_count < 3'(SOUTH_DEPTH));
 
     // arbiter
-    // One record issues at an edge. While the release reads, records to dirty words wait and beats
-    // without a record still pass.
+    // One record issues at an edge. A record to a dirty word and a release read share the read
+    // port: the record takes it, except in the cycle after it held the release off, so the two
+    // alternate and neither waits for the other's whole run.
     logic [4:0] candidate;
     logic [4:0] grant;
     logic [2:0] rotate;
@@ -261,9 +264,9 @@ module pdu_reorder (
 
     always_comb begin
         for (int q = 0; q < 4; q++) begin
-            candidate[q] = local_valid[q] & local_record[q] & ~(local_dirty[q] & release_wants);
+            candidate[q] = local_valid[q] & local_record[q] & ~(local_dirty[q] & release_first & release_asks);
         end
-        candidate[4] = return_valid & return_record & ~(return_dirty & release_wants);
+        candidate[4] = return_valid & return_record & ~(return_dirty & release_first & release_asks);
     end
 
     // round robin: the first candidate at or after rotate, else the first from 0
@@ -303,6 +306,16 @@ module pdu_reorder (
             local_take[q] = local_valid[q] & (grant[q] | ~local_record[q]);
         end
         return_take = return_valid & (grant[4] | ~return_record);
+    end
+
+    assign release_wants = release_asks & ~(granted & grant_dirty);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_first <= 1'b0;
+        end else begin
+            release_first <= release_asks & granted & grant_dirty;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

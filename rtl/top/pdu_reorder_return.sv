@@ -111,6 +111,48 @@ module pdu_reorder_return (
         end
     end
 
+    // A job opened after a beat's acceptance must not match it. A job's open is told one edge after
+    // its first beat is accepted, so an open seen while a beat waits counts against it, except in the
+    // cycle after the beat came in from the port.
+    logic skid_fresh;
+    logic landing_fresh;
+    logic skid_late;
+    logic landing_late;
+    logic skid_opens;
+    logic landing_opens;
+    logic skid_late_next;
+    logic landing_late_next;
+
+    assign skid_opens = job_open & (job_open_tag == skid_beat[32:29])
+                      & (job_open_kind == (skid_beat[28] ? KIND_ESCALATED : {1'b0, skid_beat[27:25]}));
+    assign landing_opens = job_open & (job_open_tag == landing_beat[32:29])
+                         & (job_open_kind == (landing_beat[28] ? KIND_ESCALATED : {1'b0, landing_beat[27:25]}));
+    assign skid_late_next = skid_late | (skid_opens & ~skid_fresh);
+    assign landing_late_next = landing_late | (landing_opens & ~landing_fresh);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_fresh <= 1'b0;
+            landing_fresh <= 1'b0;
+        end else begin
+            skid_fresh <= landing_valid & ~landing_pop & accept;
+            landing_fresh <= (~landing_valid | landing_pop) & ~skid_valid & accept;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((!landing_valid || landing_pop) && (skid_valid || accept)) begin
+            landing_late <= skid_valid & skid_late_next;
+        end else begin
+            landing_late <= landing_late_next;
+        end
+        if (landing_valid && !landing_pop && accept) begin
+            skid_late <= 1'b0;
+        end else begin
+            skid_late <= skid_late_next;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if ((!landing_valid || landing_pop) && (skid_valid || accept)) begin
             landing_beat <= loading_beat;
@@ -190,10 +232,13 @@ module pdu_reorder_return (
     logic head_open_stored;
     logic head_open;
     logic head_dirty_stored;
+    logic head_late;
+    logic head_opens;
 
+    assign head_opens = job_open & (job_open_tag == head_tag) & (job_open_kind == head_kind);
     assign head_open = (head_open_stored | (opened & (opened_tag == head_tag) & (opened_kind == head_kind)))
                      & ~(closed & (closed_tag == head_tag) & (closed_kind == head_kind));
-    assign head_matched = ~head_stale & head_listed & head_open;
+    assign head_matched = ~head_stale & head_listed & head_open & ~head_late;
     assign head_record = head_matched & head_present & head_row_legal;
     assign head_dirty = head_dirty_stored | (issue_valid & (issue_address == head_address));
 
@@ -220,10 +265,12 @@ module pdu_reorder_return (
                 head_address <= prepare_address;
                 head_open_stored <= prepare_open[landing_kind];
                 head_dirty_stored <= dirty_bit(dirty, prepare_slot, landing_rows, landing_lanes);
+                head_late <= landing_late_next;
             end
         end else begin
             head_open_stored <= head_open;
             head_dirty_stored <= head_dirty;
+            head_late <= head_late | head_opens;
         end
     end
 

@@ -151,14 +151,12 @@ module pdu_ring_node (
         if (!rst_n) begin
             status_state <= CHANNEL_IDLE;
             status_request <= 1'b0;
-            status_address <= 3'd0;
         end else begin
             case (status_state)
                 CHANNEL_IDLE: begin
                     if (status_start) begin
                         status_state <= CHANNEL_WAIT_ACK;
                         status_request <= 1'b1;
-                        status_address <= head_register[2:0];
                     end
                 end
                 CHANNEL_WAIT_ACK: begin
@@ -173,6 +171,14 @@ module pdu_ring_node (
                     end
                 end
             endcase
+        end
+    end
+
+    // The values that the core takes have no reset, so a ring reset never moves them while the core
+    // may be taking them. They change only as a request opens, while the core is idle.
+    always_ff @(posedge clk) begin
+        if (status_start) begin
+            status_address <= head_register[2:0];
         end
     end
 
@@ -236,7 +242,7 @@ module pdu_ring_node (
         end
     end
 
-    // control channel, and the presence handshake that hands the core its control value at reset
+    // control channel, sending the ring's CONTROL again after either reset
     channel_state_t control_state;
     logic           control_stale;
     logic           control_start;
@@ -249,16 +255,17 @@ module pdu_ring_node (
             ring_core_down <= 1'b1;
             control_state <= CHANNEL_IDLE;
             control_request <= 1'b0;
-            control_value <= CONTROL_DEFAULT[3:0];
             control_stale <= 1'b1;
         end else begin
             ring_core_down <= ~core_up_sync;
+            if (ring_core_down) begin
+                control_stale <= 1'b1;
+            end
             case (control_state)
                 CHANNEL_IDLE: begin
                     if (control_start) begin
                         control_state <= CHANNEL_WAIT_ACK;
                         control_request <= 1'b1;
-                        control_value <= control[3:0];
                         control_stale <= 1'b0;
                     end
                 end
@@ -274,6 +281,12 @@ module pdu_ring_node (
                     end
                 end
             endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (control_start) begin
+            control_value <= control[3:0];
         end
     end
 
