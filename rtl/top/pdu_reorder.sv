@@ -213,6 +213,7 @@ module pdu_reorder (
     logic        release_asks;
     logic        release_wants;
     logic        release_first;
+    logic [1:0]  release_held;
     logic        release_finish;
 
     logic       release_live;
@@ -251,8 +252,9 @@ module pdu_reorder (
 
     // arbiter
     // One record issues at an edge. A record to a dirty word and a release read share the read
-    // port: the record takes it, except in the cycle after it held the release off, so the two
-    // alternate and neither waits for the other's whole run.
+    // port. The record takes it, since a return held back stalls e_cor for good, while the release
+    // has spare cycles; after three edges in a row at which records held it off, the release takes
+    // one, so it is never held off for long.
     logic [4:0] candidate;
     logic [4:0] grant;
     logic [2:0] rotate;
@@ -312,9 +314,14 @@ module pdu_reorder (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            release_held <= 2'd0;
             release_first <= 1'b0;
-        end else begin
-            release_first <= release_asks & granted & grant_dirty;
+        end else if (release_asks && granted && grant_dirty) begin
+            release_held <= release_held + 2'd1;
+            release_first <= release_held == 2'd2;
+        end else if (release_wants) begin
+            release_held <= 2'd0;
+            release_first <= 1'b0;
         end
     end
 
