@@ -204,6 +204,9 @@ signoff:
 	-python3 tests/latency_check.py
 	-python3 tests/xcheck.py
 	-python3 tests/sram_model_check.py
+	-python3 tests/rate_check.py
+	-python3 tests/early_return_check.py
+	-python3 tests/control_reset_check.py
 	$(MAKE) NUM_THREADS=$(NUM_THREADS) eco ECO_TARGETS="pdu_quad-gds pdu_quad-abstract pdu_top-gds"
 	-signoff run signoff/pdu_quad_eco.toml -D build=$(ECO_BUILD) -D frozen=$(BUILD) -j $(NUM_THREADS) \
 		--out $(ECO_BUILD)/signoff/pdu_quad
@@ -227,6 +230,9 @@ eco-checks:
 	-python3 tests/scan_check.py pdu_top --flow-build $(ECO_BUILD) --frozen-build $(BUILD) --build $(ECO_BUILD)/scan
 	-python3 $(ECO_BUILD)/source/tests/latency_check.py --build $(abspath $(ECO_BUILD))/latency
 	-python3 $(ECO_BUILD)/source/tests/xcheck.py --build $(abspath $(ECO_BUILD))/xcheck
+	-python3 $(ECO_BUILD)/source/tests/rate_check.py --build $(abspath $(ECO_BUILD))/rate
+	-python3 $(ECO_BUILD)/source/tests/early_return_check.py --build $(abspath $(ECO_BUILD))/early_return
+	-python3 $(ECO_BUILD)/source/tests/control_reset_check.py --build $(abspath $(ECO_BUILD))/control_reset
 
 # The views handed to chip integration, the frozen design's in $(HANDOFF)/frozen and the
 # ECO's in $(HANDOFF)/eco, each gathered by handoff-views from its own build folder.
@@ -314,3 +320,6 @@ include tools/tools.mk
 include tools/scan.mk
 include tools/xcheck.mk
 include tools/sram_model.mk
+include tools/rate.mk
+include tools/early_return.mk
+include tools/control_reset.mk

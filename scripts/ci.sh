@@ -108,6 +108,15 @@ step xcheck python3 tests/xcheck.py
 # the SRAM model's read of a word that port 0 writes in the same cycle
 step sram_model python3 tests/sram_model_check.py
 
+# the top's sustained round time with returned records, returns accepted before their
+# job's first beat, and a ring reset around the core's capture of CONTROL, the first two
+# also on the ECO's sources
+step rate python3 tests/rate_check.py
+step early_return python3 tests/early_return_check.py
+step control_reset python3 tests/control_reset_check.py
+step rate_eco python3 build/eco/source/tests/rate_check.py --build build/eco/rate
+step early_return_eco python3 build/eco/source/tests/early_return_check.py --build build/eco/early_return
+
 # the partition to its final views first
 step flow_quad make NUM_THREADS="$threads" pdu_quad-repair pdu_quad-abstract
 
