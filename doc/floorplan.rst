@@ -184,10 +184,9 @@ Finishing and views
 
 After detailed routing, the filler cells are tied to the supplies, the wiring, the
 antenna rules and the router's design rules are checked once more, and the final
-database, DEF and netlist are written before any extraction. No metal fill is drawn in
-the partition. Sign-off reads no fill and runs no density rule at this level, and the
-partition's layout is placed inside the top, where fill is added over the whole die
-if the density rules call for it.
+database, DEF and netlist are written before any extraction. Neither level draws metal
+fill, and sign-off runs no density rule at either level, so fill and the density check
+are left to chip integration.
 
 The GDS is streamed from the final DEF with the PDK's cell layouts. The DEF's pin
 shapes arrive on the pin purpose (datatype 16) alone, so they are drawn on the drawing

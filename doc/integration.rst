@@ -200,7 +200,7 @@ The design therefore keeps all SRAM paths short enough to pass with twice the ty
 These figures rest on the typical view and are estimates:
 
 * setup and hold at the macro pins at ss and ff, and the read path from the falling edge to the catching flop,
-* the pin slew limit of 0.04 ns, which is listed for each macro pin in the sign-off configuration and held at all corners,
+* the timing at the address and mask pins: the flow reads the macro's Liberty without its 0.04 ns pin slew limit, the constraints hold the design to 0.5 ns, and sign-off holds those pins to the same 0.5 ns in place of their own limit, so the macro's timing there is read beyond its characterized slew,
 * the 5 mW per macro in the IR-drop analysis.
 
 ``make sram-margin`` times both levels flat at the slow corner with the macro's delays and setup checks at twice the typical view, and fails if a path that starts or ends at an SRAM misses; CI runs it.
@@ -223,7 +223,7 @@ Both folders hold the same files under the same names, and the ECO's folder also
    * - file
      - contents
    * - ``pdu_quad.gds``, ``pdu_top.gds``
-     - layout, the top's with its partitions and SRAMs merged
+     - layout, the top's with its partitions and SRAMs merged, without metal fill: neither level draws fill, and fill and the density check are left to chip integration
    * - ``pdu_quad.lef``, ``pdu_top.lef``
      - outline, pins and obstructions
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``

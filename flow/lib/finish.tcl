@@ -97,8 +97,8 @@ if {$faults > 0 || $antennas > 0 || [file size $reports/6_final.drc.rpt] > 0} {
     error "finish: $faults wiring faults, $antennas antenna violations, router markers in $reports/6_final.drc.rpt"
 }
 
-# No metal fill is drawn here. Sign-off's DRC reads no fill and runs no density rule at
-# this level, and the partition's GDS is placed inside the top, where fill belongs.
+# No metal fill is drawn at either level. Sign-off runs no density rule, and fill and the
+# density check are left to chip integration.
 save_stage 6_final
 
 extract_corners 6_final
