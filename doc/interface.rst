@@ -525,7 +525,7 @@ After a core reset the distributor drops beats up to and including the first bea
 A frame that the source starts in the first cycle after the reset is dropped in this way.
 The next whole frame is the reference frame, and the frame after it is the first real round, with tag 0.
 
-Dropped beats are accepted with ``n_syn_ready`` high and are not stalled.
+Dropped beats are accepted with ``n_syn_ready`` high and are not stalled, except that ``n_syn_ready`` is low for the one cycle after a beat 8 without ``n_syn_last``.
 A dropped frame is not a round.
 It gets no tag, and the partitions do not see it, so the next round's events are formed against the last frame that was sent to them.
 
@@ -542,6 +542,8 @@ Rows
 A partition takes a row in each cycle in which ``syn_valid`` and ``syn_ready`` are high.
 ``syn_ready`` falls only after a row with ``syn_last`` has been taken, or in reset, and it rises again when the window can take a new round.
 It does not fall after row 12 when at most one decided round with its valid bit set has not yet left both output ports whole (last marks taken on the event and the correction port): the window then shifts in the next cycle and a row offered in that cycle is taken.
+It falls after row 12 only while both halves of the emit buffer hold decided rounds (Massicot-PDU specification, Row input and window).
+``syn_ready`` is high from the first edge after the partition's reset ends, and a held ``syn_ready`` is high again no later than the edge after the one at which a last mark leaves at most one decided round with its valid bit set out.
 A round is decided at the shift that brings in the round W rounds after it, and the first round after a core reset only loads the previous syndrome.
 The distributor therefore starts a round only in a cycle in which all four ``syn_ready`` are high, and the four partitions take each row in the same cycle.
 A round is 13 rows with ``syn_last`` on row 12 alone and one ``syn_tag`` value, and the partition does not check this.
@@ -636,6 +638,7 @@ Register ring
 
 The node address of ``pdu_top`` is 6'h01.
 Flits are handled one at a time and leave on ``w_rout`` in the order in which they came in on ``w_rin``.
+The answer to a flit is offered on ``w_rout`` within 8 ring cycles of the flit's acceptance on ``w_rin``, or of the acceptance on ``w_rout`` of the answer before it if that is later.
 
 .. list-table:: Flit handling
    :header-rows: 1
@@ -711,6 +714,8 @@ Flits are handled one at a time and leave on ``w_rout`` in the order in which th
 
 A ring reset sets the ring registers to their reset values, and a core reset sets the core registers.
 The counters wrap at 2^16.
+A counter or STATUS flag counts a transfer within three core cycles of it, and a stale or unmatched return within three core cycles of its acceptance, later only while return beats accepted before it still wait in the reorder.
+EVENTS_MERGED counts a round's events before the first beat of its first job is offered.
 Any other register address reads 0 and a write to it is answered and changes nothing, also during a core reset.
 A write to a read-only register is answered with the data written and changes nothing, except that a core register answers with command 00 while the core is in reset.
 
@@ -719,9 +724,12 @@ Later flits wait behind the read while it crosses to the core, so ``w_rin_ready`
 
 A CONTROL write is answered as soon as the ring register holds the value.
 While the core is out of reset, it holds the new value no later than 10 ring cycles after the response is offered on ``w_rout``, and applies it from its next round boundary (the cycle after the distributor loads the first row of a real round for the partitions, which can come before the partitions take it; Massicot-PDU specification, Distributor).
+The boundary of real round n is the third core clock edge after the one that accepts beat 8 of its frame, the fourth from real round W on, whose rows first wait for a reorder slot, and later while the distributor waits for a slot or for the partitions.
 A read of CONTROL returns the ring register, which may be ahead of the value that the core applies.
 A partition takes the rule enables with the last row of each round, and the arrival of round n triggers the decision of round n - W, which therefore uses the enables applied at the boundary of round n.
 The tracker takes the escalate-all bit when a round closes at the merge, so a round uses the value applied at the last round boundary before its close.
+The close of round t falls after the boundary of round t + W and before the first beat of the round's first job is offered.
+After a ring reset ends, the core holds the default CONTROL within 10 ring cycles.
 
 
 Reset behaviour at the ports
@@ -780,7 +788,7 @@ Requests that meet
    * - local records from the four partitions and a return in one cycle
      - the reorder takes one record a cycle, in an order that is free, the records of each source in their order, and holds the others with ready low
    * - a return for a job whose later beats are still being sent
-     - matched once the job's first beat has been accepted, unmatched before that
+     - matched once the job's first beat has been accepted, also when the return is accepted at the same edge, and unmatched before that, also while it waits in the reorder's input registers as the job's first beat is accepted
    * - a return for a job that has been answered, whose round has been released, or that was never sent
      - unmatched, accepted and dropped, and counted
    * - a return whose generation differs, whether or not its job is outstanding
@@ -793,8 +801,8 @@ Requests that meet
      - all events of a round pass before any event of the next
    * - a ring write to CONTROL while the core takes CONTROL at a round boundary
      - the core takes the old or the new value whole
-   * - a ring reset within about two core cycles of the core taking CONTROL
-     - the core can take a mix of old and default bits for one round (a known limitation of the Massicot-PDU specification)
+   * - a ring reset within 10 ring cycles of a CONTROL write's response, also while the core takes the written value
+     - the core may take the written value before the default, or go from its old value to the default, and takes no other value
    * - two ring writes to CONTROL between two round boundaries
      - the core may apply only the later value, and it does not end on the older one
    * - a ring read of a core register during a core reset, or cut by one

@@ -150,6 +150,7 @@ When all 13 rows of a round are in, the window shifts if the emit buffer has a f
 Otherwise ``syn_ready`` stays low after row 12 until the shift has taken place.
 If the emit buffer has a free half in the cycle in which row 12 is taken, ``syn_ready`` stays high: the shift takes place in the next cycle, and a row offered in that cycle is taken as row 0 of the next round.
 The emit buffer has a free half whenever at most one decided round with its valid bit set has not yet left both output ports whole, its last marks taken.
+A half is freed once the emitter has moved the last beat of its round into the port's output stage, which holds three beats, so up to five decided rounds can wait on a stalled port before the shift is held.
 The shift does not wait for a free half when the oldest window round is invalid, because that round loads nothing into the emit buffer.
 No port shows this term: the oldest round is invalid only in the first W shifts after a reset, which empties the emit buffer as well, and those shifts load nothing, so a free half is always there.
 
@@ -382,6 +383,8 @@ Otherwise the return's tag [47:44] selects the slot through the table, and its e
 A returned record whose data row is above 22 is not written, because its word address would fall in the other basis or another slot, and the job done of its beat still counts.
 Bit 11 of a half-1 mask is ignored, because data column 23 does not exist.
 Job done is the last return of a job, so a record of the job that comes after it is unmatched.
+A return is judged against the jobs that were open when it was accepted, also while it waits in the return's input registers.
+A job opens one edge after its first beat is accepted, so the reorder marks a waiting beat when its job opens, except in the cycle after the beat came in, when the open belongs to a first beat accepted at the same edge as the return, and a marked beat is unmatched.
 
 Local records from the four partitions and returned records share one write port.
 An arbiter issues one beat a cycle, and each stream's beats in their order.
@@ -427,6 +430,8 @@ No record can reach a word of a complete slot, so the dirty bits that stay set d
 A release read is issued only when the south buffer will have room for its data one edge later, counting the queued entries and the read in flight.
 A record to a dirty word and a release read both need the read port, so they never issue at the same edge, while a record to a clean word may issue beside a release read.
 Any priority between them is correct as long as the arbiter does not idle with work.
+The record takes the port, because a return held back stalls the east port, while the release reads in the edges that plain records and gaps leave free.
+After three edges in a row at which records held a release read off, the release reads at the next edge and records to dirty words wait for that edge, so the release is never held off for long and a stream whose next record goes to a dirty word never waits for a whole release.
 ``alloc_ready`` comes from registered state, and a slot is never allocated with a dirty bit set.
 
 A core reset clears the pipeline, the input registers, the dirty bits, the tables and the south buffer.
@@ -437,13 +442,13 @@ Rules for the dispatcher and reorder
 
 These rules of Dispatcher and Reorder are binding for the RTL:
 
-* a job opens at the acceptance of its first beat, visible to a return looked up in the next cycle,
+* a job opens at the acceptance of its first beat, visible to a return looked up in the next cycle, and matches only returns accepted at that edge or later,
 * the jobs-sent flag is set by the last beat of the escalated job and kept apart from the open bits,
 * a job cut by a core reset is never resumed,
 * a return is checked for its generation before its tag is looked up, and job done is the last return of a job,
 * the edges of the record pipeline, with the dirty bit read and set at issue and a bypass of the last two writes in which the newer wins,
 * correction last marks and job-done returns count at issue, a release takes the slot's completion two edges late from a copy of its dirty bits, and it waits until no record of its slot is in the issue or write stage,
-* a record to a dirty word and a release read never share an edge, and a release read needs room in the south buffer,
+* a record to a dirty word and a release read never share an edge, the record goes first except after three edges at which it held the release off, and a release read needs room in the south buffer,
 * the slot and its tag are freed when the round-end record is queued, and ``alloc_ready`` comes from registered state.
 
 The Massicot-PDU protocol models check most of these rules at a reduced size (Design rules), and show in Counterexamples and tests how the design fails without several of them.
@@ -456,6 +461,8 @@ Ring node and status
 The ring node sits on ``ring_clk``.
 It holds the ID and CONTROL registers, forwards flits that are not for it, and reads the core registers through a handshake crossing.
 CONTROL reaches the core through a second handshake crossing, and the core applies it at the next round boundary.
+The node sends CONTROL again over the crossing after a reset of either domain.
+The CONTROL value and the register address that the core takes have no reset and change only when the node opens a request, while the core is idle, so a reset of the ring never moves them while the core may be taking them.
 The status unit holds the 4-bit generation, the sticky error flags and the counters, all in the core domain.
 
 
@@ -728,7 +735,7 @@ The ring domain goes on working during a core reset and answers accesses to core
 
 A ring reset alone returns the ring registers to their defaults and loses the flits held in the node, with no response for them.
 The core domain goes on working, receives the default CONTROL over the crossing and takes it at its next round boundary.
-A ring reset that lands within about two core cycles of the core taking CONTROL can give the core a mix of old and default bits for one round, as Known limitations says.
+A ring reset that lands while the core takes CONTROL leaves the core the old or the written value whole (Ring node and status), and the default follows over the crossing.
 
 No port accepts a transfer while the logic behind it is in reset.
 During a core reset ``n_syn_ready``, ``e_cor_ready``, ``e_job_valid`` and ``s_cor_valid`` are low.
@@ -828,11 +835,6 @@ Whether the macro itself behaves as the model does is not known, and no test her
 
 When no job beat is sent between 16 core resets, the generation gives the decoder no sign that a job was cut, and the block cannot mark the cut job in any other way.
 Only a time-out in the decoder can then drop it, as given in the Massicot-PDU interface, Decoder contract.
-
-A ring reset clears the ring's copy of CONTROL asynchronously.
-If it lands within about two core cycles of the core capturing a value over the crossing, the core can take a mix of old and default bits.
-The ring sends the default again about six ring cycles later, so the mix holds for at most one round boundary.
-Sampling the value twice and taking it only when both samples agree would close the case; it is not done.
 
 The hook rule assumes a syndrome schedule in which every site of both bases reaches its north-west data qubit first and its south-east data qubit last (Cancel rule).
 A chip with another schedule must leave the hook rule off: the rule would then cancel pairs that a single fault does not make, and apply a flip for them.

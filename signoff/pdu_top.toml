@@ -70,7 +70,7 @@ reason = "the ring side's presence and request levels of the two four-phase hand
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.control_value", "u_ring_node.status_address", "u_control_core.status_data"]
-reason = "held stable while the handshake request is open; taken only once the synchronized request or acknowledge says so"
+reason = "held stable while the handshake request is open, with no reset, so a reset of their own domain never moves them; taken only once the synchronized request or acknowledge says so"
 
 # clocks and resets: a board driver, no budget of their own (the resets are bounded as crossings)
 [[timing.port]]
