@@ -85,6 +85,167 @@ if {[info exists block_pin_layers]} {
     puts "finish: [llength $names] nets into block pins routed on $layers: [join $names {, }]"
 }
 
+# Slew on the extracted wires. The repair stage judges slew on wires that it estimates
+# from the global routes, which read some long routes lighter than extraction does, so
+# that sign-off found data and reset-release pins up to 0.529 ns against 0.5 on the
+# routed top (run top-fixes-2). At a level that sets final_slew_margin, every load pin
+# whose extracted slew at the slow corner comes within that share of the limit has its
+# net routed again on the thick upper layers (final_slew_layers). Such a net runs along
+# a channel between the partitions or round an SRAM, where no row lies that could take a
+# buffer halfway. The clock trunk runs there as well, and a net moved up beside it can
+# push its far end over the limit, so clock nets are read too.
+if {[info exists final_slew_margin]} {
+    remove_fillers
+    global_route -start_incremental
+    set changed {}
+
+    # Timing propagates the tie cells' constants and gives their nets no slew, while
+    # sign-off times them like any net. A tie net that repair buffered across the die is
+    # taken apart: each of its loads gets a tie cell of its own beside it, and the
+    # buffers go.
+    set db [ord::get_db]
+    set ties 0
+    set tie_cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $final_tie_cell} {
+            lappend tie_cells $inst
+        }
+    }
+    foreach inst $tie_cells {
+        foreach output {HI LO} {
+            set net [[$inst findITerm $output] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set sinks {}
+            set buffers {}
+            set nets [list $net]
+            for {set i 0} {$i < [llength $nets]} {incr i} {
+                foreach term [[lindex $nets $i] getITerms] {
+                    if {[$term isOutputSignal]} {
+                        continue
+                    }
+                    set load [$term getInst]
+                    if {[string match sky130_fd_sc_hd__buf_* [[$load getMaster] getName]]} {
+                        lappend buffers $load
+                        set next [[$load findITerm X] getNet]
+                        if {$next ne "NULL"} {
+                            lappend nets $next
+                        }
+                    } else {
+                        lappend sinks $term
+                    }
+                }
+            }
+            if {[llength $buffers] == 0} {
+                continue
+            }
+            foreach term $sinks {
+                set box [$term getBBox]
+                set tie [odb::dbInst_create $block [$db findMaster $final_tie_cell] tie_split_$ties]
+                $tie setLocation [$box xMin] [$box yMin]
+                $tie setPlacementStatus PLACED
+                set tie_net [odb::dbNet_create $block tie_split_net_$ties]
+                [$tie findITerm $output] connect $tie_net
+                $term disconnect
+                $term connect $tie_net
+                incr ties
+            }
+            foreach buffer $buffers {
+                odb::dbInst_destroy $buffer
+            }
+            foreach old [lrange $nets 1 end] {
+                odb::dbNet_destroy $old
+            }
+            puts "finish: tie net [$net getName] with [llength $buffers] buffers taken apart, [llength $sinks] loads"
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                break
+            }
+            lappend changed $net
+        }
+    }
+
+    set standing {}
+    foreach inst [$block getInsts] {
+        if {![string match tie_split_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            lappend standing $inst
+        }
+    }
+    set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+    foreach inst $standing {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $standing {
+        $inst setPlacementStatus PLACED
+    }
+    set_placement_padding -masters $npc_padded_cells -left 0 -right 0
+    foreach net $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    lassign [split $routing_layers -] bottom_layer top_layer
+    global_route -end_incremental -congestion_report_file $reports/6_final.ties.congestion.rpt
+    set congestion [congestion_total $reports/6_final.ties.congestion.rpt]
+    detailed_route -output_drc $reports/6_final.ties.drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    puts "finish: $ties tie cells placed beside their loads"
+
+    # Rerouting moves neighbouring wires as well, so the pins are read again after each
+    # round, for at most three rounds; a net already on the upper layers is left.
+    set limit [expr {$final_slew_limit * (1.0 - $final_slew_margin)}]
+    set raised {}
+    for {set round 1} {$round <= 3} {incr round} {
+        extract_corners 6_split
+        set loads [dict create]
+        foreach pin [get_pins -hierarchical *] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $limit} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $pin]
+            if {[llength $net] != 1} {
+                continue
+            }
+            if {[get_full_name $net] in $raised} {
+                puts [format "finish: %s still at %.3f ns on %s" [get_full_name $pin] $slew $final_slew_layers]
+                continue
+            }
+            dict lappend loads [get_full_name $net] [get_full_name $pin]
+        }
+        if {[dict size $loads] == 0} {
+            break
+        }
+        global_route -start_incremental
+        dict for {name pins} $loads {
+            route_between $name {*}[split $final_slew_layers -]
+            set wire [[sta::sta_to_db_net [get_nets $name]] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            lappend raised $name
+            puts "finish: round $round, $name before [llength $pins] loads routed on $final_slew_layers"
+        }
+        global_route -end_incremental -congestion_report_file $reports/6_final.slew.congestion.rpt
+        set congestion [congestion_total $reports/6_final.slew.congestion.rpt]
+        detailed_route -output_drc $reports/6_final.slew.drc.rpt \
+            -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    }
+    filler_placement $fill_cells
+    puts "finish: [llength $raised] nets routed again for slew within [expr {round($final_slew_margin * 100)}]% of $final_slew_limit ns"
+}
+
 # supplies of the fillers
 global_connect
 check_placement

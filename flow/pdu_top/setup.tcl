@@ -152,6 +152,10 @@ set block_balance flow/pdu_top/balance.tcl
 set route_setup_margin 0.1
 set route_hold_margin 0.0
 set route_slew_margin 5
+set final_slew_limit 0.5
+set final_slew_margin 0.01
+set final_slew_layers met4-met5
+set final_tie_cell sky130_fd_sc_hd__conb_1
 
 # routing; the top's long routes round the SRAM rows get slew and load repaired again
 # on the global routes
