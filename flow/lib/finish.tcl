@@ -263,6 +263,12 @@ if {$faults > 0 || $antennas > 0 || [file size $reports/6_final.drc.rpt] > 0} {
 save_stage 6_final
 
 extract_corners 6_final
+
+# The port delays count from the mean clock arrival at the registers, which the
+# constraints fix when they are read, so they are read again on the extracted clock tree,
+# as sign-off reads them. Read before extraction, the top's reference stood 0.08 ns
+# later, and its east inputs read -0.065 ns against sign-off's +0.190 (run top-fixes-3).
+read_constraints
 report_clock_skew > $reports/6_final.skew.rpt
 
 # the last incremental global route, where this stage ran one
