@@ -139,6 +139,17 @@ top-outline-3    pdu_top     grt      -2.412      -804.49      +0.036       47,0
 release-1.1      pdu_quad    final    +0.455      0            +0.104       n/a         0      137,280       cbfefa8
 release-1.1      pdu_top     final    +0.067      0            +0.071       n/a         0      477,700       cbfefa8
 release-1.1      pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,860       cbfefa8
+top-fixes-1      pdu_top     place    -0.250      -0.27        +0.026       n/a         n/a    n/a           b9d96c1
+top-fixes-1      pdu_top     cts      +0.007      0            +0.100       n/a         n/a    n/a           b9d96c1
+top-fixes-1      pdu_top     grt      -1.115      -32.43       +0.102       41,550      n/a    n/a           b9d96c1
+top-fixes-1      pdu_top     route    -0.914      -21.74       +0.093       42,136      0      n/a           b9d96c1
+top-fixes-2      pdu_top     place    -2.156      -17.81       +0.023       n/a         n/a    n/a           e7c97de
+top-fixes-2      pdu_top     cts      -0.056      -0.17        +0.100       n/a         n/a    n/a           e7c97de
+top-fixes-2      pdu_top     grt      -0.287      -1.01        +0.105       23,957      n/a    n/a           e7c97de
+top-fixes-2      pdu_top     route    -0.082      -0.28        +0.091       24,306      0      n/a           e7c97de
+top-fixes-2      pdu_top     repair   +0.001      0            +0.056       161         0      n/a           e7c97de
+top-fixes-2      pdu_top     final    -0.070      -0.25        +0.056       27,135      0      n/a           e7c97de
+top-fixes-3      pdu_top     final    +0.188      0            +0.056       27,135      0      473,339       eb755bf
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -163,3 +174,4 @@ Run release-1.0, recorded in ``runs/release-1.0.rst``, builds commit bb13823 fro
 Runs top-outline-0 to top-outline-3 are recorded in ``runs/top-outline.rst``, on the netlists of release 1.0; top-outline-0 is commit 18ea510 with ``-keep_resize_below_overflow 0`` on the timing-driven placement (marked with an asterisk), and its global-route stage stopped on congestion before it wrote a summary.
 The runs of attempt 1 are at 4 threads up to global routing and at 8 from detailed routing, the others at 4 or 8 threads, and each attempt's commit builds its floorplan again byte for byte.
 Run release-1.1, recorded in ``runs/release-1.1.rst``, builds commit cbfefa8 from a clean clone with ``make signoff`` at 8 threads; its layouts equal those of release-1.0 byte for byte, and its areas are sign-off's cell area.
+Runs top-fixes-1 to top-fixes-3 are recorded in ``runs/top-fixes.rst``; up to its repair stage top-fixes-3 equals top-fixes-2 at every stage, and its final stage is that of commit c13963e with the figures read as from commit eb755bf; its area is sign-off's cell area.
