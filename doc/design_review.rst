@@ -13,7 +13,7 @@ Tests are named by their testbench run (``test=NAME``).
 The partition model comparison is ``tests/quad_model_check.py``, and the protocol models run with ``make model``.
 The partition model comparison passes at W = 2, 4 and 5, and the protocol models pass as recorded in the Massicot-PDU protocol models, Results.
 The twelve testbench runs pass, both levels pass their sign-off (SIGNOFF PASS, run top-rcx-5), and the floorplan check passes at both levels' placements, so the findings that runs cover, R7, R8, R10 and R12, hold on the final layouts.
-The SRAM paths at twice the typical delay had -0.04 ns on the first top layout (from ``u_bin3`` to the dispatcher's capture flop); on the final layouts ``make sram-margin`` gives +1.007 ns from the SRAMs' read ports and +0.208 ns into their pins (run top-rebuild), estimates because they rest on the typical view.
+The SRAM paths at twice the typical delay had -0.04 ns on the first top layout (from ``u_bin3`` to the dispatcher's capture flop); on the final layouts ``make sram-margin`` gives +1.047 ns from the SRAMs' read ports and +0.214 ns into their pins (run release-1.2), estimates because they rest on the typical view.
 
 The counterexamples of the protocol models are not listed as findings, because each confirms a rule that the design keeps, and they stand in the Massicot-PDU protocol models, Counterexamples and tests.
 

@@ -442,8 +442,8 @@ the 55% from which the freeze derived it.
 Top utilization is the top's standard-cell area over the placeable area, which is the
 core less the macros, their halos, the channels and the channels' soft blockages. The
 floorplan step prints the starting figure, and the floorplan check fails a placed top
-above 70%. The figures below are those of run top-rebuild (commit 8f1c718), on which
-the floorplan check reads 35.2% after placement and 37.6% on the final layout, taps
+above 70%. The figures below are those of run release-1.2 (commit eb945b3), on which
+the floorplan check reads 34.7% after placement and 37.3% on the final layout, taps
 included. The check counts placed cells only, so on the floorplan's DEF it reads 3.0%,
 the taps alone, and fails on the unplaced cells; the starting figure is the floorplan
 step's.
@@ -452,7 +452,7 @@ step's.
 Quantity                                                Value
 ======================================================  =================
 placeable area (rows outside macros, halos, blockages)  1,381,030 um2
-cell area after synthesis, scan flops counted           305,026 um2
+cell area after synthesis, scan flops counted           305,330 um2
 starting utilization                                    22.1%
 ======================================================  =================
 
@@ -485,13 +485,13 @@ stand beside their logic, hold cells), and it keeps about a third of the sites f
 near every path, which the routed repair needs to legalize new and larger cells next
 to the cells that it locks. The repeaters that repair puts under the soft blockages
 of channels and bands count in the cell area as well, so on an outline whose bands
-take much of the die the check reads high. The frozen outline reads 35.2%.
+take much of the die the check reads high. The frozen outline reads 34.7%.
 
 Outline from 55%
 ----------------
 
 An outline that follows from a starting utilization of 55% was derived from the
-release's netlist and tried three times (``runs/top-outline.rst``). It keeps the
+netlist of release 1.0 and tried three times (``runs/top-outline.rst``). It keeps the
 arrangement above, because the block with its SRAM columns and the channels beside it
 sets the width at any size, and the rows of three SRAMs below it fit that width. The
 floorplan step of those attempts took these steps.

@@ -150,6 +150,9 @@ top-fixes-2      pdu_top     route    -0.082      -0.28        +0.091       24,3
 top-fixes-2      pdu_top     repair   +0.001      0            +0.056       161         0      n/a           e7c97de
 top-fixes-2      pdu_top     final    -0.070      -0.25        +0.056       27,135      0      n/a           e7c97de
 top-fixes-3      pdu_top     final    +0.188      0            +0.056       27,135      0      473,339       eb755bf
+release-1.2      pdu_quad    final    +0.514      0            +0.080       n/a         0      137,278       eb945b3
+release-1.2      pdu_top     final    +0.188      0            +0.056       27,135      0      473,339       eb945b3
+release-1.2      pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,863       eb945b3
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -175,3 +178,4 @@ Runs top-outline-0 to top-outline-3 are recorded in ``runs/top-outline.rst``, on
 The runs of attempt 1 are at 4 threads up to global routing and at 8 from detailed routing, the others at 4 or 8 threads, and each attempt's commit builds its floorplan again byte for byte.
 Run release-1.1, recorded in ``runs/release-1.1.rst``, builds commit cbfefa8 from a clean clone with ``make signoff`` at 8 threads; its layouts equal those of release-1.0 byte for byte, and its areas are sign-off's cell area.
 Runs top-fixes-1 to top-fixes-3 are recorded in ``runs/top-fixes.rst``; up to its repair stage top-fixes-3 equals top-fixes-2 at every stage, and its final stage is that of commit c13963e with the figures read as from commit eb755bf; its area is sign-off's cell area.
+Run release-1.2, recorded in ``runs/release-1.2.rst``, builds commit eb945b3 from a clean clone with ``make signoff`` at 8 threads; its partition layouts equal those of release-1.1 and its top layout that of top-fixes-3, byte for byte, and its areas are sign-off's cell area; from that commit the final stage reads the constraints again after extraction, so the partition's final row reads +0.514 / +0.080 where release-1.1 read +0.455 / +0.104 on the same layout.

@@ -8,13 +8,13 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run release-1.1 (commit cbfefa8), drawn by `scripts/layout_picture.tcl`; releases 1.0 and 1.1 and the ECO have the same top layout.
+The picture is the routed top of run release-1.2 (commit eb945b3), drawn by `scripts/layout_picture.tcl`; the ECO has the same top layout.
 
 ## Status
 
-Release 1.1 is commit cbfefa8.
-From a clean checkout of it, `make signoff` (run release-1.1, `runs/release-1.1.rst`) rebuilt both levels and the hook ECO to GDS and ran all four sign-off configurations and the project's own checks; each configuration was also run with `--release` on the same build.
-Release 1.0 (commit bb13823, `runs/release-1.0.rst`) still builds from its tag.
+Release 1.2 is commit eb945b3.
+From a clean checkout of it, `make signoff` (run release-1.2, `runs/release-1.2.rst`) rebuilt both levels and the hook ECO to GDS and ran all four sign-off configurations and the project's own checks; each configuration was also run with `--release` on the same build.
+Releases 1.0 (commit bb13823) and 1.1 (commit cbfefa8) still build from their tags.
 
 | configuration | verdict |
 |---|---|
@@ -24,26 +24,30 @@ Release 1.0 (commit bb13823, `runs/release-1.0.rst`) still builds from its tag.
 | `signoff/pdu_top_eco.toml`, the top with the ECO's partitions | SIGNOFF OPEN, 30 checks passed, the frozen check open (`make signoff`); SIGNOFF FAIL with `--release`, 31 passed, on the frozen check alone |
 
 The frozen design is signed off.
-The ECO's top is the frozen top, byte for byte, with the ECO partition in its four placements; sign-off's frozen check cannot judge a layout that equals its start, and stops, and it cannot read the ECO top's own database either (`signoff/pending`, row `pdu_top_eco:frozen`, a fault of the command).
+The ECO's top is the frozen top, byte for byte, with the ECO partition in its four placements; sign-off's frozen check cannot judge a layout that equals its start, and stops, and it cannot read the ECO top's own database either (`signoff/pending`, row `pdu_top_eco:frozen`, a fault of the command, tried again on this release with the same result).
 A byte comparison of the two top layouts and the project's check of pins and macro placements stand in (`make eco-checks`), so the ECO top is SIGNOFF OPEN (and SIGNOFF FAIL under `--release`, where no item may be open), not signed off by the command, while every other check of it passes.
 
-Release 1.1 keeps the top's frozen outline.
-Three outlines derived from a starting utilization of 55% were built (`runs/top-outline.rst`, and Massicot-PDU floorplan, Outline from 55%): 6.265 mm2 at 49.4% with the frozen net counts, 5.697 mm2 at 55.0% with counts read on a routed layout, and 5.732 mm2 at 54.9% with channels between the column SRAMs.
-None closed: the second and third failed global routing (the column gaps' mouths, the merge band), and the first routed but its routed repair did not converge (-2.373 ns).
-On this arrangement the rows can only go into the gaps between the SRAMs, and logic packed there at 55% shares their tracks with the buses that cross them.
-The frozen outline, at 22.1%, is the best one that closes, so the layouts of release 1.1 are those of release 1.0 byte for byte.
-What changed is the ECO's testbench patch: its workload runs with the hook rule on and gives the ECO configurations' power, and its held-shift case changes the hook enable in both directions.
+Release 1.2 mends three faults of the top's RTL, which the frozen design and the ECO share (`runs/top-fixes.rst`), each with a check under `tests/` that fails on the RTL of release 1.1:
 
-| figure | release 1.0 | release 1.1, frozen | release 1.1, ECO |
+- the reorder's arbiter held every record to a dirty word back while a release read waited, so at 200 residual events with 100 returned records a round spread over all reorder words a round took 149.6 cycles; records now take the read port first, and the release one edge after three edges at which records held it off: 103.5 cycles a round (`tests/rate_check.py`, limit 110);
+- a return accepted before its job's first beat was matched if the job opened while the return waited in the reorder's input registers; a return is now judged against the jobs open at its acceptance (`tests/early_return_check.py`);
+- a ring reset while the core took a CONTROL write could give the core a mix of old and default bits; the values that the core takes from the ring now have no reset, the core starts at the default and the ring sends CONTROL again after either reset (`tests/control_reset_check.py`, with a delay on each bit of the crossing).
+
+The top was laid out again by a new run on the frozen outline, since its synthesis changes far beyond the mended units; no ECO script of the top's own was written, and the partition is unchanged.
+The final stage now gives each load of a tie net that repair had buffered across the die a tie cell of its own, and routes nets whose far end comes within 1% of the slew limit on met4 and met5, because sign-off found nine pins over the limit on the new layout that the flow did not (`runs/top-fixes.rst`).
+No level draws metal fill; fill and the density check are left to chip integration.
+
+| figure | release 1.1 | release 1.2, frozen | release 1.2, ECO |
 |---|---|---|---|
 | top die, aspect | 2745.74 x 2348.56 um (6.449 mm2), 1.17 | the same | the same |
-| top starting / placed utilization | 22.1% / 35.2% | the same | the same |
-| top cells after repair | 43,101 | 43,101 | 43,101 |
+| top starting / placed utilization | 22.1% / 35.2% | 22.1% / 34.7% | the same |
+| top cells at synthesis / after routing | 22,277 / 43,101 | 22,485 / 44,322 | the same |
 | partition setup / hold | +0.521 / +0.078 ns | +0.521 / +0.078 ns | +0.114 / +0.083 ns |
-| top setup / hold | +0.119 / +0.071 ns | +0.119 / +0.071 ns | +0.119 / +0.071 ns |
-| flat setup / hold | +0.053 / +0.071 ns | +0.053 / +0.071 ns | +0.031 / +0.071 ns |
-| clock insertion at ss, top / partition registers (mean) | 5.239 / 5.302 to 5.403 ns | the same | 5.239 / 5.333 to 5.434 ns |
-| power, partition / top | 3.88 / 175.0 mW | 3.88 / 175.0 mW | 3.89 / 174.9 mW (hook rule on) |
+| top setup / hold | +0.119 / +0.071 ns | +0.190 / +0.056 ns | +0.190 / +0.056 ns |
+| flat setup / hold | +0.053 / +0.071 ns | +0.075 / +0.056 ns | +0.054 / +0.056 ns |
+| clock insertion at ss, top / partition registers (mean) | 5.239 / 5.302 to 5.403 ns | 4.752 / 4.912 to 4.926 ns | 4.752 / 4.943 to 4.958 ns |
+| power, partition / top | 3.88 / 175.0 mW | 3.88 / 173.3 mW | 3.90 / 173.1 mW (hook rule on) |
+| workload round time | 102 cycles | 103 cycles | 105 cycles (hook rule on) |
 
 The hook ECO adds the diagonal space-time pair to the partition's cancel rule (Massicot-PDU specification, Cancel rule), enabled by CONTROL bit 2, which is off at reset.
 It is a scripted stage on the frozen partition's routed database (`flow/pdu_quad/eco.tcl`, `scripts/eco_patch.py`): the patched RTL is synthesized, its changed cones are brought into the database, and the new cells are placed among the locked frozen cells and routed incrementally.
@@ -59,42 +63,44 @@ The touched cells are listed by name in `build/eco/pdu_quad/eco_changes.txt`, ma
 | fill cells replaced | 2,081 removed, 1,060 added |
 | top instances with the new partition (`u_quad_nw`, `u_quad_ne`, `u_quad_sw`, `u_quad_se`) | 4 |
 
-Figures below come from run release-1.1 unless a run is named; `runs/table.rst` gives the commit of each run, excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
+Figures below come from run release-1.2 unless a run is named; `runs/table.rst` gives the commit of each run, excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
 | target (specification) | limit | frozen | ECO |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 102 cycles | 104 cycles (hook rule on) |
+| sustained round time at 200 residual events | 110 cycles | 103 cycles | 105 cycles (hook rule on) |
+| the same with 100 returned records a round, spread over all reorder words / in 8 words (`tests/rate_check.py`) | 110 cycles | 103.5 / 102.0 cycles | the same |
 | isolated residual event to its bin SRAM | 11 cycles | 9 cycles | 9 cycles |
 | partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | +0.114 / +0.083 ns |
-| partition static IR drop (share 1.0%), power | pass | pass, 3.88 mW | pass, 3.89 mW (hook rule on) |
+| partition static IR drop (share 1.0%), power | pass | pass, 3.88 mW | pass, 3.90 mW (hook rule on) |
 | partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| top setup / hold, all corners, both modes | >= 0 ns | +0.119 / +0.071 ns | +0.119 / +0.071 ns |
-| top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | pass (0.37%), 175.0 mW (SRAM power estimated) | pass, 174.9 mW (hook rule on) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | +0.053 / +0.071 ns | +0.031 / +0.071 ns |
+| top setup / hold, all corners, both modes | >= 0 ns | +0.190 / +0.056 ns | +0.190 / +0.056 ns |
+| top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | pass (0.36%), 173.3 mW (SRAM power estimated) | pass, 173.1 mW (hook rule on) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | +0.075 / +0.056 ns | +0.054 / +0.056 ns |
 | partition port budgets in all four placements | within budget | every timed pin within | every timed pin within |
-| mutants, all / control (top bench alone, binding at a release) | 85% / 70% | partition 86.7% / 90.0%, top 93.3% / 95.0% | partition 90.0% / 90.0%, top 93.3% / 95.0% |
+| mutants, all / control (top bench alone, binding at a release) | 85% / 70% | partition 86.7% / 85.0%, top 93.3% / 95.0% | partition 90.0% / 85.0%, top 93.3% / 95.0% |
 | scan shift through every chain | all chains | 23 of 23 | 23 of 23 (partition chain 1 one flop longer) |
-| placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | +0.765 / +0.315 ns | -1.551 ns at the ECO's global route, before repair (see below) |
-| SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.007 / +0.208 ns | +1.007 / +0.208 ns |
+| placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | partition +0.765 ns; top not met: -2.156 ns at placement, -0.056 ns after the clock tree (run top-fixes-2; release 1.1: +0.315 ns) | -1.551 ns at the ECO's global route, before repair (see below) |
+| SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.047 / +0.214 ns | +1.047 / +0.214 ns |
 | partition cells at synthesis, W = 5 | 17,500 (limit; corrected estimate about 8,700, first estimate about 21,000) | 8,632 | 9,554 |
-| design cells (four partitions and the top, without SRAMs) | about 57,000, corrected estimate (first estimate about 104,000) | 56,805 (4 x 8,632 + 22,277) | 60,493 (4 x 9,554 + 22,277) |
-| top cells (synthesis, without SRAMs and partitions) | 40,000 (limit; estimate about 20,000) | 22,277 | 22,277 |
+| design cells (four partitions and the top, without SRAMs) | about 57,000, corrected estimate (first estimate about 104,000) | 57,013 (4 x 8,632 + 22,485) | 60,701 (4 x 9,554 + 22,485) |
+| top cells (synthesis, without SRAMs and partitions) | 40,000 (limit; estimate about 20,000) | 22,485 | 22,485 |
 | die area, partition / top | 218,220 / 6,448,540 um2 (goal) | 218,219 / 6,448,535 um2 | the same |
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | the same |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | the same |
 | channels between partitions | at most 25 um | 20.24 um | the same |
 | partition utilization after routing, taps included | sign-off limits | 67.4% | 72.0% |
-| top utilization at the start | 55% | not met: 22.1% of the placeable rows at the floorplan, 35.2% after placement (floorplan check, limit 70%). Three outlines derived from 55% (49.4%, 55.0%, 54.9%) did not close (`runs/top-outline.rst`); the frozen outline is the best one that closes. Listed in `signoff/pending` | the same |
+| top utilization at the start | 55% | not met: 22.1% of the placeable rows at the floorplan, 34.7% after placement (floorplan check, limit 70%). Three outlines derived from 55% (49.4%, 55.0%, 54.9%) did not close (`runs/top-outline.rst`); the frozen outline is the best one that closes. Listed in `signoff/pending` | the same |
 
 The ECO is judged at its global route like any other run: there its new cells are still at their synthesized sizes and its wires estimated, and setup reads -1.551 ns with an overflow of 355 (the frozen partition's own global route read 609); the routed ECO meets timing after one repair round (`runs/eco-placed.rst`).
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the sign-off of the frozen levels and of the ECO partition (SIGNOFF PASS), flat timing across both levels in both modes at both corners, frozen and ECO, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), the ECO testbench's workload with the hook rule on and its held-shift case in both directions, the derivation of an outline from 55% with its three attempts recorded (not closed, listed as open), and the hand-off views (`make handoff`).
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the sign-off of the frozen levels and of the ECO partition (SIGNOFF PASS), flat timing across both levels in both modes at both corners, frozen and ECO, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), the ECO testbench's workload with the hook rule on and its held-shift case in both directions, the three mends of the top's RTL in release 1.2 with their checks (round time with returned records, returns accepted before their job's first beat, a ring reset at the core's capture of CONTROL) and the top laid out again with them, the derivation of an outline from 55% with its three attempts recorded (not closed, listed as open), and the hand-off views (`make handoff`).
 
 Open:
 
 - the ECO top's frozen check, a fault of the command as above; the ECO top is SIGNOFF OPEN;
 - `top_start_utilization` in `signoff/pending`, a project row that no sign-off check reads: the top starts at 22.1% of its placeable rows, against 55%; three outlines derived from 55% did not close, and the routed repair's run-away on the first of them (49.4%) was not mended (`runs/top-outline.rst`);
-- the top's timing margins are thin: +0.119 ns setup at sign-off and +0.053 ns flat (+0.031 ns flat with the ECO's partitions), on the east return's skid and landing registers; `runs/top-margins.rst` splits the worst paths and names where more margin would come from;
+- the top's timing margins are thin: +0.190 ns setup at sign-off and +0.075 ns flat (+0.054 ns flat with the ECO's partitions), again on the east return's landing registers; `runs/top-margins.rst` splits such paths on the layout of release 1.1 and names where more margin would come from;
+- the top's placed setup misses its target of -0.45 ns: the new layout reads -2.156 ns at placement, on one `nor2b_2` that drives 0.17 pF with a 2.9 ns edge in the merge's round-tag logic, which the clock-tree stage's repair takes to -0.056 ns; the cause of the undersized driver at placement was not looked into;
 - the hook rule assumes a syndrome schedule that integration must confirm before enabling it (Massicot-PDU specification, Known limitations);
 
 Mutants that survive, each a listed weakness of the tests:
@@ -103,9 +109,14 @@ Mutants that survive, each a listed weakness of the tests:
   - bin 2's writer placing the bytes of lanes 1 and 2 in the second byte of the next word, which needs three events of one bin in one cycle, while the merge gives a bin at most two (Bins and bin writers). The wrap run already carries two bin-2 events in lanes 0 and 2, 1 and 2, and 2 and 3 at every pointer offset, and a round of one NW and one bin-2 event a row added nothing.
   - NE's room term `~slot_valid[0]` stuck at 0, which the shared reset of window and emit buffer keeps from mattering (Row input and window). Three core resets while NE's emit halves were full left it alive.
   - bit 2 of the arbiter's pointer after a SW grant, which makes the arbiter fall back to the lowest waiting stream, while the order between streams is free (Reorder). 300 returned records against the local records of all four partitions left it alive.
-- in the partition's draw, frozen and ECO, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. By the top bench alone, which binds at a release, the frozen partition also leaves a bit of the event queue's output register, a slot-occupied bit and the last-record term of the correction emitter, and the event emit buffer's `room_next`, which the partition's own bench catches (`runs/release-1.0.rst`); why the queue's bit now survives, where run top-rebuild caught it, was not found. In the ECO's draw both cancel-stage mutants are caught by the top bench's hook cases.
+- in the partition's draw, frozen and ECO, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. By the top bench alone, which binds at a release, the frozen partition also leaves a bit of the event queue's output register, a slot-occupied bit of the correction emitter and three mutants of its last-record term, and the event emit buffer's `room_next`, and the ECO partition the same but one of the last-record mutants; the partition's own bench catches them (`make signoff`: 96.7% / 100% for both). With the top's RTL of release 1.2 the top bench's traffic changed, and one more control mutant survives it at each configuration (control 85.0% against 90.0% in release 1.1; the survivors are two last-record mutants and `room_next`); why the queue's bit survives, where run top-rebuild caught it, was not found. In the ECO's draw both cancel-stage mutants are caught by the top bench's hook cases.
 
 Other weaknesses, found by reading and probing the benches:
+
+- the round-time check (`tests/rate_check.py`) runs one decoder that answers jobs in order as fast as it can, with 100 returned records a round and no local records, no back-pressure on the east job or south ports, no ring traffic and no reset; a load of 110 returned records a round puts 112 beats a round on the return port, which no design can take in 110 cycles, so the specification's 110 records were not run; the figure is the mean over rounds 15 to 45 of one seed;
+- the early-return check judges that a return waits in the reorder from `e_cor_ready` at the port, covers one contained job in bin 0, and needs the reorder to hold returns back under local records for about three edges; a much faster return path would fail its cases as not set up rather than test the rule;
+- the ring-reset check joins the ring node and the control core in its own bench, not at `pdu_top`, models the crossing by wire delays without metastability, and does not check the order of the values that the core takes;
+- of the interface's bounds added in release 1.2, the default CONTROL within 10 ring cycles of a ring reset is measured by the ring-reset check (6.9 ring cycles at most), and the low `n_syn_ready` after a faulty beat 8 and the ring's answer within 8 ring cycles were read in the RTL; the bounds on `syn_ready`, the round boundary and close, and the counters' delay were neither read through in full nor measured by any test;
 
 - the core applies CONTROL when the distributor loads a round's first row, which can be long before the partitions take it while their emit buffers hold the shift back (Massicot-PDU specification, Distributor). The ring run now closes a round at the merge in that time, after a CONTROL write that turns escalate-all on, and finds it escalated; a copy of the distributor that applied CONTROL when the partitions take the row fails it. The case rests on this design's latencies: the round closes four cycles after the row is loaded and six before it is taken, the write lands about two ring cycles after the node takes it (the interface allows ten after the response), and the ports show where the write landed, through two time-like pairs, but not where the close fell;
 - the partition's own bench counts the hook guards by round but not by site, and asserts its edge and corner cases only through its sweep; its counts of held shifts in which the hook enable rose and fell run in the coverage and mutant groups only, since the bench group runs the top bench;
@@ -121,7 +132,7 @@ The locked limits plan 17,500 cells for the partition, twice its first synthesis
 
 RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um).
 Later RTL changes, each with its reason from a timing or budget report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995), the reorder's release from its own copy of the dirty bits (801cef8), and the top's scan stage registers (afa99a6).
-The frozen RTL has not changed since; the hook change stands in `eco/hook_rtl.patch`, with the bench, model and check changes in the other patches of `eco/`.
+Release 1.2 mends three faults of the top (b9d96c1, e7c97de), which the frozen design and the ECO share, so the top was laid out again; the partition's RTL has not changed since. The hook change stands in `eco/hook_rtl.patch`, with the bench, model and check changes in the other patches of `eco/`.
 
 ## Building and testing
 
@@ -129,7 +140,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the reference model's self-test, the partition against the model, the latency and four-state checks, the SRAM model's check, `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate.
+It runs the reference model's self-test, the partition against the model, the latency and four-state checks, the SRAM model's check, the top's round time with returned records, early returns and ring reset at CONTROL's capture (the first two also on the ECO's sources), `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate.
 Beside the top's flow it builds the ECO's partition through its routed stage and runs on it the early sign-off check, equivalence with the patched RTL, the frozen-layout check and the scan shift check, and `signoff run` on both ECO configurations for the testbench and mutants.
 It ends with a count of passed and failed steps.
 
@@ -143,7 +154,7 @@ Other targets:
 | `make model` | the protocol models (outside CI; needs the `rumur` package) |
 | `make signoff` | both levels and the ECO to GDS, then the sign-off command on all four configurations and the project's own checks |
 | `make eco` | the hook ECO: the patches of `eco/` on a copy of the sources, the ECO's partition from the frozen routed database, and the top with it, in `build/eco` (`ECO_TARGETS` narrows it) |
-| `make eco-checks` | the project's checks on the ECO: equivalence, flat timing, budgets, clock report, frozen-layout check, changed-cell list, scan shift, latency and four-state checks |
+| `make eco-checks` | the project's checks on the ECO: equivalence, flat timing, budgets, clock report, frozen-layout check, changed-cell list, scan shift, latency, four-state, round-time, early-return and ring-reset checks |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of both levels, the partition budgets and flat timing, for the frozen design in `build/handoff/frozen` and with the ECO in `build/handoff/eco` |
 | `make flat-timing budgets clock-report` | flat timing across the levels, the partition budgets in the four placements, clock insertion |
 | `make sram-margin` | flat timing at the slow corner with the SRAMs at twice their typical delay (`SRAM_FACTOR`) |
@@ -164,7 +175,7 @@ The project also uses Verilator, OpenROAD (the extraction of routed wires, pictu
 | `rtl/` | the RTL: `common/` wrappers and the window-depth package, `quad/` the partition, `top/` the top |
 | `tb/` | the top-level testbench and the SRAM simulation model |
 | `model/` | the Python reference model and the protocol models |
-| `tests/` | the project's own checks: partition against the model, latency, four-state, scan shift, the SRAM model's read of a word written in the same cycle |
+| `tests/` | the project's own checks: partition against the model, latency, four-state, scan shift, the SRAM model's read of a word written in the same cycle, the top's round time with returned records, early returns, a ring reset at CONTROL's capture |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the flow library and each level's setup, floorplan, clock and ECO scripts |
 | `scripts/` | CI driver, floorplan check, flow gate, GDS merge, pictures |
