@@ -40,9 +40,10 @@ run           change                                        result
 top-fixes-1   RTL of commit b9d96c1                         place -0.250, grt -1.115 (overflow 41,550), route
                                                             -0.914; the routed repair's first round went to
                                                             -1.489, and the run was stopped
-top-fixes-2   RTL of commit e7c97de, flow unchanged          repair +0.001, final -0.070 / hold +0.056; sign-off:
+top-fixes-2   RTL of commit e7c97de, flow unchanged         repair +0.001, final -0.070 / hold +0.056; sign-off:
                                                             setup +0.185 ns, electrical failed on 9 slew pins
-top-fixes-3   final stage of commit c13963e                  final -0.065 / hold +0.056; sign-off PASS (below)
+top-fixes-3   final stage of commit c13963e, its figures    final +0.188 / hold +0.056 (-0.065 as read before
+              read as from commit eb755bf                   eb755bf); sign-off passed all but the record (below)
 ============  ============================================  =====================================================
 
 Synthesis of the mended RTL restructures the top far beyond the changed units (22,291 cells for the RTL of release 1.1 built again here, 22,620 for b9d96c1, 22,499 for e7c97de), so each run is a new placement.
