@@ -12,9 +12,9 @@ The picture is the routed top of run release-1.2 (commit eb945b3), drawn by `scr
 
 ## Status
 
-Release 1.2 is commit eb945b3.
+Release 1.2 is commit eb945b3 (tag release-1.2 where tags are kept).
 From a clean checkout of it, `make signoff` (run release-1.2, `runs/release-1.2.rst`) rebuilt both levels and the hook ECO to GDS and ran all four sign-off configurations and the project's own checks; each configuration was also run with `--release` on the same build.
-Releases 1.0 (commit bb13823) and 1.1 (commit cbfefa8) still build from their tags.
+Releases 1.0 (commit bb13823) and 1.1 (commit cbfefa8) still build from their commits.
 
 | configuration | verdict |
 |---|---|
