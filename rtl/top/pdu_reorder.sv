@@ -43,7 +43,7 @@ module pdu_reorder (
 
     localparam int SLOTS = 5;
     localparam int WORDS = 92;
-    localparam int SOUTH_DEPTH = 4;
+    localparam int SOUTH_DEPTH = 5;
 
     function automatic logic [8:0] slot_base(input logic [2:0] slot);
         case (slot)
@@ -196,25 +196,42 @@ module pdu_reorder (
     // release
     // The release works on its own copy of the slot's dirty bits, taken while it waits, so that
     // its scan loop holds no slot multiplexer. The copy and the scan result each lag the dirty
-    // bits by one edge, so the slot's completion is taken two edges late.
+    // bits by one edge, so the slot's completion is taken two edges late. The same copy, scan
+    // and completion are kept for the slot after it, which takes over at the edge a release
+    // ends.
     logic [WORDS-1:0] release_bits;
     logic        release_started;
     logic        release_seen;
     logic        release_found;
     logic [6:0]  release_word;
     logic        release_read_valid;
+    logic        release_read_word_valid;
+    logic        release_read_end;
     logic [6:0]  release_read_word;
+    logic [3:0]  release_read_tag;
     logic        release_data_valid;
+    logic        release_data_word_valid;
+    logic        release_data_end;
     logic [6:0]  release_data_word;
+    logic [3:0]  release_data_tag;
     logic [3:0]  release_tag;
-    logic [2:0]  south_count;
+    logic [3:0]  south_count;
     logic        release_eligible;
+    logic [3:0]  south_claimed;
     logic        release_credit;
+    logic        release_credit_both;
+    logic        release_last;
     logic        release_asks;
     logic        release_wants;
-    logic        release_first;
-    logic [1:0]  release_held;
     logic        release_finish;
+    logic [2:0]  next_slot;
+    logic        next_complete;
+    logic [WORDS-1:0] next_vector;
+    logic [WORDS-1:0] next_bits;
+    logic        next_found;
+    logic [6:0]  next_word;
+    logic        next_seen;
+    logic        next_ready;
 
     logic       release_live;
     logic       release_complete;
@@ -230,31 +247,45 @@ module pdu_reorder (
         endcase
         release_live = 1'b0;
         release_complete = 1'b0;
+        next_complete = 1'b0;
         for (int slot = 0; slot < SLOTS; slot++) begin
             if (release_slot == 3'(slot)) begin
                 release_live = slot_live[slot];
                 release_complete = (slot_lasts[slot] == 4'hF) & slot_sent[slot] & ~|slot_open[slot];
             end
+            if (next_slot == 3'(slot)) begin
+                next_complete = slot_live[slot] & (slot_lasts[slot] == 4'hF) & slot_sent[slot] & ~|slot_open[slot];
+            end
         end
     end
 
+    assign next_slot = slot_after(release_slot);
+
     // A slot that is live and complete stays so until its release ends, so its completion is
-    // taken from registers two edges late, cleared when a release ends; the check for records
-    // in flight stays current.
+    // taken from registers two edges late, which take the next slot's view when a release ends;
+    // the check for records in flight stays current.
     assign release_eligible = release_ready
                             & ~(issue_valid & (issue_slot == release_slot))
                             & ~(write_valid & (write_slot == release_slot));
-    assign release_credit = ({1'b0, south_count} + {3'd0, release_read_valid} + {3'd0, release_data_valid})
-                          < 4'(SOUTH_DEPTH);
+    // south entries held or on their way, a pipeline entry carrying a word, a round end or both
+    assign south_claimed = south_count
+                         + (release_read_valid ? 4'(release_read_word_valid) + 4'(release_read_end) : 4'd0)
+                         + (release_data_valid ? 4'(release_data_word_valid) + 4'(release_data_end) : 4'd0);
+    assign release_credit = {1'b0, south_claimed} + 5'd1 <= 5'(SOUTH_DEPTH);
+    assign release_credit_both = {1'b0, south_claimed} + 5'd2 <= 5'(SOUTH_DEPTH);
     assign release_asks = release_eligible & release_found & release_credit;
-    assign release_finish = release_eligible & ~release_found & ~release_read_valid & ~release_data_valid
-                          & (south_count < 3'(SOUTH_DEPTH));
+
+    // A release ends at the edge of its last read when the south buffer has room for the word and
+    // the round end, so that the next slot's first read can follow at once.
+    assign release_finish = release_eligible
+                          & ((~release_found & release_credit) | (release_wants & release_last & release_credit_both));
 
     // arbiter
     // One record issues at an edge. A record to a dirty word and a release read share the read
-    // port. The record takes it, since a return held back stalls e_cor for good, while the release
-    // has spare cycles; after three edges in a row at which records held it off, the release takes
-    // one, so it is never held off for long.
+    // port, and the record always takes it, since an issue cycle lost is never made up while the
+    // release reads in the edges left free. Records come only for rounds that hold a slot, and no
+    // round takes a slot while the releasing round holds its own, so the release waits at most
+    // for the records of the other four rounds.
     logic [4:0] candidate;
     logic [4:0] grant;
     logic [2:0] rotate;
@@ -266,9 +297,9 @@ module pdu_reorder (
 
     always_comb begin
         for (int q = 0; q < 4; q++) begin
-            candidate[q] = local_valid[q] & local_record[q] & ~(local_dirty[q] & release_first & release_asks);
+            candidate[q] = local_valid[q] & local_record[q];
         end
-        candidate[4] = return_valid & return_record & ~(return_dirty & release_first & release_asks);
+        candidate[4] = return_valid & return_record;
     end
 
     // round robin: the first candidate at or after rotate, else the first from 0
@@ -311,19 +342,6 @@ module pdu_reorder (
     end
 
     assign release_wants = release_asks & ~(granted & grant_dirty);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            release_held <= 2'd0;
-            release_first <= 1'b0;
-        end else if (release_asks && granted && grant_dirty) begin
-            release_held <= release_held + 2'd1;
-            release_first <= release_held == 2'd2;
-        end else if (release_wants) begin
-            release_held <= 2'd0;
-            release_first <= 1'b0;
-        end
-    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -388,7 +406,7 @@ module pdu_reorder (
             write_mask <= issue_mask;
             write_slot <= issue_slot;
         end
-        if ((issue_valid && !issue_plain) || release_read_valid) begin
+        if ((issue_valid && !issue_plain) || (release_read_valid && release_read_word_valid)) begin
             read_data <= sram_read_data[11:0];
         end
         last_write_address <= write_address;
@@ -454,8 +472,41 @@ module pdu_reorder (
         {rest_found, rest_word} = lowest_set(rest_bits);
     end
 
+    assign release_last = ~rest_found;
     assign scan_found = release_wants ? rest_found : stay_found;
     assign scan_word = release_wants ? rest_word : stay_word;
+
+    logic [127:0] next_scan_bits;
+    logic         next_scan_found;
+    logic [6:0]   next_scan_word;
+
+    always_comb begin
+        case (next_slot)
+            3'd0:    next_vector = dirty[0 +: WORDS];
+            3'd1:    next_vector = dirty[WORDS +: WORDS];
+            3'd2:    next_vector = dirty[2*WORDS +: WORDS];
+            3'd3:    next_vector = dirty[3*WORDS +: WORDS];
+            default: next_vector = dirty[4*WORDS +: WORDS];
+        endcase
+        next_scan_bits = {36'd0, next_bits};
+        {next_scan_found, next_scan_word} = lowest_set(next_scan_bits);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_bits <= '0;
+            next_found <= 1'b0;
+            next_word <= 7'd0;
+            next_seen <= 1'b0;
+            next_ready <= 1'b0;
+        end else begin
+            next_bits <= next_vector;
+            next_found <= next_scan_found;
+            next_word <= next_scan_word;
+            next_seen <= next_complete & ~release_finish;
+            next_ready <= next_seen & ~release_finish;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -468,56 +519,71 @@ module pdu_reorder (
             release_read_valid <= 1'b0;
             release_data_valid <= 1'b0;
         end else begin
-            release_found <= scan_found;
-            release_word <= scan_word;
-            if (release_wants) begin
-                release_bits <= release_rest;
-            end else if (!release_started) begin
-                release_bits <= release_vector;
+            if (release_finish) begin
+                release_found <= next_found;
+                release_word <= next_word;
+                release_bits <= next_bits;
+                release_seen <= next_seen;
+                release_ready <= next_ready;
+            end else begin
+                release_found <= scan_found;
+                release_word <= scan_word;
+                if (release_wants) begin
+                    release_bits <= release_rest;
+                end else if (!release_started) begin
+                    release_bits <= release_vector;
+                end
+                release_seen <= release_live & release_complete;
+                release_ready <= release_seen;
             end
             release_started <= (release_started | release_wants) & ~release_finish;
-            release_seen <= release_live & release_complete & ~release_finish;
-            release_ready <= release_seen & ~release_finish;
-            release_read_valid <= release_wants;
+            release_read_valid <= release_wants | release_finish;
             release_data_valid <= release_read_valid;
         end
     end
 
+    // the round-end record follows the slot's last read down the read pipeline
     always_ff @(posedge clk) begin
-        if (release_wants) begin
+        if (release_wants || release_finish) begin
+            release_read_word_valid <= release_wants;
+            release_read_end <= release_finish;
             release_read_word <= release_word;
+            release_read_tag <= release_tag;
         end
         if (release_read_valid) begin
+            release_data_word_valid <= release_read_word_valid;
+            release_data_end <= release_read_end;
             release_data_word <= release_read_word;
+            release_data_tag <= release_read_tag;
         end
     end
 
     // south records
     logic        data_basis;
     logic [5:0]  data_rest;
-    logic        south_push;
-    logic [31:0] south_record;
+    logic        south_push_word;
+    logic        south_push_end;
+    logic [31:0] south_word;
+    logic [31:0] south_end;
     logic        round_end_taken;
 
     assign data_basis = release_data_word >= 7'd46;
     assign data_rest = 6'(release_data_word - (data_basis ? 7'd46 : 7'd0));
 
-    always_comb begin
-        south_push = 1'b0;
-        south_record = {release_tag, 2'b11, 26'd0};
-        if (release_data_valid) begin
-            south_push = read_data != 12'd0;
-            south_record = {release_tag, 2'b01, data_basis, data_rest[5:1], data_rest[0], 7'd0, read_data};
-        end else if (release_finish) begin
-            south_push = 1'b1;
-        end
-    end
+    assign south_push_word = release_data_valid & release_data_word_valid & (read_data != 12'd0);
+    assign south_push_end = release_data_valid & release_data_end;
+    assign south_word = {release_data_tag, 2'b01, data_basis, data_rest[5:1], data_rest[0], 7'd0, read_data};
+    assign south_end = {release_data_tag, 2'b11, 26'd0};
 
-    pdu_reorder_south u_south (
+    pdu_reorder_south #(
+        .DEPTH (SOUTH_DEPTH)
+    ) u_south (
         .clk             (clk),
         .rst_n           (rst_n),
-        .push            (south_push),
-        .push_data       (south_record),
+        .push_word       (south_push_word),
+        .word            (south_word),
+        .push_end        (south_push_end),
+        .round_end       (south_end),
         .count           (south_count),
         .s_cor_valid     (s_cor_valid),
         .s_cor_ready     (s_cor_ready),

@@ -1,10 +1,14 @@
-module pdu_reorder_south (
+module pdu_reorder_south #(
+    parameter int DEPTH = 6
+) (
     input  logic        clk,
     input  logic        rst_n,
 
-    input  logic        push,
-    input  logic [31:0] push_data,
-    output logic [2:0]  count,
+    input  logic        push_word,
+    input  logic [31:0] word,
+    input  logic        push_end,
+    input  logic [31:0] round_end,
+    output logic [3:0]  count,
 
     output logic        s_cor_valid,
     input  logic        s_cor_ready,
@@ -13,37 +17,38 @@ module pdu_reorder_south (
     output logic        round_end_taken
 );
 
-    localparam int DEPTH = 4;
+    function automatic logic [2:0] wrap(input logic [3:0] position);
+        wrap = (position >= 4'(DEPTH)) ? 3'(position - 4'(DEPTH)) : 3'(position);
+    endfunction
 
     // buffer
     logic [DEPTH-1:0][31:0] entry;
-    logic [1:0]             write_pointer;
-    logic [1:0]             read_pointer;
+    logic [2:0]             write_pointer;
+    logic [2:0]             read_pointer;
+    logic [2:0]             end_pointer;
     logic                   load;
     logic                   pop;
 
     // both counts are ready before s_cor_ready arrives, which then only picks one
-    logic [2:0] count_after_push;
-    logic [2:0] count_after_pop;
+    logic [3:0] count_after_push;
+    logic [3:0] count_after_pop;
 
-    assign count_after_push = count + {2'd0, push};
-    assign count_after_pop = count_after_push - 3'd1;
+    assign count_after_push = count + {3'd0, push_word} + {3'd0, push_end};
+    assign count_after_pop = count_after_push - 4'd1;
 
     // s_cor_ready only picks between holding the output register and loading the buffer head
     assign load = ~s_cor_valid | s_cor_ready;
-    assign pop = load & (count != 3'd0);
+    assign pop = load & (count != 4'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
-            count <= 3'd0;
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
+            count <= 4'd0;
         end else begin
-            if (push) begin
-                write_pointer <= write_pointer + 2'd1;
-            end
+            write_pointer <= wrap({1'b0, write_pointer} + {3'd0, push_word} + {3'd0, push_end});
             if (pop) begin
-                read_pointer <= read_pointer + 2'd1;
+                read_pointer <= wrap({1'b0, read_pointer} + 4'd1);
                 count <= count_after_pop;
             end else begin
                 count <= count_after_push;
@@ -51,9 +56,17 @@ module pdu_reorder_south (
         end
     end
 
+    // a word and the round end after it can arrive at one edge
+    assign end_pointer = push_word ? wrap({1'b0, write_pointer} + 4'd1) : write_pointer;
+
     always_ff @(posedge clk) begin
-        if (push) begin
-            entry[write_pointer] <= push_data;
+        for (int i = 0; i < DEPTH; i++) begin
+            if (push_word && write_pointer == 3'(i)) begin
+                entry[i] <= word;
+            end
+            if (push_end && end_pointer == 3'(i)) begin
+                entry[i] <= round_end;
+            end
         end
     end
 
@@ -62,7 +75,7 @@ module pdu_reorder_south (
         if (!rst_n) begin
             s_cor_valid <= 1'b0;
         end else if (load) begin
-            s_cor_valid <= count != 3'd0;
+            s_cor_valid <= count != 4'd0;
         end
     end
 
