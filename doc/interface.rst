@@ -580,7 +580,7 @@ It holds the events of all crossing bin-rounds of the round, bin by bin from bin
 Each bin starts a new beat, and all beats but the last of a bin hold four events.
 With no crossing bin-round the escalated job is one beat with count 0, bin 0 and the last bit set.
 
-Each job carries the current generation, a 4-bit value incremented as each core reset ends.
+Each job carries the current generation, a 4-bit value incremented at the fifth ``core_clk`` edge after ``core_rst_n`` rises, so a core reset asserted again before that edge steps it once with the next.
 Its value at power-up is arbitrary.
 
 Returns

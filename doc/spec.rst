@@ -728,7 +728,7 @@ The window, tracker-map and tag-table clock gates stay open while the core reset
 A core reset alone clears the core domain.
 The rounds in flight, the partitions' windows, the merge, the bin pointers, the outstanding jobs, the reorder slots and dirty bits, the error flags and the counters are all lost.
 The SRAM contents are not cleared, and none is read before it is written again.
-When the reset ends the generation is incremented, the distributor drops beats up to the next frame end, the next whole frame is the reference frame and the tags start again from 0.
+When the reset ends, the generation is incremented as the Massicot-PDU interface, Jobs, gives, the distributor drops beats up to the next frame end, the next whole frame is the reference frame and the tags start again from 0.
 The core's copy of CONTROL starts at its default (space and time rules on, hook rule and escalate-all off) and then takes the value that the ring holds, sent again over the crossing.
 The generation register has no reset, so its value at power-up is arbitrary and a four-state simulation shows it as unknown.
 The ring domain goes on working during a core reset and answers accesses to core registers as given in the Massicot-PDU interface, Register ring.
