@@ -196,9 +196,9 @@ module pdu_reorder (
     // release
     // The release works on its own copy of the slot's dirty bits, taken while it waits, so that
     // its scan loop holds no slot multiplexer. The copy and the scan result each lag the dirty
-    // bits by one edge, so the slot's completion is taken two edges late. The same copy, scan
-    // and completion are kept for the slot after it, which takes over at the edge a release
-    // ends.
+    // bits by one edge, so the slot's completion is taken two edges late. Once the release has
+    // read, the copy's multiplexer turns to the slot after it, whose scan and completion are
+    // registered, so that slot can take over at the edge the release ends.
     logic [WORDS-1:0] release_bits;
     logic        release_started;
     logic        release_seen;
@@ -226,11 +226,8 @@ module pdu_reorder (
     logic        release_finish;
     logic [2:0]  next_slot;
     logic        next_complete;
-    logic [WORDS-1:0] next_vector;
-    logic [WORDS-1:0] next_bits;
     logic        next_found;
     logic [6:0]  next_word;
-    logic        next_seen;
     logic        next_ready;
 
     logic       release_live;
@@ -445,7 +442,8 @@ module pdu_reorder (
     // scan for the next dirty word of the releasing slot's copy, leaving out the word read at
     // this edge; both scans run beside the release decision, so that release_wants only picks one
     // of them
-    logic [WORDS-1:0] release_vector;
+    logic [2:0]       copy_slot;
+    logic [WORDS-1:0] copy_vector;
     logic [WORDS-1:0] release_rest;
     logic             stay_found;
     logic [6:0]       stay_word;
@@ -456,13 +454,17 @@ module pdu_reorder (
     logic [127:0]     stay_bits;
     logic [127:0]     rest_bits;
 
+    // one multiplexer over the slots, on the releasing slot until its first read and then on
+    // the next, because a second one doubled the wires out of the dirty bits
+    assign copy_slot = release_started ? next_slot : release_slot;
+
     always_comb begin
-        case (release_slot)
-            3'd0:    release_vector = dirty[0 +: WORDS];
-            3'd1:    release_vector = dirty[WORDS +: WORDS];
-            3'd2:    release_vector = dirty[2*WORDS +: WORDS];
-            3'd3:    release_vector = dirty[3*WORDS +: WORDS];
-            default: release_vector = dirty[4*WORDS +: WORDS];
+        case (copy_slot)
+            3'd0:    copy_vector = dirty[0 +: WORDS];
+            3'd1:    copy_vector = dirty[WORDS +: WORDS];
+            3'd2:    copy_vector = dirty[2*WORDS +: WORDS];
+            3'd3:    copy_vector = dirty[3*WORDS +: WORDS];
+            default: copy_vector = dirty[4*WORDS +: WORDS];
         endcase
         release_rest = release_bits;
         release_rest[release_word] = 1'b0;
@@ -476,35 +478,26 @@ module pdu_reorder (
     assign scan_found = release_wants ? rest_found : stay_found;
     assign scan_word = release_wants ? rest_word : stay_word;
 
+    // The next slot's scan is taken from the multiplexer at once, so its result and the
+    // completion view lag the dirty bits by one edge each, as the release's copy and scan do.
     logic [127:0] next_scan_bits;
     logic         next_scan_found;
     logic [6:0]   next_scan_word;
 
     always_comb begin
-        case (next_slot)
-            3'd0:    next_vector = dirty[0 +: WORDS];
-            3'd1:    next_vector = dirty[WORDS +: WORDS];
-            3'd2:    next_vector = dirty[2*WORDS +: WORDS];
-            3'd3:    next_vector = dirty[3*WORDS +: WORDS];
-            default: next_vector = dirty[4*WORDS +: WORDS];
-        endcase
-        next_scan_bits = {36'd0, next_bits};
+        next_scan_bits = {36'd0, copy_vector};
         {next_scan_found, next_scan_word} = lowest_set(next_scan_bits);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_bits <= '0;
             next_found <= 1'b0;
             next_word <= 7'd0;
-            next_seen <= 1'b0;
             next_ready <= 1'b0;
         end else begin
-            next_bits <= next_vector;
             next_found <= next_scan_found;
             next_word <= next_scan_word;
-            next_seen <= next_complete & ~release_finish;
-            next_ready <= next_seen & ~release_finish;
+            next_ready <= next_complete & release_started & ~release_finish;
         end
     end
 
@@ -522,8 +515,8 @@ module pdu_reorder (
             if (release_finish) begin
                 release_found <= next_found;
                 release_word <= next_word;
-                release_bits <= next_bits;
-                release_seen <= next_seen;
+                release_bits <= copy_vector;
+                release_seen <= next_ready;
                 release_ready <= next_ready;
             end else begin
                 release_found <= scan_found;
@@ -531,7 +524,7 @@ module pdu_reorder (
                 if (release_wants) begin
                     release_bits <= release_rest;
                 end else if (!release_started) begin
-                    release_bits <= release_vector;
+                    release_bits <= copy_vector;
                 end
                 release_seen <= release_live & release_complete;
                 release_ready <= release_seen;
