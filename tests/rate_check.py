@@ -6,6 +6,7 @@ import shutil
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -17,9 +18,11 @@ HOOK = ROOT / "tools" / "rate.mk"
 BENCH = ROOT / "tests" / "rate_tb.sv"
 SRAM_MODEL = ROOT / "tb" / "models" / "sky130_sram_2kbyte_1rw1r_32x512_8.v"
 CONTROL = 0x0007
-LOADS = ("spread", "confined")
-CONFINED_WORDS = 8
+SPREADS = ("spread", "confined")
+CONFINED_WORDS = (0, 11, 22, 33, 44, 55, 66, 77)
 EVENTS_PER_QUADRANT = {0: 100, 2: 100}
+RECORDS = 109
+DRAW_TRIES = 50
 
 LINE_FORMS = {
     "NORTH": re.compile(r"NORTH (\d+) (\d+)$"),
@@ -55,7 +58,31 @@ def event_sites(rng):
     for quadrant, count in EVENTS_PER_QUADRANT.items():
         owned = [s for s in pdu.PRESENT_SITES if pdu.owner(*s) == quadrant]
         sites += rng.sample(owned, count)
-    return sites
+    return frozenset(sites)
+
+
+def guarded(region, rounds):
+    return any(site in events and site not in exempt for events, exempt in rounds for site in region)
+
+
+# The rounds after a draw are not known when it is made, so a pair counts as open unless
+# the draw or the two rounds before it guard it. Hook pairs are refused as well, because
+# the design cancels them with CONTROL bit 2 set and the model has no hook rule.
+def pair_open(earlier, sites):
+    before = earlier[-1] if earlier else frozenset()
+    older = earlier[-2] if len(earlier) > 1 else frozenset()
+    for a in sites:
+        for b in pdu.diagonal_neighbours(*a):
+            region = set(pdu.neighbourhood(a)) | set(pdu.neighbourhood(b))
+            if b in sites and not guarded(region, [(before, ()), (sites, (a, b))]):
+                return True
+        if a in before and not guarded(pdu.neighbourhood(a), [(older, ()), (before, (a,)), (sites, (a,))]):
+            return True
+        hook = (a[0] - 1, a[1] - 1)
+        region = set(pdu.neighbourhood(hook)) | set(pdu.neighbourhood(a))
+        if hook in before and not guarded(region, [(older, ()), (before, (hook,)), (sites, (a,))]):
+            return True
+    return False
 
 
 def word_record(tag, word, rng):
@@ -65,21 +92,32 @@ def word_record(tag, word, rng):
     return pdu.correction_record(tag, pdu.KIND_RETURNED, basis, row, half, mask)
 
 
-def make_load(load, arguments, width):
-    rng = random.Random("%d %s" % (arguments.seed, load))
-    sites = event_sites(rng)
-    pattern = pdu.frame_from_sites(sites)
-    # the syndrome toggles every round, so every site fires in every round and no pair is isolated
-    frames = [pattern if n % 2 == 0 else 0 for n in range(arguments.rounds)]
+def make_load(spread, seed, arguments, width):
+    rng = random.Random("%d %s" % (seed, spread))
+
+    # a fresh draw every round
+    draws = []
+    redrawn = 0
+    for round_index in range(arguments.rounds):
+        for _ in range(DRAW_TRIES):
+            sites = event_sites(rng)
+            if not pair_open(draws[-2:], sites):
+                break
+            redrawn += 1
+        else:
+            raise CannotRun("no draw for round %d in %d tries leaves every pair guarded" % (round_index, DRAW_TRIES))
+        draws.append(sites)
+    frames = []
+    syndrome = 0
+    for sites in draws:
+        syndrome ^= pdu.frame_from_sites(sites)
+        frames.append(syndrome)
 
     model = pdu.PduModel(width=width, control=CONTROL)
     answers = {}
-    words = {}
 
     def decoder(job):
         round_index = job.round_index
-        if round_index not in words:
-            words[round_index] = rng.sample(range(pdu.SLOT_WORDS), CONFINED_WORDS) if load == "confined" else None
         if not job.escalated:
             count = 1
         else:
@@ -89,9 +127,11 @@ def make_load(load, arguments, width):
             if count < 1:
                 raise CannotRun("round %d has %d local records and %d contained jobs, over the budget of %d"
                                 % (round_index, local, contained, arguments.records))
-        chosen = words[round_index]
-        records = [word_record(job.tag, rng.choice(chosen) if chosen else rng.randrange(pdu.SLOT_WORDS), rng)
-                   for _ in range(count)]
+        if spread == "confined":
+            words = [rng.choice(CONFINED_WORDS) for _ in range(count)]
+        else:
+            words = [rng.randrange(pdu.SLOT_WORDS) for _ in range(count)]
+        records = [word_record(job.tag, word, rng) for word in words]
         answers[id(job)] = records
         return records
 
@@ -101,21 +141,22 @@ def make_load(load, arguments, width):
         model.north_frame(frame)
         model.answer_jobs(decoder)
 
-    expected_sites = {q: sorted((s for s in sites if pdu.owner(*s) == q), key=pdu.raster_key) for q in range(4)}
+    # every drawn event must leave the model as residual
     for q in range(4):
-        for decided in model.quad_rounds[q]:
+        for round_index, decided in enumerate(model.quad_rounds[q]):
             residual = [(r >> 15 & 31, r >> 20 & 31) for r in decided.events]
-            if residual != expected_sites[q]:
-                raise CannotRun("the model gives quadrant %d %d residual events in round tag %d, not %d"
-                                % (q, len(residual), decided.tag, len(expected_sites[q])))
+            drawn = sorted((s for s in draws[round_index] if pdu.owner(*s) == q), key=pdu.raster_key)
+            if residual != drawn:
+                raise CannotRun("the model gives quadrant %d %d residual events in round %d, not the %d drawn"
+                                % (q, len(residual), round_index, len(drawn)))
 
     per_round = {}
     for job in model.jobs:
         per_round[job.round_index] = per_round.get(job.round_index, 0) + len(answers[id(job)])
     for round_index, count in per_round.items():
         local = sum(len(model.quad_rounds[q][round_index].corrections) for q in range(4))
-        if count + local > arguments.records:
-            raise CannotRun("round %d gets %d records" % (round_index, count + local))
+        if count + local != arguments.records:
+            raise CannotRun("round %d gets %d records, not %d" % (round_index, count + local, arguments.records))
 
     lines = ["frame " + " ".join("%016x" % b for b in pdu.frame_beats(0))]
     lines += ["frame " + " ".join("%016x" % b for b in pdu.frame_beats(f)) for f in frames]
@@ -127,27 +168,27 @@ def make_load(load, arguments, width):
         returns += pdu.return_beats(job, records)
     releases = sum(1 for r in model.south if (r >> 26) & 3 == pdu.KIND_ROUND_END)
     lines.append("releases %d" % releases)
-    local = sum(len(d.corrections) for q in range(4) for d in model.quad_rounds[q])
     return {
         "plan": "\n".join(lines) + "\n",
         "south": list(model.south),
         "returns": returns,
         "jobs": [(j.tag, int(j.escalated), 0 if j.escalated else j.bin) for j in model.jobs],
         "releases": releases,
-        "local": local,
+        "contained": sum(1 for j in model.jobs if not j.escalated),
+        "redrawn": redrawn,
     }
 
 
-def simulate(load, arguments, folder):
+def simulate(arguments, folder):
     plan = folder / "plan.txt"
-    command = ["make", "-s", "-f", str(HOOK), "rate-run", "RATE_BUILD=" + str(arguments.build),
+    command = ["make", "-s", "-f", str(HOOK), "rate-run", "RATE_BUILD=" + str(folder),
                "RATE_RTL=" + str(arguments.rtl), "RATE_THREADS=%d" % arguments.threads,
                "RATE_PLUSARGS=+plan=" + str(plan)]
     try:
         result = subprocess.run(command, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 timeout=arguments.timeout, text=True)
     except subprocess.TimeoutExpired:
-        raise CannotRun("simulation of the %s load ran past %d s" % (load, arguments.timeout))
+        raise CannotRun("the simulation ran past %d s" % arguments.timeout)
     log = folder / "sim.log"
     log.write_text(result.stdout)
     return result.returncode, result.stdout.splitlines(), log
@@ -173,7 +214,7 @@ def describe_round(records):
     return ", ".join(pdu.describe_record(r) for r in records)
 
 
-def judge(load, expected, seen, arguments):
+def judge(expected, seen, arguments):
     problems = []
     if len(seen["DONE"]) != 1 or len(seen["READY"]) != 1 or len(seen["START"]) != 1:
         return ["the bench gave no summary"], None
@@ -224,34 +265,26 @@ def judge(load, expected, seen, arguments):
     if done[5]:
         problems.append("%d return beats still queued at the end" % done[5])
 
-    low = [int(v) for v in seen["READY"][0]]
     north = [int(g[0]) for g in seen["NORTH"]]
-    figure = None
-    span = arguments.last - arguments.first
-    if len(ends) <= arguments.last:
-        problems.append("only %d rounds released, round %d needed for the figure" % (len(ends), arguments.last))
-    else:
-        figure = (ends[arguments.last] - ends[arguments.first]) / span
-        print("%s: %d rounds released, %d records on south, %d returns, %d local records in the model" % (
-            load, len(ends), len(south), len(returns), expected["local"]))
-        if len(north) > arguments.last:
-            print("%s: beat 0 of rounds %d to %d accepted %.1f cycles apart" % (
-                load, arguments.first, arguments.last, (north[arguments.last] - north[arguments.first]) / span))
-        print("%s: round ends of rounds %d to %d %.1f cycles apart, shortest %d, longest %d" % (
-            load, arguments.first, arguments.last, figure,
-            min(b - a for a, b in zip(ends[arguments.first:arguments.last], ends[arguments.first + 1:arguments.last + 1])),
-            max(b - a for a, b in zip(ends[arguments.first:arguments.last], ends[arguments.first + 1:arguments.last + 1]))))
-        print("%s: e_cor_ready low for at most %d cycles (ending at edge %d), %d cycles in all" % (
-            load, low[0], low[1], low[2]))
-        window = (ends[arguments.first], ends[arguments.last])
-        taken = sum(1 for g in seen["RETURN"] if window[0] < int(g[0]) <= window[1])
-        held = sum(1 for g in seen["HELD"] if window[0] < int(g[0]) <= window[1])
-        print("%s: return port over the same rounds, %d cycles: %d beats taken, %d held by e_cor_ready, %d idle" % (
-            load, window[1] - window[0], taken, held, window[1] - window[0] - taken - held))
-        print("FIGURE rate_%s %.1f" % (load, figure))
-        if figure > arguments.limit:
-            problems.append("%.1f cycles a round, over %d" % (figure, arguments.limit))
-    return problems, figure
+    first, last = arguments.first, arguments.last
+    span = last - first
+    if len(north) <= last:
+        problems.append("only %d rounds accepted at the north port, round %d needed" % (len(north), last))
+        return problems, None
+    if len(ends) <= last:
+        problems.append("only %d rounds released, round %d needed" % (len(ends), last))
+        return problems, None
+
+    figures = {
+        "north": (north[last] - north[first]) / span,
+        "south": (ends[last] - ends[first]) / span,
+        "ready_low": int(seen["READY"][0][2]),
+    }
+    window = (north[first], north[last])
+    taken = sum(1 for g in seen["RETURN"] if window[0] < int(g[0]) <= window[1])
+    held = sum(1 for g in seen["HELD"] if window[0] < int(g[0]) <= window[1])
+    figures["return_idle"] = window[1] - window[0] - taken - held
+    return problems, figures
 
 
 def split_rounds(records):
@@ -267,67 +300,115 @@ def split_rounds(records):
     return rounds
 
 
+def seed_list(text):
+    seeds = []
+    for part in text.split(","):
+        low, _, high = part.partition("-")
+        try:
+            seeds += list(range(int(low), int(high or low) + 1))
+        except ValueError:
+            raise argparse.ArgumentTypeError("seeds are numbers or ranges, such as 1-8 or 3,5")
+    if not seeds:
+        raise argparse.ArgumentTypeError("no seed given")
+    return seeds
+
+
+def run_one(spread, seed, arguments, width):
+    name = "%s seed %d" % (spread, seed)
+    folder = arguments.build / ("%s-%d" % (spread, seed))
+    try:
+        expected = make_load(spread, seed, arguments, width)
+        folder.mkdir(parents=True, exist_ok=True)
+        (folder / "plan.txt").write_text(expected["plan"])
+        status, lines, log = simulate(arguments, folder)
+    except CannotRun as error:
+        return ["%s: cannot run: %s" % (name, error)], False, None
+
+    seen, errors = parse(lines)
+    problems, figures = judge(expected, seen, arguments)
+    problems += errors
+    if status != 0 and not problems:
+        problems.append("the simulator exited with %d" % status)
+    report = ["%s: %s" % (name, line) for line in problems]
+    if not seen["DONE"]:
+        report += ["  " + line for line in lines[-15:]]
+    over = figures is not None and figures["north"] > arguments.limit
+    if problems:
+        verdict = "failed (%s)" % log
+    elif over:
+        verdict = "failed, over %d cycles" % arguments.limit
+    else:
+        verdict = "passed"
+    if figures:
+        report.append("%s: %.2f cycles a round at the north port, %.2f at the round ends on south, "
+                      "%d draws redrawn, %d contained jobs, e_cor_ready low %d cycles, return port idle %d cycles, %s"
+                      % (name, figures["north"], figures["south"], expected["redrawn"], expected["contained"],
+                         figures["ready_low"], figures["return_idle"], verdict))
+    else:
+        report.append("%s: %s" % (name, verdict))
+    return report, not problems and not over, figures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Sustained round time of pdu_top with returned corrections")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder with common/, quad/ and top/")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "rate")
-    parser.add_argument("--load", choices=LOADS + ("both",), default="both")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spread", choices=SPREADS + ("both",), default="both")
+    parser.add_argument("--seeds", type=seed_list, default=seed_list("1-8"), help="such as 1-8 or 3,5")
     parser.add_argument("--rounds", type=int, default=56, help="real rounds sent")
-    parser.add_argument("--records", type=int, default=100, help="local and returned records a round")
+    parser.add_argument("--records", type=int, default=RECORDS, help="local and returned records a round")
     parser.add_argument("--first", type=int, default=15)
     parser.add_argument("--last", type=int, default=45)
     parser.add_argument("--limit", type=int, default=110, help="cycles a round allowed")
     parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=600, help="seconds a simulation may take")
+    parser.add_argument("--parallel", type=int, choices=range(1, 5), default=4, help="simulations at once")
+    parser.add_argument("--timeout", type=int, default=120, help="seconds a simulation may take")
     arguments = parser.parse_args()
     arguments.build = arguments.build.resolve()
     arguments.rtl = arguments.rtl.resolve()
 
     start = time.monotonic()
-    loads = LOADS if arguments.load == "both" else (arguments.load,)
+    spreads = SPREADS if arguments.spread == "both" else (arguments.spread,)
+    runs = [(spread, seed) for spread in spreads for seed in arguments.seeds]
+    try:
+        if shutil.which("make") is None:
+            raise CannotRun("make not found")
+        for path in (HOOK, BENCH, SRAM_MODEL):
+            if not path.exists():
+                raise CannotRun("%s not found" % path)
+        for part in ("common", "quad", "top"):
+            if not list((arguments.rtl / part).glob("*.sv")):
+                raise CannotRun("no sources in %s" % (arguments.rtl / part))
+        width = window_rounds(arguments.rtl)
+        if not 0 <= arguments.first < arguments.last < arguments.rounds - width:
+            raise CannotRun("rounds %d to %d are not all released when %d are sent" % (
+                arguments.first, arguments.last, arguments.rounds))
+    except CannotRun as error:
+        print("cannot run: %s" % error)
+        print("0 passed, %d failed" % len(runs))
+        return 1
+
+    print("%d records a round, rounds %d to %d, limit %d cycles, %s" % (
+        arguments.records, arguments.first, arguments.last, arguments.limit, arguments.rtl))
+    with ThreadPoolExecutor(max_workers=arguments.parallel) as pool:
+        results = list(pool.map(lambda run: run_one(*run, arguments, width), runs))
+
     passed = failed = 0
-    for load in loads:
-        folder = arguments.build / load
-        try:
-            if shutil.which("make") is None:
-                raise CannotRun("make not found")
-            for path in (HOOK, BENCH, SRAM_MODEL):
-                if not path.exists():
-                    raise CannotRun("%s not found" % path)
-            for part in ("common", "quad", "top"):
-                if not list((arguments.rtl / part).glob("*.sv")):
-                    raise CannotRun("no sources in %s" % (arguments.rtl / part))
-            width = window_rounds(arguments.rtl)
-            if not 0 <= arguments.first < arguments.last < arguments.rounds - width:
-                raise CannotRun("rounds %d to %d are not all released when %d are sent" % (
-                    arguments.first, arguments.last, arguments.rounds))
-            expected = make_load(load, arguments, width)
-            folder.mkdir(parents=True, exist_ok=True)
-            (folder / "plan.txt").write_text(expected["plan"])
-            status, lines, log = simulate(load, arguments, folder)
-        except CannotRun as error:
-            print("%s: cannot run: %s" % (load, error))
-            failed += 1
-            continue
-
-        seen, errors = parse(lines)
-        problems, figure = judge(load, expected, seen, arguments)
-        problems += errors
-        if status != 0 and not problems:
-            problems.append("the simulator exited with %d" % status)
-        if problems:
-            for line in problems:
-                print("%s: %s" % (load, line))
-            if not seen["DONE"]:
-                for line in lines[-15:]:
-                    print("  " + line)
-            print("%s: failed (%s)" % (load, log))
-            failed += 1
-        else:
-            print("%s: passed" % load)
+    largest = {}
+    for (spread, seed), (report, good, figures) in zip(runs, results):
+        for line in report:
+            print(line)
+        if good:
             passed += 1
-
+        else:
+            failed += 1
+        if figures:
+            largest[spread] = max(largest.get(spread, 0), figures["north"])
+    for spread in spreads:
+        if spread in largest:
+            print("FIGURE rate_%s %.2f" % (spread, largest[spread]))
+        else:
+            print("rate_%s: no figure" % spread)
     print("time %.0f s" % (time.monotonic() - start))
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0

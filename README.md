@@ -113,7 +113,7 @@ Mutants that survive, each a listed weakness of the tests:
 
 Other weaknesses, found by reading and probing the benches:
 
-- the round-time check (`tests/rate_check.py`) runs one decoder that answers jobs in order as fast as it can, with 100 returned records a round and no local records, no back-pressure on the east job or south ports, no ring traffic and no reset; a load of 110 returned records a round puts 112 beats a round on the return port, which no design can take in 110 cycles, so the specification's 110 records were not run; the figure is the mean over rounds 15 to 45 of one seed;
+- the round-time check (`tests/rate_check.py`) runs one decoder that answers jobs in order as fast as it can, with 109 returned records a round and no local records, no back-pressure on the east job or south ports, no ring traffic and no reset; its 200 events a round are drawn anew each round so that no pair is cancelled, and at that density every bin-round crosses, so no contained job is sent; at 110 records a round the reorder's read port needs every edge and the figure moves with the backlog, so 109 records are judged; the figure is the mean at the north port over rounds 15 to 45, the largest of seeds 1 to 8 for each spread of the records;
 - the early-return check judges that a return waits in the reorder from `e_cor_ready` at the port, covers one contained job in bin 0, and needs the reorder to hold returns back under local records for about three edges; a much faster return path would fail its cases as not set up rather than test the rule;
 - the ring-reset check joins the ring node and the control core in its own bench, not at `pdu_top`, models the crossing by wire delays without metastability, and does not check the order of the values that the core takes;
 - of the interface's bounds added in release 1.2, the default CONTROL within 10 ring cycles of a ring reset is measured by the ring-reset check (6.9 ring cycles at most), and the low `n_syn_ready` after a faulty beat 8 and the ring's answer within 8 ring cycles were read in the RTL; the bounds on `syn_ready`, the round boundary and close, and the counters' delay were neither read through in full nor measured by any test;
