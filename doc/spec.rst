@@ -375,7 +375,7 @@ Reorder
 The reorder SRAM holds five slots of 92 words, in words 0 to 459.
 A slot holds the correction bitmap of one round, word basis * 46 + data row * 2 + half, and bit i of a word is data column 12 * half + i.
 Slots are given out by a modulo-5 counter in round order, and a 16-entry table holds the slot of each live tag.
-The table entry is written when the slot is allocated and cleared when the round-end record is queued.
+The table entry is written when the slot is allocated and cleared when the round's release ends.
 
 Returns are matched and checked as given in the Massicot-PDU interface, Decoder contract.
 The generation is checked first, so a return of another generation is stale even when its tag names an open job.
@@ -419,19 +419,26 @@ A beat that still waits in an input or skid register has not counted.
 A round is released, in round order, once all four partitions have sent its correction last mark, its jobs-sent flag is set and none of its jobs is open.
 The release works on its own copy of the slot's dirty bits, which it takes from the slot at every edge until its first read, so that its scan loop holds no multiplexer over the slots.
 The first dirty word of the copy is found by a scan whose result is registered.
-The copy and the scan result each lag the dirty bits by one edge, so whether the slot is live and complete (all last marks, jobs sent, no job open) is taken from registers two edges late, which are cleared when a release ends: the release starts two edges after the slot is complete, when the copy holds every dirty bit of the round.
+The copy and the scan result each lag the dirty bits by one edge, so whether the slot is live and complete (all last marks, jobs sent, no job open) is taken from registers two edges late: the release starts two edges after the slot is complete, when the copy holds every dirty bit of the round.
+Once the release has made its first read its copy no longer changes, so the copy's multiplexer turns to the slot after it, whose first dirty word and completion are each registered one edge late from that multiplexer.
+When the release ends, a complete next slot takes over at once, with its dirty bits, its first dirty word and a release that can read at the following edge, and its view is cleared until the new release has read.
+When a release ends at its first read or at the edge after it, the next slot starts two edges later, as a slot does that becomes complete while no release runs.
+A second multiplexer over the slots for the next slot's view would double the wires out of the dirty bits, which are placed among the lookups of the five streams.
 A live slot stays complete until its release ends, which the reorder model asserts, so the late view never starts a release early.
 The release also starts only when no record of its slot is in the issue or write stage, judged from registered state, so its first read comes at least one edge after the round's last write; with the two-edge lag this can no longer bind, and it stays as a guard.
 
 The release reads the slot's dirty words in word order, each time the first word left in its copy, and clears that word in the copy at its read.
 A word whose records have cancelled to zero is dropped, and the others leave on the south port as correction records.
-Once no dirty word is left and the last read's data is queued, the round-end record is queued, and at that edge the slot's dirty bits are cleared and the slot and its tag are freed.
+The release ends at the edge of its last read, or at an edge with no dirty word left when the slot has none or the south buffer had no room for both entries at the last read.
+At that edge the slot's dirty bits are cleared and the slot and its tag are freed, and the round-end record follows the last word down the read pipeline with the round's tag, so it is queued two edges later behind that word.
 No record can reach a word of a complete slot, so the dirty bits that stay set during the release are never read by a record.
-A release read is issued only when the south buffer will have room for its data one edge later, counting the queued entries and the read in flight.
+The south buffer holds five entries and takes a word and the round-end record at one edge.
+A release read, or the end of a release, is issued only when the buffer will have room for all that it queues, counting the queued entries and the entries that the reads and round ends in flight will queue.
+While reads stream, three entries are queued or in flight, so the fourth and fifth take the last word and the round end together.
 A record to a dirty word and a release read both need the read port, so they never issue at the same edge, while a record to a clean word may issue beside a release read.
 Any priority between them is correct as long as the arbiter does not idle with work.
-The record takes the port, because a return held back stalls the east port, while the release reads in the edges that plain records and gaps leave free.
-After three edges in a row at which records held a release read off, the release reads at the next edge and records to dirty words wait for that edge, so the release is never held off for long and a stream whose next record goes to a dirty word never waits for a whole release.
+The record always takes the port, because an issue cycle lost is never made up while the return port takes one beat a cycle, and the release reads in the edges that plain records and gaps leave free.
+The release is still never held off for good, because records arrive only for rounds that hold a slot and no round takes a slot while the releasing round holds its own, so at most the records of the other four rounds go ahead of it.
 ``alloc_ready`` comes from registered state, and a slot is never allocated with a dirty bit set.
 
 A core reset clears the pipeline, the input registers, the dirty bits, the tables and the south buffer.
@@ -448,8 +455,9 @@ These rules of Dispatcher and Reorder are binding for the RTL:
 * a return is checked for its generation before its tag is looked up, and job done is the last return of a job,
 * the edges of the record pipeline, with the dirty bit read and set at issue and a bypass of the last two writes in which the newer wins,
 * correction last marks and job-done returns count at issue, a release takes the slot's completion two edges late from a copy of its dirty bits, and it waits until no record of its slot is in the issue or write stage,
-* a record to a dirty word and a release read never share an edge, the record goes first except after three edges at which it held the release off, and a release read needs room in the south buffer,
-* the slot and its tag are freed when the round-end record is queued, and ``alloc_ready`` comes from registered state.
+* a record to a dirty word and a release read never share an edge, the record always goes first, and a release read or end needs room in the south buffer for all that it queues,
+* the next slot's view is taken from the copy's multiplexer only after the release's first read, taken over when the release ends and cleared at that edge,
+* the slot and its tag are freed when its release ends, at the edge of its last read at the earliest, the round-end record follows the last word down the read pipeline, and ``alloc_ready`` comes from registered state.
 
 The Massicot-PDU protocol models check most of these rules at a reduced size (Design rules), and show in Counterexamples and tests how the design fails without several of them.
 A change to the timing of the record pipeline must therefore be made in the reorder model as well.
@@ -510,10 +518,10 @@ The table counts the need of the worst round against 110 cycles for each resourc
      - at most 57 beats
      - 110
    * - reorder write port
-     - one write per arriving record
+     - one write per arriving record, at most 109
      - 110
    * - reorder read port
-     - one read per record that is not the first to its word, plus one per dirty word at release, at most one per record
+     - one read per record that is not the first to its word, plus one per dirty word at release, so one per record, at most 109
      - 110
    * - south port
      - at most 92 records and 1 round-end record
@@ -522,7 +530,10 @@ The table counts the need of the worst round against 110 cycles for each resourc
 A bin has at most 69 present sites (bins 1, 2, 5 and 6), and 69 bytes from any start byte span at most 18 words.
 The job beats of a round are at most the sum over bins of ceil(n / 4), which is at most (200 + 8 * 3) / 4 = 56 for 200 events, plus the one empty escalated beat when nothing crosses.
 A partition emits at most 22 local records a round (11 data rows and two bases), so the four emit at most 88.
-Local and returned records together must stay at or below 110 a round for the sustained rate.
+Local and returned records together must stay at or below 109 a round for the sustained rate.
+Each record needs one edge of the write port and one of the read port, at its issue or at its word's release, so 110 records would need every edge of both.
+The read port idles at an edge at which a record to a clean word issues while no complete round waits for its release, which the arbiter cannot fill, so the bound leaves one edge a round for it.
+The round-time check measures this bound with the records spread over all 92 words of a round and confined to 8 of them.
 A correction last mark or a job-done beat without a record, up to 4 + 9 = 13 a round, either issues beside a record of another stream or counts against the same 110 issue cycles.
 A larger number slows the round without loss, because the reorder then holds ``cor_ready`` or ``e_cor_ready`` low and the windows and the north port wait.
 
@@ -547,13 +558,13 @@ At one round per 110 cycles the slot is wanted again five rounds later, so a rou
      - 57
    * - decoder, from the last job beat to the last job-done return
      - 220
-   * - release of 92 words and the round-end record
-     - 93
+   * - release of 92 words, which ends at the last read
+     - 92
    * - total
-     - 492
+     - 491
 
-The 58 cycles left cover the round close, the prefetch of the dispatcher and the reorder pipeline.
-With four slots the limit would be 440 cycles, short of the 492 above, so the reorder has five.
+The 59 cycles left cover the round close, the prefetch of the dispatcher and the reorder pipeline.
+With four slots the limit would be 440 cycles, short of the 491 above, so the reorder has five.
 The 220 cycles are the decoder latency stated in the Massicot-PDU interface, Decoder contract.
 A slower decoder stalls the north port and loses nothing.
 
