@@ -77,6 +77,23 @@ module pdu_reorder (
         lowest_set = {found[0], index[0]};
     endfunction
 
+    // whether at most one bit is set, merged pairwise as lowest_set is
+    function automatic logic at_most_one(input logic [127:0] bits);
+        logic [127:0] any;
+        logic [127:0] many;
+        for (int i = 0; i < 128; i++) begin
+            any[i] = bits[i];
+            many[i] = 1'b0;
+        end
+        for (int level = 0; level < 7; level++) begin
+            for (int i = 0; i < (64 >> level); i++) begin
+                many[i] = many[2*i] | many[2*i+1] | (any[2*i] & any[2*i+1]);
+                any[i] = any[2*i] | any[2*i+1];
+            end
+        end
+        at_most_one = ~many[0];
+    endfunction
+
     // the lowest set bit of five as one-hot
     function automatic logic [4:0] lowest_one(input logic [4:0] bits);
         for (int i = 0; i < 5; i++) begin
@@ -203,6 +220,7 @@ module pdu_reorder (
     logic        release_started;
     logic        release_seen;
     logic        release_found;
+    logic        release_single;
     logic [6:0]  release_word;
     logic        release_read_valid;
     logic        release_read_word_valid;
@@ -227,6 +245,7 @@ module pdu_reorder (
     logic [2:0]  next_slot;
     logic        next_complete;
     logic        next_found;
+    logic        next_single;
     logic [6:0]  next_word;
     logic        next_ready;
 
@@ -440,18 +459,15 @@ module pdu_reorder (
     end
 
     // scan for the next dirty word of the releasing slot's copy, leaving out the word read at
-    // this edge; both scans run beside the release decision, so that release_wants only picks one
-    // of them
+    // this edge; it runs beside the release decision, so that release_wants only picks it
     logic [2:0]       copy_slot;
     logic [WORDS-1:0] copy_vector;
     logic [WORDS-1:0] release_rest;
-    logic             stay_found;
-    logic [6:0]       stay_word;
     logic             rest_found;
     logic [6:0]       rest_word;
     logic             scan_found;
+    logic             scan_single;
     logic [6:0]       scan_word;
-    logic [127:0]     stay_bits;
     logic [127:0]     rest_bits;
 
     // one multiplexer over the slots, on the releasing slot until its first read and then on
@@ -468,18 +484,35 @@ module pdu_reorder (
         endcase
         release_rest = release_bits;
         release_rest[release_word] = 1'b0;
-        stay_bits = {36'd0, release_bits};
         rest_bits = {36'd0, release_rest};
-        {stay_found, stay_word} = lowest_set(stay_bits);
         {rest_found, rest_word} = lowest_set(rest_bits);
     end
 
-    assign release_last = ~rest_found;
-    assign scan_found = release_wants ? rest_found : stay_found;
-    assign scan_word = release_wants ? rest_word : stay_word;
+    // The word that the release reads is its copy's last when no other bit is set. That is
+    // registered with the scan result, so that the end of a release, which fans out to every
+    // dirty bit, does not wait for the scan of the rest. Until its first read the copy is the
+    // multiplexer's value of one edge before, so its scan is the next slot's registers; after
+    // it the copy changes only at a read.
+    assign release_last = release_single;
 
-    // The next slot's scan is taken from the multiplexer at once, so its result and the
-    // completion view lag the dirty bits by one edge each, as the release's copy and scan do.
+    always_comb begin
+        if (release_wants) begin
+            scan_found = rest_found;
+            scan_single = at_most_one(rest_bits);
+            scan_word = rest_word;
+        end else if (release_started) begin
+            scan_found = release_found;
+            scan_single = release_single;
+            scan_word = release_word;
+        end else begin
+            scan_found = next_found;
+            scan_single = next_single;
+            scan_word = next_word;
+        end
+    end
+
+    // The multiplexer's value is scanned at once, for the next slot's view and for the copy
+    // that the releasing slot takes from it until its first read.
     logic [127:0] next_scan_bits;
     logic         next_scan_found;
     logic [6:0]   next_scan_word;
@@ -492,10 +525,12 @@ module pdu_reorder (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_found <= 1'b0;
+            next_single <= 1'b0;
             next_word <= 7'd0;
             next_ready <= 1'b0;
         end else begin
             next_found <= next_scan_found;
+            next_single <= at_most_one(next_scan_bits);
             next_word <= next_scan_word;
             next_ready <= next_complete & release_started & ~release_finish;
         end
@@ -504,6 +539,7 @@ module pdu_reorder (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_found <= 1'b0;
+            release_single <= 1'b0;
             release_word <= 7'd0;
             release_bits <= '0;
             release_started <= 1'b0;
@@ -514,12 +550,14 @@ module pdu_reorder (
         end else begin
             if (release_finish) begin
                 release_found <= next_found;
+                release_single <= next_single;
                 release_word <= next_word;
                 release_bits <= copy_vector;
                 release_seen <= next_ready;
                 release_ready <= next_ready;
             end else begin
                 release_found <= scan_found;
+                release_single <= scan_single;
                 release_word <= scan_word;
                 if (release_wants) begin
                     release_bits <= release_rest;
