@@ -244,9 +244,7 @@ module pdu_reorder (
     logic        release_finish;
     logic [2:0]  next_slot;
     logic        next_complete;
-    logic        next_found;
-    logic        next_single;
-    logic [6:0]  next_word;
+    logic [WORDS-1:0] next_bits;
     logic        next_ready;
 
     logic       release_live;
@@ -490,9 +488,9 @@ module pdu_reorder (
 
     // The word that the release reads is its copy's last when no other bit is set. That is
     // registered with the scan result, so that the end of a release, which fans out to every
-    // dirty bit, does not wait for the scan of the rest. Until its first read the copy is the
-    // multiplexer's value of one edge before, so its scan is the next slot's registers; after
-    // it the copy changes only at a read.
+    // dirty bit, does not wait for the scan of the rest. Until its first read the copy equals the
+    // registered multiplexer value, so its scan is that register's; after it the copy changes
+    // only at a read.
     assign release_last = release_single;
 
     always_comb begin
@@ -511,27 +509,26 @@ module pdu_reorder (
         end
     end
 
-    // The multiplexer's value is scanned at once, for the next slot's view and for the copy
-    // that the releasing slot takes from it until its first read.
+    // The multiplexer's value is registered beside the release and scanned there, for the next
+    // slot's view and for the copy that the releasing slot takes from it until its first read,
+    // which then equals it.
     logic [127:0] next_scan_bits;
-    logic         next_scan_found;
-    logic [6:0]   next_scan_word;
+    logic         next_found;
+    logic         next_single;
+    logic [6:0]   next_word;
 
     always_comb begin
-        next_scan_bits = {36'd0, copy_vector};
-        {next_scan_found, next_scan_word} = lowest_set(next_scan_bits);
+        next_scan_bits = {36'd0, next_bits};
+        {next_found, next_word} = lowest_set(next_scan_bits);
+        next_single = at_most_one(next_scan_bits);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_found <= 1'b0;
-            next_single <= 1'b0;
-            next_word <= 7'd0;
+            next_bits <= '0;
             next_ready <= 1'b0;
         end else begin
-            next_found <= next_scan_found;
-            next_single <= at_most_one(next_scan_bits);
-            next_word <= next_scan_word;
+            next_bits <= copy_vector;
             next_ready <= next_complete & release_started & ~release_finish;
         end
     end
@@ -552,7 +549,7 @@ module pdu_reorder (
                 release_found <= next_found;
                 release_single <= next_single;
                 release_word <= next_word;
-                release_bits <= copy_vector;
+                release_bits <= next_bits;
                 release_seen <= next_ready;
                 release_ready <= next_ready;
             end else begin
@@ -562,7 +559,7 @@ module pdu_reorder (
                 if (release_wants) begin
                     release_bits <= release_rest;
                 end else if (!release_started) begin
-                    release_bits <= copy_vector;
+                    release_bits <= next_bits;
                 end
                 release_seen <= release_live & release_complete;
                 release_ready <= release_seen;
