@@ -417,19 +417,21 @@ A record to a clean word reads nothing and ignores the bypass.
 A partition's correction last mark and a job-done return count when the arbiter issues their beat, behind the records of the same stream, and job done clears its job's open bit at that edge.
 A beat that still waits in an input or skid register has not counted.
 A round is released, in round order, once all four partitions have sent its correction last mark, its jobs-sent flag is set and none of its jobs is open.
-The release works on its own copy of the slot's dirty bits, which it takes from the slot at every edge until its first read, so that its scan loop holds no multiplexer over the slots.
-The first dirty word of the copy is found by a scan whose result is registered.
-The copy and the scan result each lag the dirty bits by one edge, so whether the slot is live and complete (all last marks, jobs sent, no job open) is taken from registers two edges late: the release starts two edges after the slot is complete, when the copy holds every dirty bit of the round.
-Once the release has made its first read its copy no longer changes, so the copy's multiplexer turns to the slot after it, whose first dirty word and completion are each registered one edge late from that multiplexer.
-When the release ends, a complete next slot takes over at once, with its dirty bits, its first dirty word and a release that can read at the following edge, and its view is cleared until the new release has read.
+The release works on its own copy of the slot's dirty bits, so that its scan loop holds no multiplexer over the slots.
+One multiplexer over the slots selects the releasing slot's dirty bits until the release's first read, and the slot after it from then on, and its value is registered at every edge.
+Until its first read the release takes its copy from that register, and its first dirty word from a scan of the register, together with whether that word is the only one.
+The register and the copy each add an edge, so whether the slot is live and complete (all last marks, jobs sent, no job open) is taken from registers two edges late: the release starts two edges after the slot is complete, when the copy holds every dirty bit of the round.
+After its first read the copy changes only at the release's reads, which take the scan of the copy without the word being read.
+Whether the next slot is complete is registered one edge late, and only once the release has read, when the register holds the next slot's dirty bits.
+When the release ends, a complete next slot takes over at once, with the register's dirty bits, their first dirty word and a release that can read at the following edge, and its view is cleared until the new release has read.
 When a release ends at its first read or at the edge after it, the next slot starts two edges later, as a slot does that becomes complete while no release runs.
-A second multiplexer over the slots for the next slot's view would double the wires out of the dirty bits, which are placed among the lookups of the five streams.
+The register keeps the release apart from the dirty bits, which are placed among the lookups of the five streams, and one multiplexer serves both slots, since a second would double the wires out of the dirty bits.
 A live slot stays complete until its release ends, which the reorder model asserts, so the late view never starts a release early.
 The release also starts only when no record of its slot is in the issue or write stage, judged from registered state, so its first read comes at least one edge after the round's last write; with the two-edge lag this can no longer bind, and it stays as a guard.
 
 The release reads the slot's dirty words in word order, each time the first word left in its copy, and clears that word in the copy at its read.
 A word whose records have cancelled to zero is dropped, and the others leave on the south port as correction records.
-The release ends at the edge of its last read, or at an edge with no dirty word left when the slot has none or the south buffer had no room for both entries at the last read.
+The release ends at the edge of its last read, known from the registered scan, or at an edge with no dirty word left when the slot has none or the south buffer had no room for both entries at the last read.
 At that edge the slot's dirty bits are cleared and the slot and its tag are freed, and the round-end record follows the last word down the read pipeline with the round's tag, so it is queued two edges later behind that word.
 No record can reach a word of a complete slot, so the dirty bits that stay set during the release are never read by a record.
 The south buffer holds five entries and takes a word and the round-end record at one edge.
@@ -456,7 +458,7 @@ These rules of Dispatcher and Reorder are binding for the RTL:
 * the edges of the record pipeline, with the dirty bit read and set at issue and a bypass of the last two writes in which the newer wins,
 * correction last marks and job-done returns count at issue, a release takes the slot's completion two edges late from a copy of its dirty bits, and it waits until no record of its slot is in the issue or write stage,
 * a record to a dirty word and a release read never share an edge, the record always goes first, and a release read or end needs room in the south buffer for all that it queues,
-* the next slot's view is taken from the copy's multiplexer only after the release's first read, taken over when the release ends and cleared at that edge,
+* the slot multiplexer's value is registered, the next slot's view is taken from that register only after the release's first read, taken over when the release ends and cleared at that edge,
 * the slot and its tag are freed when its release ends, at the edge of its last read at the earliest, the round-end record follows the last word down the read pipeline, and ``alloc_ready`` comes from registered state.
 
 The Massicot-PDU protocol models check most of these rules at a reduced size (Design rules), and show in Counterexamples and tests how the design fails without several of them.
