@@ -15,8 +15,13 @@ const
   BYPASS_NEWEST_FIRST : true;
   RELEASE_WAITS_FOR_WRITES : true;
   RELEASE_NEEDS_CREDIT : true;
-  READY_CLEARED_AT_RELEASE_END : true;
+  CREDIT_COUNTS_BOTH_RECORDS : true;
+  END_AT_LAST_READ_NEEDS_TWO : true;
+  ROUND_END_IN_PIPELINE : true;
   READY_TWO_EDGES_LATE : true;
+  READY_TAKEN_FROM_NEXT_SLOT : true;
+  COPY_TAKEN_FROM_NEXT_SLOT : true;
+  NEXT_VIEW_CLEARED_AT_RELEASE_END : true;
 
   UNDEFINED : 2;
 
@@ -28,6 +33,7 @@ type
   round_t : 0..ROUNDS-1;
   distance_t : 0..ROUNDS-1;
   data_t : 0..UNDEFINED;
+  bits_t : array [word_t] of boolean;
 
   beat_t : record
     valid : boolean;
@@ -48,6 +54,15 @@ type
     valid : boolean;
     address : address_t;
     data : data_t;
+  end;
+
+  -- a release pipeline entry: a word read, the round end, or both
+  entry_t : record
+    valid : boolean;
+    has_word : boolean;
+    data : data_t;
+    round_end : boolean;
+    round : round_t;
   end;
 
   slot_state_t : record
@@ -77,18 +92,25 @@ var
 
   release_word : 0..WORDS;
   -- The release scans its own copy of the releasing slot's dirty bits, taken at every edge
-  -- until its first read and cleared word by word as it reads; the slot's dirty bits are
-  -- cleared when the release ends. The copy lags the dirty bits by one edge, so the slot's
-  -- completion (live, local last, done) is taken two edges late: release_seen holds it from
-  -- the edge before and release_ready from the one before that, and both are cleared when a
-  -- release ends.
-  release_bits : array [word_t] of boolean;
+  -- until its first read and cleared word by word as it reads. The copy lags the dirty bits by
+  -- one edge and the scan the copy by another, so the slot's completion (live, local last,
+  -- done) is taken two edges late, in release_seen and then release_ready. The other slot
+  -- keeps the same copy, scan and completion in the next_ registers, and at the edge a release
+  -- ends the release takes them over.
+  release_bits : bits_t;
   -- the lowest word of the copy, registered: WORDS when the copy was empty at the edge before
   release_scan : 0..WORDS;
   release_started : boolean;
   release_seen : boolean;
   release_ready : boolean;
-  release_read : write_t;
+  next_bits : bits_t;
+  next_scan : 0..WORDS;
+  next_seen : boolean;
+  next_ready : boolean;
+
+  -- read_entry is issued at the edge before, data_entry pushes to the south buffer at this one
+  read_entry : entry_t;
+  data_entry : entry_t;
   south_count : 0..SOUTH_DEPTH;
 
   slot_state : array [slot_t] of slot_state_t;
@@ -104,6 +126,7 @@ var
   returned_sent : array [slot_t] of 0..RETURNED_RECORDS;
   returns_done : array [slot_t] of boolean;
   next_release : round_t;
+  south_round : round_t;
 
 function ahead(later : round_t; earlier : round_t) : distance_t;
 begin
@@ -172,18 +195,52 @@ begin
   return release_scan;
 end;
 
+function entry_records(e : entry_t) : 0..2;
+var n : 0..2;
+begin
+  if !e.valid then
+    return 0;
+  end;
+  if !CREDIT_COUNTS_BOTH_RECORDS then
+    return 1;
+  end;
+  n := 0;
+  if e.has_word then
+    n := n + 1;
+  end;
+  if e.round_end then
+    n := n + 1;
+  end;
+  return n;
+end;
+
+-- south entries held and on their way, plus the ones asked for
+function south_room(wanted : 1..2) : boolean;
+begin
+  return south_count + entry_records(read_entry) + entry_records(data_entry) + wanted <= SOUTH_DEPTH;
+end;
+
+function lowest_word(bits : bits_t) : 0..WORDS;
+begin
+  for v : word_t do
+    if bits[v] then
+      return v;
+    end;
+  end;
+  return WORDS;
+end;
+
 function release_can_read() : boolean;
 begin
   if !release_eligible() | next_dirty_word() = WORDS then
     return false;
   end;
-  if RELEASE_NEEDS_CREDIT then
-    if release_read.valid then
-      return south_count + 1 < SOUTH_DEPTH;
-    end;
-    return south_count < SOUTH_DEPTH;
-  end;
-  return true;
+  return !RELEASE_NEEDS_CREDIT | south_room(1);
+end;
+
+function slot_complete(s : slot_t) : boolean;
+begin
+  return slot_state[s].live & slot_state[s].local_last & slot_state[s].done;
 end;
 
 procedure clear_beat(var b : beat_t);
@@ -210,6 +267,15 @@ begin
   undefine wr.data;
 end;
 
+procedure clear_entry(var e : entry_t);
+begin
+  e.valid := false;
+  undefine e.has_word;
+  undefine e.data;
+  undefine e.round_end;
+  undefine e.round;
+end;
+
 procedure clear_slot(s : slot_t);
 begin
   slot_state[s].live := false;
@@ -227,6 +293,20 @@ procedure push_south();
 begin
   assert south_count < SOUTH_DEPTH "south buffer overflow";
   south_count := south_count + 1;
+end;
+
+-- words and round ends reach the buffer in release order, which the buffer keeps
+procedure push_word(r : round_t);
+begin
+  assert r = south_round "word queued after its round end";
+  push_south();
+end;
+
+procedure push_round_end(r : round_t);
+begin
+  assert r = south_round "round ends queued out of order";
+  push_south();
+  south_round := (south_round + 1) % ROUNDS;
 end;
 
 startstate "power up"
@@ -249,7 +329,14 @@ startstate "power up"
     release_started := false;
     release_seen := false;
     release_ready := false;
-    clear_write(release_read);
+    for w : word_t do
+      next_bits[w] := false;
+    end;
+    next_scan := WORDS;
+    next_seen := false;
+    next_ready := false;
+    clear_entry(read_entry);
+    clear_entry(data_entry);
     south_count := 0;
     for s : slot_t do
       clear_slot(s);
@@ -264,6 +351,7 @@ startstate "power up"
     local_round := 0;
     local_sent := 0;
     next_release := 0;
+    south_round := 0;
   end;
 
 rule "distributor allocates a slot"
@@ -347,7 +435,7 @@ end;
 
 -- pick 0 issues nothing, 1 the local beat, 2 the return. The release read shares an edge with a
 -- plain record only, since both reads use the one read port. Any arbitration that leaves no
--- port idle while it has work is allowed.
+-- port idle while it has work is allowed, records first among them.
 ruleset pick : 0..2; read_release : boolean do
   rule "clock edge"
     (pick = 1 -> can_issue(local_in, read_release))
@@ -360,35 +448,50 @@ ruleset pick : 0..2; read_release : boolean do
   ==>
   var write_now : write_t;
       next_issue : stage_t;
+      next_entry : entry_t;
       beat : beat_t;
       base : data_t;
       a : address_t;
       s : slot_t;
       w : 0..WORDS;
       was_eligible : boolean;
+      room_for_one : boolean;
+      room_for_both : boolean;
+      last_read : boolean;
       ready_before : boolean;
       seen_before : boolean;
+      next_complete : boolean;
+      next_seen_before : boolean;
+      next_ready_before : boolean;
+      next_bits_before : bits_t;
+      next_scan_before : 0..WORDS;
       releasing : slot_t;
+      following : slot_t;
       finished : boolean;
-      read_pending : boolean;
       dirty_before : array [address_t] of boolean;
   begin
-    -- completion is taken one edge late, which holds only if it lasts until the release ends
-    assert !release_ready | (slot_state[release_slot].live & slot_state[release_slot].local_last
-                             & slot_state[release_slot].done) "a slot seen complete is no longer complete";
-    ready_before := slot_state[release_slot].live & slot_state[release_slot].local_last
-                    & slot_state[release_slot].done;
-    seen_before := release_seen;
+    -- completion is taken two edges late, which holds only if it lasts until the release ends
+    assert !release_ready | slot_complete(release_slot) "a slot seen complete is no longer complete";
     releasing := release_slot;
+    following := (release_slot + 1) % SLOTS;
+    ready_before := slot_complete(releasing);
+    seen_before := release_seen;
+    next_complete := slot_complete(following);
+    next_seen_before := next_seen;
+    next_ready_before := next_ready;
+    next_bits_before := next_bits;
+    next_scan_before := next_scan;
     finished := false;
     was_eligible := release_eligible();
-    read_pending := release_read.valid;
+    room_for_one := south_room(1);
+    room_for_both := south_room(2);
     dirty_before := dirty;
     cover "release waits for its completion to be seen"
-      slot_state[release_slot].live & slot_state[release_slot].local_last
-      & slot_state[release_slot].done & !was_eligible;
+      ready_before & !was_eligible;
     cover "release held by a full south buffer"
       was_eligible & next_dirty_word() != WORDS & !release_can_read();
+    cover "next slot seen complete while a release runs"
+      next_ready & release_ready;
 
     -- write stage
     if write_stage.valid then
@@ -421,21 +524,28 @@ ruleset pick : 0..2; read_release : boolean do
     older_write := last_write;
     last_write := write_now;
 
-    -- release data caught last edge
-    if release_read.valid then
-      a := release_read.address;
-      assert release_read.data != UNDEFINED "undefined word released";
-      assert release_read.data = expected[a] "released word is not the xor of its records";
-      cover "dirty word that xors to zero" release_read.data = 0;
-      if release_read.data != 0 then
-        push_south();
+    -- south buffer, the word first
+    if data_entry.valid then
+      if data_entry.has_word then
+        assert data_entry.data != UNDEFINED "undefined word released";
+        if data_entry.data != 0 then
+          push_word(data_entry.round);
+        end;
       end;
-      clear_write(release_read);
+      if data_entry.round_end then
+        cover "word and round end queued at one edge"
+          data_entry.has_word & data_entry.data != 0;
+        push_round_end(data_entry.round);
+      end;
     end;
+    data_entry := read_entry;
+    clear_entry(next_entry);
 
-    -- release read, or the round-end record once no dirty word is left
+    -- release read
     s := release_slot;
+    last_read := false;
     if read_release then
+      assert slot_state[s].live & slot_state[s].round = next_release "release read of a freed slot";
       for v : word_t do
         if v >= release_word then
           assert release_bits[v] = dirty[address_of(s, v)] "the release's copy differs from the slot's dirty bits";
@@ -449,25 +559,66 @@ ruleset pick : 0..2; read_release : boolean do
         end;
       end;
       a := address_of(s, w);
-      release_read.valid := true;
-      release_read.address := a;
+      next_entry.valid := true;
+      next_entry.has_word := true;
+      next_entry.round_end := false;
+      next_entry.round := slot_state[s].round;
       if write_now.valid & write_now.address = a then
-        release_read.data := UNDEFINED;
+        next_entry.data := UNDEFINED;
       else
-        release_read.data := memory[a];
+        next_entry.data := memory[a];
       end;
+      -- the slot is freed before the data is caught, so the word is checked at its read
+      assert next_entry.data != UNDEFINED "undefined word released";
+      assert next_entry.data = expected[a] "released word is not the xor of its records";
+      cover "dirty word that xors to zero" next_entry.data = 0;
+      cover "first read at the edge after the release before it ended"
+        read_entry.valid & read_entry.round_end;
       -- the word is read once; its contents are never used again, so the model forgets them
       release_bits[w] := false;
       memory[a] := UNDEFINED;
       release_word := w + 1;
-    elsif was_eligible & !read_pending & next_dirty_word() = WORDS & south_count < SOUTH_DEPTH then
+      last_read := lowest_word(release_bits) = WORDS;
+      cover "last read without room for the round end" last_read & !room_for_both;
+    end;
+
+    -- release end, at the last read or once no dirty word is left
+    if was_eligible then
+      if next_dirty_word() = WORDS then
+        finished := room_for_one;
+      elsif END_AT_LAST_READ_NEEDS_TWO then
+        finished := last_read & room_for_both;
+      else
+        finished := last_read & room_for_one;
+      end;
+    end;
+    if finished then
       for skipped : word_t do
         if skipped >= release_word then
           assert expected[address_of(s, skipped)] = 0 "word with records skipped by the release";
         end;
       end;
       assert slot_state[s].round = next_release "rounds released out of order";
-      push_south();
+      cover "round end in the entry of the last read" read_release;
+      cover "round end in an entry of its own after a read" !read_release & release_word > 0;
+      cover "release takes over a ready next slot" next_ready_before;
+      if next_ready_before then
+        assert slot_complete(following) "the next slot's view taken over while stale";
+        for v : word_t do
+          assert next_bits_before[v] = dirty_before[address_of(following, v)] "the next slot's copy taken over while stale";
+        end;
+        assert next_scan_before = lowest_word(next_bits_before) "the next slot's scan taken over while stale";
+      end;
+      if ROUND_END_IN_PIPELINE then
+        if !read_release then
+          next_entry.valid := true;
+          next_entry.has_word := false;
+          next_entry.round := slot_state[s].round;
+        end;
+        next_entry.round_end := true;
+      else
+        push_round_end(slot_state[s].round);
+      end;
       for v : word_t do
         dirty[address_of(s, v)] := false;
       end;
@@ -476,9 +627,9 @@ ruleset pick : 0..2; read_release : boolean do
       clear_slot(s);
       release_slot := (release_slot + 1) % SLOTS;
       release_word := 0;
-      finished := true;
       next_release := (next_release + 1) % ROUNDS;
     end;
+    read_entry := next_entry;
 
     -- issue
     clear_stage(next_issue);
@@ -525,23 +676,42 @@ ruleset pick : 0..2; read_release : boolean do
 
     write_stage := issue_stage;
     issue_stage := next_issue;
-    release_scan := WORDS;
-    for v : word_t do
-      if release_bits[v] & release_scan = WORDS then
-        release_scan := v;
-      end;
-    end;
-    if !read_release & !release_started then
-      for v : word_t do
-        release_bits[v] := dirty_before[address_of(releasing, v)];
+
+    -- the release's view
+    if finished & COPY_TAKEN_FROM_NEXT_SLOT then
+      release_bits := next_bits_before;
+      release_scan := next_scan_before;
+    else
+      release_scan := lowest_word(release_bits);
+      if !read_release & !release_started then
+        for v : word_t do
+          release_bits[v] := dirty_before[address_of(releasing, v)];
+        end;
       end;
     end;
     release_started := (release_started | read_release) & !finished;
-    release_seen := ready_before & !(finished & READY_CLEARED_AT_RELEASE_END);
-    if READY_TWO_EDGES_LATE then
-      release_ready := seen_before & !(finished & READY_CLEARED_AT_RELEASE_END);
+    if finished & READY_TAKEN_FROM_NEXT_SLOT then
+      release_seen := next_seen_before;
+      release_ready := next_ready_before;
     else
-      release_ready := ready_before & !(finished & READY_CLEARED_AT_RELEASE_END);
+      release_seen := ready_before;
+      if READY_TWO_EDGES_LATE then
+        release_ready := seen_before;
+      else
+        release_ready := ready_before;
+      end;
+    end;
+
+    -- the next slot's view
+    for v : word_t do
+      next_bits[v] := dirty_before[address_of(following, v)];
+    end;
+    next_scan := lowest_word(next_bits_before);
+    next_seen := next_complete & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
+    if READY_TWO_EDGES_LATE then
+      next_ready := next_seen_before & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
+    else
+      next_ready := next_complete & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
     end;
   end;
 end;
