@@ -87,14 +87,30 @@ edge   release read issued at edge k
 k      The first word of the release's copy of the slot's dirty bits, as the scan
        registered it at edge k - 1, is read and cleared in the copy. The slot must
        have been live and complete two edges back, with no record of it in the issue
-       or write stage at edge k.
-k + 1  The data is caught, and a non-zero word enters the south buffer.
-later  With no dirty word left and the last data queued, the round-end record is
-       queued, the slot's dirty bits are cleared, and the slot and tag are freed.
+       or write stage at edge k, and the south buffer must have room for one more
+       record.
+k + 1  The data is caught in the read flop.
+k + 2  A non-zero word enters the south buffer. A round end carried by the same
+       pipeline entry enters behind it at the same edge.
 =====  ==============================================================================
 
+A release ends at the edge of its last read when the south buffer has room for the word and the
+round end, and otherwise at the first later edge with no dirty word left and room for one record.
+At that edge the round-end record enters the release pipeline with the slot's tag, in the entry of
+the last read or in an entry of its own, and it reaches the south buffer two edges later, behind
+the round's last word. At the same edge the slot's dirty bits are cleared, the slot and its tag are
+freed and the release moves to the next slot. The room is counted from the records queued and those
+that each pipeline entry will push (a word, a round end or both).
+
+The next slot keeps a copy of its own dirty bits, taken at every edge, a registered scan of that
+copy and its completion two edges late, as the release does for its slot. With two slots the next
+slot is the other one. Its completion registers are cleared at the edge a release ends, and at
+that edge the release takes over the next slot's copy, scan and completion, so the next slot's
+first read can come at the following edge.
+
 The arbiter may pick any beat, and may give the read port to the release or to a record, but it
-never idles while it has work. A record to a clean word needs no read and may issue beside a release
+never idles while it has work. The design's choice, in which a record to a dirty word always takes
+the port, is one of these. A record to a clean word needs no read and may issue beside a release
 read. No other stall or bypass is modelled.
 
 ==========================  =====================  ================================
@@ -106,7 +122,7 @@ round tags                  3                      16
 word width                  1 bit                  12 bits
 partition streams           1                      4
 records per round           1 local, 2 returned    any
-south buffer                2 entries              output register and skid register
+south buffer                2 entries              5 entries and the output register
 ==========================  =====================  ================================
 
 Every record flips its word, and the model keeps a ghost copy of each word as the XOR of the
@@ -117,16 +133,22 @@ The model checks the following:
 
 * Data. Every released word equals the XOR of its records. No word that holds records is skipped,
   a dirty word that cancels to zero is read and dropped, and undefined data is never written or
-  released.
-* Order. Words leave in word order, the round-end record follows the round's last word, and rounds
-  leave in allocation order.
+  released. A word is checked at its read, because its slot may be freed and taken again before
+  the data is caught.
+* Order. Words are read in word order, and rounds are released in allocation order. Each word and
+  round end is checked as it enters the south buffer, which keeps their order, so a word that
+  enters behind its own round end or among the records of another round is caught.
 * Ownership. Every issued beat finds a live tag and the slot of its own round, and a slot is
-  allocated only with all its dirty bits clear.
+  allocated only with all its dirty bits clear. A release read is made only from the live slot of
+  the round being released, so a freed slot is never read.
 * Completion and copy. The release scans its own copy of the slot's dirty bits, taken at every
   edge until its first read, and the scan's result is registered, as in the design. The slot's
   completion (live, all last marks, done) is therefore taken two edges late. A slot seen complete
   is still complete at every later edge until its release ends, and at every release read the
-  copy equals the slot's dirty bits for the words not yet read.
+  copy equals the slot's dirty bits for the words not yet read. When a release ends and takes over
+  a next slot seen complete, that slot is complete, its copy equals its dirty bits and its scan
+  result agrees with its copy.
+* Room. The south buffer never takes more records than it holds.
 * Deadlock. No reachable state is left without progress. Without a release, the model can do only
   a bounded amount of work, so a round that can never be released ends in a state that the check
   reports. A liveness property was left out to keep the run under five minutes.
@@ -136,6 +158,13 @@ model covers, and three of the four partition streams. It has no core reset rule
 clears every flop of the pipeline and the dirty bits and the model already treats clean words as
 undefined, so the state after a reset is the power-up state. Round-last and job-done beats without
 a record take an issue edge in the model, and their cost to throughput is not examined.
+
+Each pipeline entry carries its own data in the model, while the design catches release and record
+reads in one read flop. That is correct only because one read is made at an edge, which the model
+keeps, but the flop itself is not modelled. The south buffer's output register and the south port
+are one step that takes a queued record at any time. With two entries, the round end can share the
+entry of the last read only when nothing is queued or in flight, so the model covers that case but
+not every mix of the two kinds of round end that the design's five entries allow.
 
 Design rules
 ------------
@@ -167,19 +196,29 @@ The models hold with the following rules, which the RTL keeps. Rules 3, 6 and 7 
    is in the issue or write stage, so its first read comes at least one edge after the round's last
    write. The release scans its own copy of the slot's dirty bits, taken at every edge until its
    first read, and registers the scan's result, so whether the slot is live and complete is taken
-   from registers two edges late, which are cleared when a release ends. With that lag the wait for
-   records in flight can no longer bind; the design keeps it as a guard.
+   from registers two edges late. With that lag the wait for records in flight can no longer bind,
+   and the design keeps it as a guard.
 #. A record to a dirty word and a release read never share an edge, as both use the read port.
-#. A release read is issued only if the south buffer will have room for its data.
-#. The slot and its tag are freed when the round-end record is queued, and a slot is allocated
-   only with all its dirty bits clear.
+#. A release read is issued only if the south buffer will have room for its data. The room counts
+   the records queued and, for each release pipeline entry, its word, its round end or both.
+#. The round-end record follows the last read down the release pipeline with the slot's tag. A
+   release ends at the edge of its last read only if the south buffer will have room for the word
+   and the round end, else at a later edge with no dirty word left and room for one record. The
+   slot's dirty bits are cleared and the slot and its tag are freed at the edge a release ends, and
+   a slot is allocated only with all its dirty bits clear.
+#. The slot after the releasing one keeps its own copy of its dirty bits, taken at every edge, a
+   registered scan of that copy and its completion two edges late, and its completion registers
+   are cleared at the edge a release ends. At that edge the release takes over the next slot's
+   copy, scan result and completion.
 
 Counterexamples and tests
 -------------------------
 
 Each counterexample below is the shortest trace that the model gives with the rule broken (its
-constant false). Each is a case of the testbench, in the run named by the ``test`` plusarg in the
-last column.
+constant false). The last column names the testbench run, by its ``test`` plusarg, that covers
+the case. The runs named for rules 13 and 14 and for counting both records of an entry
+exercise them with random stalls and back-to-back releases, and hold no case aimed at their
+traces.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +264,9 @@ last column.
      - ``errors``: returns whose record bits [31:28] hold another live tag and bits [27:26] any
        kind. Every correction must leave with the round named by the outer tag.
    * - dirty bit set at issue (8)
-     - A local record and a returned record to the same word issue on consecutive edges. With the
-       dirty bit set at the write, the second also finds a clean word and overwrites the first, so
-       the word leaves as 1 instead of 0.
+     - A local record with the round-last mark and the round's job done issue on consecutive
+       edges. With the dirty bit set at the write, the release's copy is taken before the bit is
+       set while the completion is already seen, and the release ends without reading the word.
      - ``dense``: the decoder model sends returns on consecutive cycles whose records hit one word
        in the patterns w w, w - w (one idle cycle), w x w and w w w, the first being the word's
        first record of the round, with no local record arriving meanwhile. The released words
@@ -241,7 +280,7 @@ last column.
        write instead of the second's, so the second record is lost.
      - ``dense``: pattern w w w above.
    * - release waits for writes (10)
-     - With the completion taken at the current edge, as the model first had it: the partition's
+     - With the completion taken at the current edge, as the model first had it, the partition's
        round-last beat and the round's last job done both carry a record to one word and issue on
        consecutive edges, and a release read on the next edge meets the first record's write and
        misses the second. With the completion taken two edges late the rule can no longer bind,
@@ -249,22 +288,51 @@ last column.
      - ``slow_decoder``: the decoder's last answer of a round is a job done that carries a
        record, sent after all four partitions have marked the round's end. The word it touches
        must leave with that record included.
-   * - completion cleared at the end of a release (10)
-     - Without the clear, the registers still hold the released slot's completion after its
-       round-end record, and the next slot, not yet complete, is taken as complete.
-     - ``stalls``: rounds release back to back, and each must leave with all of its corrections
-       and only those.
    * - completion two edges late (10)
-     - With the completion one edge late, a round completed by a job done that carries a record
-       starts its release from a copy taken before that record's dirty bit was set, and the word
-       is skipped.
+     - Rounds 0 and 1 each end with a job done that carries a record, on consecutive edges. With
+       the completion one edge late, the next slot's view shows round 1 complete while its scan
+       still comes from a copy taken before that record's dirty bit was set. Round 0 ends and the
+       release takes over this scan, which finds no dirty word.
      - ``slow_decoder``: the round's last answer is a job done that carries a record, and the word
        it touches must leave with that record included.
    * - release credit (12)
-     - ``s_cor_ready`` stays low while two rounds release back to back, and the second round's read
-       is issued into a full south buffer.
+     - ``s_cor_ready`` stays low while two rounds of one non-zero word each release back to back.
+       The first round's word and round end share a pipeline entry, and the second round's read is
+       issued while both are on their way, so the south buffer overflows.
      - ``stalls``: ``s_cor_ready`` low for many cycles while rounds with several non-zero words
        release. No word may be lost or repeated.
+   * - word and round end both counted (12)
+     - The trace above with every pipeline entry counted as one record. The entry that holds the
+       first round's word and round end counts once, so the second round's read finds room that
+       is not there.
+     - ``stalls``, as above.
+   * - room for both at the last read (13)
+     - A round has two non-zero words. At its second read one record is on its way, and the
+       release ends there with room for one more record only, so the word and the round end enter
+       the full buffer at one edge.
+     - ``stalls``, as above.
+   * - round end down the pipeline (13)
+     - A round with one non-zero word ends at the edge of its read. Queued at that edge, the round
+       end enters the south buffer two edges before the word.
+     - ``workload`` and every other run: the testbench expects each round's non-zero words in word
+       order and then its round end.
+   * - completion taken from the next slot (14)
+     - A round with one word ends at the edge of its read. If the release's completion registers
+       then took the released slot's completion, the other slot, which is not live, would be seen
+       complete at the next edge.
+     - ``stalls``: rounds release back to back, and each must leave with all of its corrections
+       and only those.
+   * - copy taken from the next slot (14)
+     - Round 0 has no record and ends one edge before round 1, whose only record came with its
+       round-last mark, is seen complete. Without the next slot's copy and scan, the release scans
+       the released slot's empty copy once more, and round 1 ends without reading its word.
+     - ``stalls``, as above.
+   * - next slot's view cleared at a release end (14)
+     - Rounds 0 and 1 have no records and complete on consecutive edges. Round 0 ends, and the
+       release takes over round 1's completion. Without the clear, the next slot's registers still
+       hold round 1's completion when round 1 ends at the next edge, and the release takes it over
+       for the freed slot.
+     - ``stalls``, as above.
 
 Results
 -------
@@ -275,10 +343,11 @@ thread for the counterexample runs.
 =========  ============  ============  =========
 model      states        rules fired   run time
 =========  ============  ============  =========
-protocol   1,442,024     35,425,620    212 s
-reorder    31,679,712    104,449,950   220 s
+protocol   1,442,024     35,425,620    184 s
+reorder    35,019,810    113,073,648   255 s
 =========  ============  ============  =========
 
-Each of the eleven counterexample runs ends in an error trace within 10 s, and ``make model``
-takes about eight minutes in all. The round-tag model spends about two thirds of its time on the
-liveness property.
+Each of the sixteen counterexample runs ends in an error trace within 20 s, and ``make model``
+takes about seven and a half minutes in all. The round-tag model spends about two thirds of its
+time on the liveness property. With the wait for records in flight turned off, the reorder model
+reaches the same 35,019,810 states in 238 s and finds no error.
