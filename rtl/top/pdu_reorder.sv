@@ -77,6 +77,23 @@ module pdu_reorder (
         lowest_set = {found[0], index[0]};
     endfunction
 
+    // whether at most one bit is set, merged pairwise as lowest_set is
+    function automatic logic at_most_one(input logic [127:0] bits);
+        logic [127:0] any;
+        logic [127:0] many;
+        for (int i = 0; i < 128; i++) begin
+            any[i] = bits[i];
+            many[i] = 1'b0;
+        end
+        for (int level = 0; level < 7; level++) begin
+            for (int i = 0; i < (64 >> level); i++) begin
+                many[i] = many[2*i] | many[2*i+1] | (any[2*i] & any[2*i+1]);
+                any[i] = any[2*i] | any[2*i+1];
+            end
+        end
+        at_most_one = ~many[0];
+    endfunction
+
     // the lowest set bit of five as one-hot
     function automatic logic [4:0] lowest_one(input logic [4:0] bits);
         for (int i = 0; i < 5; i++) begin
@@ -196,13 +213,14 @@ module pdu_reorder (
     // release
     // The release works on its own copy of the slot's dirty bits, taken while it waits, so that
     // its scan loop holds no slot multiplexer. The copy and the scan result each lag the dirty
-    // bits by one edge, so the slot's completion is taken two edges late. The same copy, scan
-    // and completion are kept for the slot after it, which takes over at the edge a release
-    // ends.
+    // bits by one edge, so the slot's completion is taken two edges late. Once the release has
+    // read, the copy's multiplexer turns to the slot after it, whose scan and completion are
+    // registered, so that slot can take over at the edge the release ends.
     logic [WORDS-1:0] release_bits;
     logic        release_started;
     logic        release_seen;
     logic        release_found;
+    logic        release_single;
     logic [6:0]  release_word;
     logic        release_read_valid;
     logic        release_read_word_valid;
@@ -226,11 +244,9 @@ module pdu_reorder (
     logic        release_finish;
     logic [2:0]  next_slot;
     logic        next_complete;
-    logic [WORDS-1:0] next_vector;
-    logic [WORDS-1:0] next_bits;
     logic        next_found;
+    logic        next_single;
     logic [6:0]  next_word;
-    logic        next_seen;
     logic        next_ready;
 
     logic       release_live;
@@ -443,74 +459,87 @@ module pdu_reorder (
     end
 
     // scan for the next dirty word of the releasing slot's copy, leaving out the word read at
-    // this edge; both scans run beside the release decision, so that release_wants only picks one
-    // of them
-    logic [WORDS-1:0] release_vector;
+    // this edge; it runs beside the release decision, so that release_wants only picks it
+    logic [2:0]       copy_slot;
+    logic [WORDS-1:0] copy_vector;
     logic [WORDS-1:0] release_rest;
-    logic             stay_found;
-    logic [6:0]       stay_word;
     logic             rest_found;
     logic [6:0]       rest_word;
     logic             scan_found;
+    logic             scan_single;
     logic [6:0]       scan_word;
-    logic [127:0]     stay_bits;
     logic [127:0]     rest_bits;
 
+    // one multiplexer over the slots, on the releasing slot until its first read and then on
+    // the next, because a second one doubled the wires out of the dirty bits
+    assign copy_slot = release_started ? next_slot : release_slot;
+
     always_comb begin
-        case (release_slot)
-            3'd0:    release_vector = dirty[0 +: WORDS];
-            3'd1:    release_vector = dirty[WORDS +: WORDS];
-            3'd2:    release_vector = dirty[2*WORDS +: WORDS];
-            3'd3:    release_vector = dirty[3*WORDS +: WORDS];
-            default: release_vector = dirty[4*WORDS +: WORDS];
+        case (copy_slot)
+            3'd0:    copy_vector = dirty[0 +: WORDS];
+            3'd1:    copy_vector = dirty[WORDS +: WORDS];
+            3'd2:    copy_vector = dirty[2*WORDS +: WORDS];
+            3'd3:    copy_vector = dirty[3*WORDS +: WORDS];
+            default: copy_vector = dirty[4*WORDS +: WORDS];
         endcase
         release_rest = release_bits;
         release_rest[release_word] = 1'b0;
-        stay_bits = {36'd0, release_bits};
         rest_bits = {36'd0, release_rest};
-        {stay_found, stay_word} = lowest_set(stay_bits);
         {rest_found, rest_word} = lowest_set(rest_bits);
     end
 
-    assign release_last = ~rest_found;
-    assign scan_found = release_wants ? rest_found : stay_found;
-    assign scan_word = release_wants ? rest_word : stay_word;
+    // The word that the release reads is its copy's last when no other bit is set. That is
+    // registered with the scan result, so that the end of a release, which fans out to every
+    // dirty bit, does not wait for the scan of the rest. Until its first read the copy is the
+    // multiplexer's value of one edge before, so its scan is the next slot's registers; after
+    // it the copy changes only at a read.
+    assign release_last = release_single;
 
+    always_comb begin
+        if (release_wants) begin
+            scan_found = rest_found;
+            scan_single = at_most_one(rest_bits);
+            scan_word = rest_word;
+        end else if (release_started) begin
+            scan_found = release_found;
+            scan_single = release_single;
+            scan_word = release_word;
+        end else begin
+            scan_found = next_found;
+            scan_single = next_single;
+            scan_word = next_word;
+        end
+    end
+
+    // The multiplexer's value is scanned at once, for the next slot's view and for the copy
+    // that the releasing slot takes from it until its first read.
     logic [127:0] next_scan_bits;
     logic         next_scan_found;
     logic [6:0]   next_scan_word;
 
     always_comb begin
-        case (next_slot)
-            3'd0:    next_vector = dirty[0 +: WORDS];
-            3'd1:    next_vector = dirty[WORDS +: WORDS];
-            3'd2:    next_vector = dirty[2*WORDS +: WORDS];
-            3'd3:    next_vector = dirty[3*WORDS +: WORDS];
-            default: next_vector = dirty[4*WORDS +: WORDS];
-        endcase
-        next_scan_bits = {36'd0, next_bits};
+        next_scan_bits = {36'd0, copy_vector};
         {next_scan_found, next_scan_word} = lowest_set(next_scan_bits);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_bits <= '0;
             next_found <= 1'b0;
+            next_single <= 1'b0;
             next_word <= 7'd0;
-            next_seen <= 1'b0;
             next_ready <= 1'b0;
         end else begin
-            next_bits <= next_vector;
             next_found <= next_scan_found;
+            next_single <= at_most_one(next_scan_bits);
             next_word <= next_scan_word;
-            next_seen <= next_complete & ~release_finish;
-            next_ready <= next_seen & ~release_finish;
+            next_ready <= next_complete & release_started & ~release_finish;
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_found <= 1'b0;
+            release_single <= 1'b0;
             release_word <= 7'd0;
             release_bits <= '0;
             release_started <= 1'b0;
@@ -521,17 +550,19 @@ module pdu_reorder (
         end else begin
             if (release_finish) begin
                 release_found <= next_found;
+                release_single <= next_single;
                 release_word <= next_word;
-                release_bits <= next_bits;
-                release_seen <= next_seen;
+                release_bits <= copy_vector;
+                release_seen <= next_ready;
                 release_ready <= next_ready;
             end else begin
                 release_found <= scan_found;
+                release_single <= scan_single;
                 release_word <= scan_word;
                 if (release_wants) begin
                     release_bits <= release_rest;
                 end else if (!release_started) begin
-                    release_bits <= release_vector;
+                    release_bits <= copy_vector;
                 end
                 release_seen <= release_live & release_complete;
                 release_ready <= release_seen;
