@@ -22,6 +22,7 @@ const
   READY_TAKEN_FROM_NEXT_SLOT : true;
   COPY_TAKEN_FROM_NEXT_SLOT : true;
   NEXT_VIEW_CLEARED_AT_RELEASE_END : true;
+  NEXT_VIEW_AFTER_FIRST_READ : true;
 
   UNDEFINED : 2;
 
@@ -91,21 +92,21 @@ var
   older_write : write_t;
 
   release_word : 0..WORDS;
-  -- The release scans its own copy of the releasing slot's dirty bits, taken at every edge
-  -- until its first read and cleared word by word as it reads. The copy lags the dirty bits by
-  -- one edge and the scan the copy by another, so the slot's completion (live, local last,
-  -- done) is taken two edges late, in release_seen and then release_ready. The other slot
-  -- keeps the same copy, scan and completion in the next_ registers, and at the edge a release
-  -- ends the release takes them over.
+  -- One slot multiplexer feeds the release's copy of the dirty bits at every edge until the
+  -- first read, and then the next slot's view. Its lowest dirty word and whether it has at most
+  -- one are registered in next_scan and next_single, which are the release's own scan until
+  -- its first read. The copy then changes only at a read, which registers the scan of the rest.
+  -- The slot's completion is taken two edges late, the next slot's one edge late and only once
+  -- the multiplexer has turned to it.
   release_bits : bits_t;
-  -- the lowest word of the copy, registered: WORDS when the copy was empty at the edge before
+  -- WORDS when no dirty word is left
   release_scan : 0..WORDS;
+  release_single : boolean;
   release_started : boolean;
   release_seen : boolean;
   release_ready : boolean;
-  next_bits : bits_t;
   next_scan : 0..WORDS;
-  next_seen : boolean;
+  next_single : boolean;
   next_ready : boolean;
 
   -- read_entry is issued at the edge before, data_entry pushes to the south buffer at this one
@@ -230,6 +231,18 @@ begin
   return WORDS;
 end;
 
+function at_most_one(bits : bits_t) : boolean;
+var n : 0..WORDS;
+begin
+  n := 0;
+  for v : word_t do
+    if bits[v] then
+      n := n + 1;
+    end;
+  end;
+  return n <= 1;
+end;
+
 function release_can_read() : boolean;
 begin
   if !release_eligible() | next_dirty_word() = WORDS then
@@ -326,14 +339,12 @@ startstate "power up"
       release_bits[w] := false;
     end;
     release_scan := WORDS;
+    release_single := false;
     release_started := false;
     release_seen := false;
     release_ready := false;
-    for w : word_t do
-      next_bits[w] := false;
-    end;
     next_scan := WORDS;
-    next_seen := false;
+    next_single := false;
     next_ready := false;
     clear_entry(read_entry);
     clear_entry(data_entry);
@@ -461,10 +472,11 @@ ruleset pick : 0..2; read_release : boolean do
       ready_before : boolean;
       seen_before : boolean;
       next_complete : boolean;
-      next_seen_before : boolean;
       next_ready_before : boolean;
-      next_bits_before : bits_t;
       next_scan_before : 0..WORDS;
+      next_single_before : boolean;
+      started_before : boolean;
+      copy_vector : bits_t;
       releasing : slot_t;
       following : slot_t;
       finished : boolean;
@@ -477,10 +489,17 @@ ruleset pick : 0..2; read_release : boolean do
     ready_before := slot_complete(releasing);
     seen_before := release_seen;
     next_complete := slot_complete(following);
-    next_seen_before := next_seen;
     next_ready_before := next_ready;
-    next_bits_before := next_bits;
     next_scan_before := next_scan;
+    next_single_before := next_single;
+    started_before := release_started;
+    for v : word_t do
+      if release_started then
+        copy_vector[v] := dirty[address_of(following, v)];
+      else
+        copy_vector[v] := dirty[address_of(releasing, v)];
+      end;
+    end;
     finished := false;
     was_eligible := release_eligible();
     room_for_one := south_room(1);
@@ -492,6 +511,17 @@ ruleset pick : 0..2; read_release : boolean do
       was_eligible & next_dirty_word() != WORDS & !release_can_read();
     cover "next slot seen complete while a release runs"
       next_ready & release_ready;
+
+    -- the copy holds every dirty bit of the round and the scan is current
+    if was_eligible then
+      for v : word_t do
+        if v >= release_word then
+          assert release_bits[v] = dirty[address_of(releasing, v)] "the release's copy differs from the slot's dirty bits";
+        end;
+      end;
+      assert release_scan = lowest_word(release_bits) "the release's scan differs from its copy";
+      assert release_single = at_most_one(release_bits) "the release's last word taken from a stale copy";
+    end;
 
     -- write stage
     if write_stage.valid then
@@ -546,11 +576,6 @@ ruleset pick : 0..2; read_release : boolean do
     last_read := false;
     if read_release then
       assert slot_state[s].live & slot_state[s].round = next_release "release read of a freed slot";
-      for v : word_t do
-        if v >= release_word then
-          assert release_bits[v] = dirty[address_of(s, v)] "the release's copy differs from the slot's dirty bits";
-        end;
-      end;
       w := next_dirty_word();
       assert w >= release_word "words released out of order";
       for skipped : word_t do
@@ -578,7 +603,7 @@ ruleset pick : 0..2; read_release : boolean do
       release_bits[w] := false;
       memory[a] := UNDEFINED;
       release_word := w + 1;
-      last_read := lowest_word(release_bits) = WORDS;
+      last_read := release_single;
       cover "last read without room for the round end" last_read & !room_for_both;
     end;
 
@@ -602,12 +627,14 @@ ruleset pick : 0..2; read_release : boolean do
       cover "round end in the entry of the last read" read_release;
       cover "round end in an entry of its own after a read" !read_release & release_word > 0;
       cover "release takes over a ready next slot" next_ready_before;
+      cover "release ends at its first read" read_release & !started_before;
       if next_ready_before then
         assert slot_complete(following) "the next slot's view taken over while stale";
         for v : word_t do
-          assert next_bits_before[v] = dirty_before[address_of(following, v)] "the next slot's copy taken over while stale";
+          assert copy_vector[v] = dirty_before[address_of(following, v)] "the next slot's copy taken over while stale";
         end;
-        assert next_scan_before = lowest_word(next_bits_before) "the next slot's scan taken over while stale";
+        assert next_scan_before = lowest_word(copy_vector) "the next slot's scan taken over while stale";
+        assert next_single_before = at_most_one(copy_vector) "the next slot's last word taken over while stale";
       end;
       if ROUND_END_IN_PIPELINE then
         if !read_release then
@@ -679,19 +706,20 @@ ruleset pick : 0..2; read_release : boolean do
 
     -- the release's view
     if finished & COPY_TAKEN_FROM_NEXT_SLOT then
-      release_bits := next_bits_before;
+      release_bits := copy_vector;
       release_scan := next_scan_before;
-    else
+      release_single := next_single_before;
+    elsif read_release then
       release_scan := lowest_word(release_bits);
-      if !read_release & !release_started then
-        for v : word_t do
-          release_bits[v] := dirty_before[address_of(releasing, v)];
-        end;
-      end;
+      release_single := at_most_one(release_bits);
+    elsif !release_started then
+      release_bits := copy_vector;
+      release_scan := next_scan_before;
+      release_single := next_single_before;
     end;
     release_started := (release_started | read_release) & !finished;
     if finished & READY_TAKEN_FROM_NEXT_SLOT then
-      release_seen := next_seen_before;
+      release_seen := next_ready_before;
       release_ready := next_ready_before;
     else
       release_seen := ready_before;
@@ -702,16 +730,18 @@ ruleset pick : 0..2; read_release : boolean do
       end;
     end;
 
+    -- The copy and its scan are loaded again at the next edge unless the release is ready, so
+    -- they are dropped to store fewer states.
+    if !release_started & !release_ready then
+      undefine release_bits;
+      undefine release_scan;
+      undefine release_single;
+    end;
+
     -- the next slot's view
-    for v : word_t do
-      next_bits[v] := dirty_before[address_of(following, v)];
-    end;
-    next_scan := lowest_word(next_bits_before);
-    next_seen := next_complete & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
-    if READY_TWO_EDGES_LATE then
-      next_ready := next_seen_before & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
-    else
-      next_ready := next_complete & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
-    end;
+    next_scan := lowest_word(copy_vector);
+    next_single := at_most_one(copy_vector);
+    next_ready := next_complete & (started_before | !NEXT_VIEW_AFTER_FIRST_READ)
+                  & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
   end;
 end;
