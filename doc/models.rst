@@ -96,17 +96,26 @@ k + 2  A non-zero word enters the south buffer. A round end carried by the same
 
 A release ends at the edge of its last read when the south buffer has room for the word and the
 round end, and otherwise at the first later edge with no dirty word left and room for one record.
+The last read is known from a flag registered beside the scan result, set when the copy holds at
+most one dirty word, so the end does not wait for the scan of the words left.
 At that edge the round-end record enters the release pipeline with the slot's tag, in the entry of
 the last read or in an entry of its own, and it reaches the south buffer two edges later, behind
 the round's last word. At the same edge the slot's dirty bits are cleared, the slot and its tag are
 freed and the release moves to the next slot. The room is counted from the records queued and those
 that each pipeline entry will push (a word, a round end or both).
 
-The next slot keeps a copy of its own dirty bits, taken at every edge, a registered scan of that
-copy and its completion two edges late, as the release does for its slot. With two slots the next
-slot is the other one. Its completion registers are cleared at the edge a release ends, and at
-that edge the release takes over the next slot's copy, scan and completion, so the next slot's
-first read can come at the following edge.
+One slot multiplexer serves both the release and the next slot, which is the other slot in the
+model. Until the release's first read it selects the releasing slot, and the release's copy is
+loaded from it at every edge. The multiplexer's first dirty word and its flag of at most one dirty
+word are registered at every edge, and until the first read the release takes them as the scan of
+its copy, which is the multiplexer's value of one edge before. From the first read on, the copy
+changes only at a read, which clears the word read and registers the scan of the words left, and
+the multiplexer selects the next slot. The next slot's completion is then registered one edge
+late, except at an edge at which a release ends. When a release ends, it takes over the
+multiplexer's value as its copy, the registered scan and the next slot's completion, so the next
+slot's first read can come at the following edge. After a release that ends at its first read or
+at the edge after it, the next slot starts two edges later, as a slot does that becomes complete
+while no release runs.
 
 The arbiter may pick any beat, and may give the read port to the release or to a record, but it
 never idles while it has work. The design's choice, in which a record to a dirty word always takes
@@ -141,22 +150,24 @@ The model checks the following:
 * Ownership. Every issued beat finds a live tag and the slot of its own round, and a slot is
   allocated only with all its dirty bits clear. A release read is made only from the live slot of
   the round being released, so a freed slot is never read.
-* Completion and copy. The release scans its own copy of the slot's dirty bits, taken at every
-  edge until its first read, and the scan's result is registered, as in the design. The slot's
-  completion (live, all last marks, done) is therefore taken two edges late. A slot seen complete
-  is still complete at every later edge until its release ends, and at every release read the
-  copy equals the slot's dirty bits for the words not yet read. When a release ends and takes over
-  a next slot seen complete, that slot is complete, its copy equals its dirty bits and its scan
-  result agrees with its copy.
+* Completion and copy. The slot's completion (live, all last marks, done) is taken two edges
+  late, and a slot seen complete is still complete at every later edge until its release ends. At
+  every edge at which the release may read or end, its copy equals the slot's dirty bits for the
+  words not yet read, and its first dirty word and last-word flag agree with the copy. When a
+  release ends and takes over a next slot seen complete, that slot is complete, the multiplexer's
+  value equals its dirty bits and the registered scan agrees with that value.
 * Room. The south buffer never takes more records than it holds.
 * Deadlock. No reachable state is left without progress. Without a release, the model can do only
   a bounded amount of work, so a round that can never be released ends in a state that the check
   reports. A liveness property was left out to keep the run under five minutes.
 
 The model leaves out the tag, generation and open-job matching of returns, which the round-tag
-model covers, and three of the four partition streams. It has no core reset rule, because a reset
-clears every flop of the pipeline and the dirty bits and the model already treats clean words as
-undefined, so the state after a reset is the power-up state. Round-last and job-done beats without
+model covers, and three of the four partition streams. The scan and the flag of at most one dirty
+word are computed directly, not by the design's pairwise trees. While the release has not read
+and is not ready, its copy and scan are left undefined, because the next edge loads them again.
+The model has no core reset rule, because a reset clears every flop of the pipeline and the dirty
+bits and the model already treats clean words as undefined, so the state after a reset is the
+power-up state. Round-last and job-done beats without
 a record take an issue edge in the model, and their cost to throughput is not examined.
 
 Each pipeline entry carries its own data in the model, while the design catches release and record
@@ -196,7 +207,8 @@ The models hold with the following rules, which the RTL keeps. Rules 3, 6 and 7 
    is in the issue or write stage, so its first read comes at least one edge after the round's last
    write. The release scans its own copy of the slot's dirty bits, taken at every edge until its
    first read, and registers the scan's result, so whether the slot is live and complete is taken
-   from registers two edges late. With that lag the wait for records in flight can no longer bind,
+   from registers two edges late. Until the first read the scan is the one registered for the
+   slot multiplexer's value. With that lag the wait for records in flight can no longer bind,
    and the design keeps it as a guard.
 #. A record to a dirty word and a release read never share an edge, as both use the read port.
 #. A release read is issued only if the south buffer will have room for its data. The room counts
@@ -204,12 +216,14 @@ The models hold with the following rules, which the RTL keeps. Rules 3, 6 and 7 
 #. The round-end record follows the last read down the release pipeline with the slot's tag. A
    release ends at the edge of its last read only if the south buffer will have room for the word
    and the round end, else at a later edge with no dirty word left and room for one record. The
+   last read is the one made while the registered scan flags at most one dirty word. The
    slot's dirty bits are cleared and the slot and its tag are freed at the edge a release ends, and
    a slot is allocated only with all its dirty bits clear.
-#. The slot after the releasing one keeps its own copy of its dirty bits, taken at every edge, a
-   registered scan of that copy and its completion two edges late, and its completion registers
-   are cleared at the edge a release ends. At that edge the release takes over the next slot's
-   copy, scan result and completion.
+#. After the release's first read, the slot multiplexer selects the slot after the releasing one.
+   Its scan is registered at every edge, and its completion is registered one edge late only once
+   the release has read, and never at the edge a release ends. At the edge a release ends, the
+   release takes over the multiplexer's value as its copy, the registered scan and the next
+   slot's completion.
 
 Counterexamples and tests
 -------------------------
@@ -264,9 +278,10 @@ traces.
      - ``errors``: returns whose record bits [31:28] hold another live tag and bits [27:26] any
        kind. Every correction must leave with the round named by the outer tag.
    * - dirty bit set at issue (8)
-     - A local record with the round-last mark and the round's job done issue on consecutive
-       edges. With the dirty bit set at the write, the release's copy is taken before the bit is
-       set while the completion is already seen, and the release ends without reading the word.
+     - A local record with the round-last mark and a returned record with the round's job done,
+       both to one word, issue on consecutive edges. With the dirty bit set at the write, the
+       release's scan is taken before the bit is set while the completion is already seen, so it
+       finds no dirty word and the release would end without reading the word.
      - ``dense``: the decoder model sends returns on consecutive cycles whose records hit one word
        in the patterns w w, w - w (one idle cycle), w x w and w w w, the first being the word's
        first record of the round, with no local record arriving meanwhile. The released words
@@ -289,22 +304,23 @@ traces.
        record, sent after all four partitions have marked the round's end. The word it touches
        must leave with that record included.
    * - completion two edges late (10)
-     - Rounds 0 and 1 each end with a job done that carries a record, on consecutive edges. With
-       the completion one edge late, the next slot's view shows round 1 complete while its scan
-       still comes from a copy taken before that record's dirty bit was set. Round 0 ends and the
-       release takes over this scan, which finds no dirty word.
+     - Round 0's only word is read at the edge at which round 1, without records, becomes
+       complete, and round 0 ends at that read. With the completion one edge late, round 1 is
+       ready at the next edge, while its scan was registered when the multiplexer still selected
+       round 0's slot and names round 0's word.
      - ``slow_decoder``: the round's last answer is a job done that carries a record, and the word
        it touches must leave with that record included.
    * - release credit (12)
-     - ``s_cor_ready`` stays low while two rounds of one non-zero word each release back to back.
-       The first round's word and round end share a pipeline entry, and the second round's read is
-       issued while both are on their way, so the south buffer overflows.
+     - ``s_cor_ready`` stays low while two rounds of one non-zero word each release. The first
+       round's word and round end share a pipeline entry and fill the south buffer, and the second
+       round's read is issued all the same, so the buffer overflows.
      - ``stalls``: ``s_cor_ready`` low for many cycles while rounds with several non-zero words
        release. No word may be lost or repeated.
    * - word and round end both counted (12)
-     - The trace above with every pipeline entry counted as one record. The entry that holds the
-       first round's word and round end counts once, so the second round's read finds room that
-       is not there.
+     - Round 1 ends at its last read, whose pipeline entry holds a non-zero word and the round
+       end. Counted as one record, that entry leaves room for a read at the next edge by round 2,
+       which the release took over, and round 2's word reaches the buffer that the two records
+       have filled.
      - ``stalls``, as above.
    * - room for both at the last read (13)
      - A round has two non-zero words. At its second read one record is on its way, and the
@@ -323,15 +339,22 @@ traces.
      - ``stalls``: rounds release back to back, and each must leave with all of its corrections
        and only those.
    * - copy taken from the next slot (14)
-     - Round 0 has no record and ends one edge before round 1, whose only record came with its
-       round-last mark, is seen complete. Without the next slot's copy and scan, the release scans
-       the released slot's empty copy once more, and round 1 ends without reading its word.
+     - Round 0 has two words and ends after its last read, which found no room for both records,
+       while round 1, with one dirty word, is seen complete. Without the takeover of the
+       multiplexer's value and the next slot's scan, the release keeps round 0's emptied copy, in
+       which round 1's dirty word is missing.
      - ``stalls``, as above.
    * - next slot's view cleared at a release end (14)
-     - Rounds 0 and 1 have no records and complete on consecutive edges. Round 0 ends, and the
-       release takes over round 1's completion. Without the clear, the next slot's registers still
-       hold round 1's completion when round 1 ends at the next edge, and the release takes it over
-       for the freed slot.
+     - Round 0 has two words and ends after its last read, and the release takes over round 1,
+       which has no records. Without the clear, the completion registered at that edge is still
+       round 1's, and when round 1 ends at the next edge the release takes it over for the freed
+       slot.
+     - ``stalls``, as above.
+   * - next slot's view after the first read (14)
+     - Round 1 is complete two edges before round 0 reads its only word, and round 0 ends at that
+       read. With the next slot's completion registered before the first read, the release takes
+       over round 1 with a copy and scan from the multiplexer while it still selected round 0's
+       slot.
      - ``stalls``, as above.
 
 Results
@@ -343,11 +366,12 @@ thread for the counterexample runs.
 =========  ============  ============  =========
 model      states        rules fired   run time
 =========  ============  ============  =========
-protocol   1,442,024     35,425,620    184 s
-reorder    35,019,810    113,073,648   255 s
+protocol   1,442,024     35,425,620    179 s
+reorder    34,668,577    113,311,572   249 s
 =========  ============  ============  =========
 
-Each of the sixteen counterexample runs ends in an error trace within 20 s, and ``make model``
-takes about seven and a half minutes in all. The round-tag model spends about two thirds of its
-time on the liveness property. With the wait for records in flight turned off, the reorder model
-reaches the same 35,019,810 states in 238 s and finds no error.
+Each of the seventeen counterexample runs ends in an error trace, within 25 s except the one that
+counts each pipeline entry as one record, which takes 109 s. ``make model`` takes about seven and
+a quarter minutes in all. The round-tag model spends about two thirds of its time on the liveness
+property. With the wait for records in flight turned off, the reorder model reaches the same
+34,668,577 states in 257 s and finds no error.
