@@ -14,7 +14,7 @@ REORDER_VARIANTS := DIRTY_AT_ISSUE BYPASS_BOTH_WRITES BYPASS_NEWEST_FIRST \
                     RELEASE_NEEDS_CREDIT CREDIT_COUNTS_BOTH_RECORDS END_AT_LAST_READ_NEEDS_TWO \
                     ROUND_END_IN_PIPELINE READY_TWO_EDGES_LATE READY_TAKEN_FROM_NEXT_SLOT \
                     COPY_TAKEN_FROM_NEXT_SLOT NEXT_VIEW_CLEARED_AT_RELEASE_END \
-                    NEXT_VIEW_AFTER_FIRST_READ
+                    NEXT_VIEW_AFTER_FIRST_READ NEXT_READY_ONE_EDGE_LATE
 
 .PHONY: all counterexamples clean
 .SECONDARY:

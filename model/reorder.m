@@ -23,6 +23,7 @@ const
   COPY_TAKEN_FROM_NEXT_SLOT : true;
   NEXT_VIEW_CLEARED_AT_RELEASE_END : true;
   NEXT_VIEW_AFTER_FIRST_READ : true;
+  NEXT_READY_ONE_EDGE_LATE : true;
 
   UNDEFINED : 2;
 
@@ -92,12 +93,12 @@ var
   older_write : write_t;
 
   release_word : 0..WORDS;
-  -- One slot multiplexer feeds the release's copy of the dirty bits at every edge until the
-  -- first read, and then the next slot's view. Its lowest dirty word and whether it has at most
-  -- one are registered in next_scan and next_single, which are the release's own scan until
-  -- its first read. The copy then changes only at a read, which registers the scan of the rest.
-  -- The slot's completion is taken two edges late, the next slot's one edge late and only once
-  -- the multiplexer has turned to it.
+  -- One slot multiplexer selects the releasing slot until the first read and the next slot
+  -- after it, and its value is registered in next_bits at every edge. Until the first read the
+  -- release loads its copy from next_bits and its scan from the scan of next_bits, so both hold
+  -- the dirty bits of two edges before. The copy then changes only at a read, which registers
+  -- the scan of the rest. The slot's completion is taken two edges late, the next slot's one
+  -- edge late and only once the multiplexer has turned to it.
   release_bits : bits_t;
   -- WORDS when no dirty word is left
   release_scan : 0..WORDS;
@@ -105,8 +106,7 @@ var
   release_started : boolean;
   release_seen : boolean;
   release_ready : boolean;
-  next_scan : 0..WORDS;
-  next_single : boolean;
+  next_bits : bits_t;
   next_ready : boolean;
 
   -- read_entry is issued at the edge before, data_entry pushes to the south buffer at this one
@@ -343,8 +343,9 @@ startstate "power up"
     release_started := false;
     release_seen := false;
     release_ready := false;
-    next_scan := WORDS;
-    next_single := false;
+    for w : word_t do
+      next_bits[w] := false;
+    end;
     next_ready := false;
     clear_entry(read_entry);
     clear_entry(data_entry);
@@ -472,9 +473,7 @@ ruleset pick : 0..2; read_release : boolean do
       ready_before : boolean;
       seen_before : boolean;
       next_complete : boolean;
-      next_ready_before : boolean;
-      next_scan_before : 0..WORDS;
-      next_single_before : boolean;
+      next_view_ready : boolean;
       started_before : boolean;
       copy_vector : bits_t;
       releasing : slot_t;
@@ -489,9 +488,11 @@ ruleset pick : 0..2; read_release : boolean do
     ready_before := slot_complete(releasing);
     seen_before := release_seen;
     next_complete := slot_complete(following);
-    next_ready_before := next_ready;
-    next_scan_before := next_scan;
-    next_single_before := next_single;
+    if NEXT_READY_ONE_EDGE_LATE then
+      next_view_ready := next_ready;
+    else
+      next_view_ready := next_complete & release_started;
+    end;
     started_before := release_started;
     for v : word_t do
       if release_started then
@@ -626,15 +627,13 @@ ruleset pick : 0..2; read_release : boolean do
       assert slot_state[s].round = next_release "rounds released out of order";
       cover "round end in the entry of the last read" read_release;
       cover "round end in an entry of its own after a read" !read_release & release_word > 0;
-      cover "release takes over a ready next slot" next_ready_before;
+      cover "release takes over a ready next slot" next_view_ready;
       cover "release ends at its first read" read_release & !started_before;
-      if next_ready_before then
+      if next_view_ready then
         assert slot_complete(following) "the next slot's view taken over while stale";
         for v : word_t do
-          assert copy_vector[v] = dirty_before[address_of(following, v)] "the next slot's copy taken over while stale";
+          assert next_bits[v] = dirty_before[address_of(following, v)] "the next slot's copy taken over while stale";
         end;
-        assert next_scan_before = lowest_word(copy_vector) "the next slot's scan taken over while stale";
-        assert next_single_before = at_most_one(copy_vector) "the next slot's last word taken over while stale";
       end;
       if ROUND_END_IN_PIPELINE then
         if !read_release then
@@ -706,21 +705,21 @@ ruleset pick : 0..2; read_release : boolean do
 
     -- the release's view
     if finished & COPY_TAKEN_FROM_NEXT_SLOT then
-      release_bits := copy_vector;
-      release_scan := next_scan_before;
-      release_single := next_single_before;
+      release_bits := next_bits;
+      release_scan := lowest_word(next_bits);
+      release_single := at_most_one(next_bits);
     elsif read_release then
       release_scan := lowest_word(release_bits);
       release_single := at_most_one(release_bits);
     elsif !release_started then
-      release_bits := copy_vector;
-      release_scan := next_scan_before;
-      release_single := next_single_before;
+      release_bits := next_bits;
+      release_scan := lowest_word(next_bits);
+      release_single := at_most_one(next_bits);
     end;
     release_started := (release_started | read_release) & !finished;
     if finished & READY_TAKEN_FROM_NEXT_SLOT then
-      release_seen := next_ready_before;
-      release_ready := next_ready_before;
+      release_seen := next_view_ready;
+      release_ready := next_view_ready;
     else
       release_seen := ready_before;
       if READY_TWO_EDGES_LATE then
@@ -739,8 +738,7 @@ ruleset pick : 0..2; read_release : boolean do
     end;
 
     -- the next slot's view
-    next_scan := lowest_word(copy_vector);
-    next_single := at_most_one(copy_vector);
+    next_bits := copy_vector;
     next_ready := next_complete & (started_before | !NEXT_VIEW_AFTER_FIRST_READ)
                   & !(finished & NEXT_VIEW_CLEARED_AT_RELEASE_END);
   end;
