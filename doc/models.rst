@@ -105,17 +105,19 @@ freed and the release moves to the next slot. The room is counted from the recor
 that each pipeline entry will push (a word, a round end or both).
 
 One slot multiplexer serves both the release and the next slot, which is the other slot in the
-model. Until the release's first read it selects the releasing slot, and the release's copy is
-loaded from it at every edge. The multiplexer's first dirty word and its flag of at most one dirty
-word are registered at every edge, and until the first read the release takes them as the scan of
-its copy, which is the multiplexer's value of one edge before. From the first read on, the copy
-changes only at a read, which clears the word read and registers the scan of the words left, and
-the multiplexer selects the next slot. The next slot's completion is then registered one edge
-late, except at an edge at which a release ends. When a release ends, it takes over the
-multiplexer's value as its copy, the registered scan and the next slot's completion, so the next
-slot's first read can come at the following edge. After a release that ends at its first read or
-at the edge after it, the next slot starts two edges later, as a slot does that becomes complete
-while no release runs.
+model. Until the release's first read it selects the releasing slot, and from the first read on
+it selects the next slot. Its value is registered at every edge (``next_bits``), and the first
+dirty word and the flag of at most one dirty word are scanned from that register. Until the first
+read the release loads its copy from the register and its scan and flag from the register's scan
+at every edge, so the copy and the scan hold the dirty bits of two edges before. From the first
+read on, the copy changes only at a read, which clears the word read and registers the scan of
+the words left. The next slot's completion is registered one edge late, only once the release
+has read and never at an edge at which a release ends. The register then holds the next slot's
+dirty bits of the same edge as that completion. When a release ends, it takes over the register
+as its copy, the register's scan and the next slot's completion, so the next slot's first read
+can come at the following edge. After a release that ends at its first read or at the edge after
+it, the next slot starts two edges later, as a slot does that becomes complete while no release
+runs.
 
 The arbiter may pick any beat, and may give the read port to the release or to a record, but it
 never idles while it has work. The design's choice, in which a record to a dirty word always takes
@@ -154,8 +156,8 @@ The model checks the following:
   late, and a slot seen complete is still complete at every later edge until its release ends. At
   every edge at which the release may read or end, its copy equals the slot's dirty bits for the
   words not yet read, and its first dirty word and last-word flag agree with the copy. When a
-  release ends and takes over a next slot seen complete, that slot is complete, the multiplexer's
-  value equals its dirty bits and the registered scan agrees with that value.
+  release ends and takes over a next slot seen complete, that slot is complete and the registered
+  multiplexer value equals its dirty bits.
 * Room. The south buffer never takes more records than it holds.
 * Deadlock. No reachable state is left without progress. Without a release, the model can do only
   a bounded amount of work, so a round that can never be released ends in a state that the check
@@ -205,11 +207,11 @@ The models hold with the following rules, which the RTL keeps. Rules 3, 6 and 7 
 #. Round-last beats and job-done beats count, and job done clears its open bit, when the arbiter
    issues the beat, not when its port accepts it. A release starts only when no record of its slot
    is in the issue or write stage, so its first read comes at least one edge after the round's last
-   write. The release scans its own copy of the slot's dirty bits, taken at every edge until its
-   first read, and registers the scan's result, so whether the slot is live and complete is taken
-   from registers two edges late. Until the first read the scan is the one registered for the
-   slot multiplexer's value. With that lag the wait for records in flight can no longer bind,
-   and the design keeps it as a guard.
+   write. Until its first read the release loads its own copy of the slot's dirty bits at every
+   edge from the registered slot multiplexer value, and its scan from the scan of that register.
+   The copy and the scan then hold the dirty bits of two edges before, so whether the slot is live
+   and complete is taken from registers two edges late. With that lag the wait for records in
+   flight can no longer bind, and the design keeps it as a guard.
 #. A record to a dirty word and a release read never share an edge, as both use the read port.
 #. A release read is issued only if the south buffer will have room for its data. The room counts
    the records queued and, for each release pipeline entry, its word, its round end or both.
@@ -220,10 +222,10 @@ The models hold with the following rules, which the RTL keeps. Rules 3, 6 and 7 
    slot's dirty bits are cleared and the slot and its tag are freed at the edge a release ends, and
    a slot is allocated only with all its dirty bits clear.
 #. After the release's first read, the slot multiplexer selects the slot after the releasing one.
-   Its scan is registered at every edge, and its completion is registered one edge late only once
-   the release has read, and never at the edge a release ends. At the edge a release ends, the
-   release takes over the multiplexer's value as its copy, the registered scan and the next
-   slot's completion.
+   Its value is registered at every edge, and the next slot's completion is registered one edge
+   late beside it, only once the release has read and never at the edge a release ends. At the
+   edge a release ends, the release takes over the registered value as its copy, the scan of that
+   value and the registered completion.
 
 Counterexamples and tests
 -------------------------
@@ -280,8 +282,8 @@ traces.
    * - dirty bit set at issue (8)
      - A local record with the round-last mark and a returned record with the round's job done,
        both to one word, issue on consecutive edges. With the dirty bit set at the write, the
-       release's scan is taken before the bit is set while the completion is already seen, so it
-       finds no dirty word and the release would end without reading the word.
+       release's copy and scan are taken before the bit is set while the completion is already
+       seen, so they hold no dirty word and the release would end without reading the word.
      - ``dense``: the decoder model sends returns on consecutive cycles whose records hit one word
        in the patterns w w, w - w (one idle cycle), w x w and w w w, the first being the word's
        first record of the round, with no local record arriving meanwhile. The released words
@@ -306,8 +308,8 @@ traces.
    * - completion two edges late (10)
      - Round 0's only word is read at the edge at which round 1, without records, becomes
        complete, and round 0 ends at that read. With the completion one edge late, round 1 is
-       ready at the next edge, while its scan was registered when the multiplexer still selected
-       round 0's slot and names round 0's word.
+       ready at the next edge, while its copy comes from the multiplexer value registered when
+       the multiplexer still selected round 0's slot and holds round 0's word.
      - ``slow_decoder``: the round's last answer is a job done that carries a record, and the word
        it touches must leave with that record included.
    * - release credit (12)
@@ -341,7 +343,7 @@ traces.
    * - copy taken from the next slot (14)
      - Round 0 has two words and ends after its last read, which found no room for both records,
        while round 1, with one dirty word, is seen complete. Without the takeover of the
-       multiplexer's value and the next slot's scan, the release keeps round 0's emptied copy, in
+       registered multiplexer value and its scan, the release keeps round 0's emptied copy, in
        which round 1's dirty word is missing.
      - ``stalls``, as above.
    * - next slot's view cleared at a release end (14)
@@ -353,8 +355,15 @@ traces.
    * - next slot's view after the first read (14)
      - Round 1 is complete two edges before round 0 reads its only word, and round 0 ends at that
        read. With the next slot's completion registered before the first read, the release takes
-       over round 1 with a copy and scan from the multiplexer while it still selected round 0's
+       over round 1 with the multiplexer value registered while it still selected round 0's
        slot.
+     - ``stalls``, as above.
+   * - next slot's completion one edge late (14)
+     - Round 0 has two words and ends after its last read, which found no room for both records.
+       Round 1 becomes complete through a job done that carries a record to its word 1 at the edge
+       before round 0 ends. Taken at the release end without the register, round 1's completion
+       is current, while the registered multiplexer value was taken before word 1 became dirty
+       and misses it.
      - ``stalls``, as above.
 
 Results
@@ -366,12 +375,12 @@ thread for the counterexample runs.
 =========  ============  ============  =========
 model      states        rules fired   run time
 =========  ============  ============  =========
-protocol   1,442,024     35,425,620    179 s
-reorder    34,668,577    113,311,572   249 s
+protocol   1,442,024     35,425,620    170 s
+reorder    34,668,577    113,311,572   245 s
 =========  ============  ============  =========
 
-Each of the seventeen counterexample runs ends in an error trace, within 25 s except the one that
-counts each pipeline entry as one record, which takes 109 s. ``make model`` takes about seven and
-a quarter minutes in all. The round-tag model spends about two thirds of its time on the liveness
-property. With the wait for records in flight turned off, the reorder model reaches the same
-34,668,577 states in 257 s and finds no error.
+Each of the eighteen counterexample runs ends in an error trace, within 25 s except the one that
+counts each pipeline entry as one record, which takes 97 s. ``make model`` takes about seven
+minutes in all. The round-tag model spends about two thirds of its time on the liveness property.
+With the wait for records in flight turned off, the reorder model reaches the same 34,668,577
+states in 236 s and finds no error.
