@@ -618,7 +618,7 @@ The decoder must keep to these rules:
 * If no job beat comes between 16 core resets, the generation gives the decoder no sign of a cut job.
   Only a time-out in the decoder can then drop the cut job, and the decoder must provide it, because the block has no other way to mark the cut.
 
-For the sustained rate of one round every 110 cycles at 200 residual events, the last job-done return of a round must be accepted within 220 cycles (2 us) of the acceptance of that round's last job beat.
+For the sustained rate of one round every 110 cycles at 200 residual events, the last job-done return of a round must be accepted within 220 cycles (2 us) of the acceptance of that round's last job beat, and the returned records of a round, with its local ones, must stay within the bound of the Massicot-PDU specification, Budgets, Throughput.
 A slower decoder stalls the north port and loses nothing.
 ``e_cor_ready`` is low only in a core reset and while the reorder's write port is backed up.
 

@@ -153,6 +153,30 @@ top-fixes-3      pdu_top     final    +0.188      0            +0.056       27,1
 release-1.2      pdu_quad    final    +0.514      0            +0.080       n/a         0      137,278       eb945b3
 release-1.2      pdu_top     final    +0.188      0            +0.056       27,135      0      473,339       eb945b3
 release-1.2      pdu_quad    eco      +0.113      0            +0.110       n/a         0      146,863       eb945b3
+top-rate-1       pdu_top     place    +0.431      0            +0.025       n/a         n/a    n/a           406ad1e
+top-rate-1       pdu_top     cts      +0.021      0            +0.101       n/a         n/a    n/a           406ad1e
+top-rate-2       pdu_top     place    -0.077      -0.46        +0.026       n/a         n/a    n/a           bce7c11
+top-rate-2       pdu_top     cts      -0.573      -20.82       +0.009       n/a         n/a    n/a           bce7c11
+top-rate-2       pdu_top     grt      -2.235      -544.27      +0.016       29,519      n/a    n/a           bce7c11
+top-rate-2       pdu_top     route    -2.002      -413.35      +0.011       29,023      0      n/a           bce7c11
+top-rate-3       pdu_top     place    +0.202      0            +0.028       n/a         n/a    n/a           b4f71e1
+top-rate-3       pdu_top     cts      -0.070      -0.31        +0.100       n/a         n/a    n/a           b4f71e1
+top-rate-3       pdu_top     grt      -0.365      -18.90       +0.102       20,678      n/a    n/a           b4f71e1
+top-rate-3       pdu_top     route    -0.229      -11.07       +0.094       21,520      0      n/a           b4f71e1
+top-rate-3       pdu_top     repair   -0.229      -3.02        +0.064       1,421       431    n/a           b4f71e1
+top-rate-3       pdu_top     final    -0.107      -1.11        +0.064       27,243      0      n/a           b4f71e1
+top-rate-4       pdu_top     place    -1.541      -1.54        +0.028       n/a         n/a    n/a           2b9bddc
+top-rate-4       pdu_top     cts      +0.023      0            +0.100       n/a         n/a    n/a           2b9bddc
+top-rate-4       pdu_top     grt      -0.355      -3.95        +0.105       30,100      n/a    n/a           2b9bddc
+top-rate-4       pdu_top     route    -0.221      -7.19        +0.097       30,113      0      n/a           2b9bddc
+top-rate-4       pdu_top     repair   +0.043      0            +0.101       81          0      n/a           2b9bddc
+top-rate-4       pdu_top     final    -0.225      -9.81        +0.101       38,570      0      n/a           2b9bddc
+top-rate-5       pdu_top     place    -0.334      -5.85        +0.028       n/a         n/a    n/a           trial
+top-rate-5       pdu_top     cts      -0.303      -5.58        +0.058       n/a         n/a    n/a           trial
+top-rate-5       pdu_top     grt      -1.089      -36.29       +0.101       34,955      n/a    n/a           trial
+top-rate-5       pdu_top     route    -1.115      -38.82       +0.091       35,891      0      n/a           trial
+top-rate-6       pdu_top     place    +0.172      0            +0.028       n/a         n/a    n/a           trial
+top-rate-6       pdu_top     cts      -0.015      -0.02        +0.100       n/a         n/a    n/a           trial
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -179,3 +203,4 @@ The runs of attempt 1 are at 4 threads up to global routing and at 8 from detail
 Run release-1.1, recorded in ``runs/release-1.1.rst``, builds commit cbfefa8 from a clean clone with ``make signoff`` at 8 threads; its layouts equal those of release-1.0 byte for byte, and its areas are sign-off's cell area.
 Runs top-fixes-1 to top-fixes-3 are recorded in ``runs/top-fixes.rst``; up to its repair stage top-fixes-3 equals top-fixes-2 at every stage, and its final stage is that of commit c13963e with the figures read as from commit eb755bf; its area is sign-off's cell area.
 Run release-1.2, recorded in ``runs/release-1.2.rst``, builds commit eb945b3 from a clean clone with ``make signoff`` at 8 threads; its partition layouts equal those of release-1.1 and its top layout that of top-fixes-3, byte for byte, and its areas are sign-off's cell area; from that commit the final stage reads the constraints again after extraction, so the partition's final row reads +0.514 / +0.080 where release-1.1 read +0.455 / +0.104 on the same layout.
+Runs top-rate-1 to top-rate-6 are recorded in ``runs/top-rate.rst``; top-rate-1 and top-rate-6 stopped in global routing on congestion before a summary, and the routed repairs of top-rate-2 and top-rate-5 were stopped; top-rate-5 is the RTL of commit 2b9bddc with the return's beat registers loaded whenever free, and top-rate-6 that commit with the return's landing registers among the port registers.
