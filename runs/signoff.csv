@@ -1,6 +1,6 @@
 name,figure,value
-pdu_quad,bench_dense_round_cycles,95
-pdu_quad,bench_round_cycles,103
+pdu_quad,bench_dense_round_cycles,97
+pdu_quad,bench_round_cycles,104
 pdu_quad,bench_slow_round_cycles,137
 pdu_quad,bench_split_round_cycles,100
 pdu_quad,cell_area_um2,137278
@@ -10,13 +10,13 @@ pdu_quad,excepted_endpoints,0
 pdu_quad,exceptions,4
 pdu_quad,hold_slack_ns,0.078077
 pdu_quad,period_ns,9.09
-pdu_quad,power_mw,3.87948
+pdu_quad,power_mw,3.87445
 pdu_quad,setup_slack_ns,0.520636
 pdu_quad,synth_cells,8632
 pdu_quad,timed_endpoints,17312
 pdu_quad,wire_length_um,464722
-pdu_quad_eco,bench_dense_round_cycles,95
-pdu_quad_eco,bench_round_cycles,105
+pdu_quad_eco,bench_dense_round_cycles,97
+pdu_quad_eco,bench_round_cycles,103
 pdu_quad_eco,bench_slow_round_cycles,137
 pdu_quad_eco,bench_split_round_cycles,100
 pdu_quad_eco,cell_area_um2,146863
@@ -26,42 +26,42 @@ pdu_quad_eco,excepted_endpoints,0
 pdu_quad_eco,exceptions,4
 pdu_quad_eco,hold_slack_ns,0.082673
 pdu_quad_eco,period_ns,9.09
-pdu_quad_eco,power_mw,3.8957
+pdu_quad_eco,power_mw,3.90588
 pdu_quad_eco,setup_slack_ns,0.113722
 pdu_quad_eco,synth_cells,9554
 pdu_quad_eco,timed_endpoints,17318
 pdu_quad_eco,wire_length_um,538946
-pdu_top,bench_dense_round_cycles,95
-pdu_top,bench_round_cycles,103
+pdu_top,bench_dense_round_cycles,97
+pdu_top,bench_round_cycles,104
 pdu_top,bench_slow_round_cycles,137
 pdu_top,bench_split_round_cycles,100
-pdu_top,cell_area_um2,473339
+pdu_top,cell_area_um2,500523
 pdu_top,core_area_um2,6.29135e+06
 pdu_top,die_area_um2,6.44854e+06
-pdu_top,excepted_endpoints,178
+pdu_top,excepted_endpoints,176
 pdu_top,exceptions,14
-pdu_top,hold_slack_ns,0.055863
+pdu_top,hold_slack_ns,0.100745
 pdu_top,max_delays_ns,9
 pdu_top,period_ns,9.09
-pdu_top,power_mw,173.274
-pdu_top,setup_slack_ns,0.190335
-pdu_top,synth_cells,22485
-pdu_top,timed_endpoints,33050
-pdu_top,wire_length_um,3.62318e+06
-pdu_top_eco,bench_dense_round_cycles,95
-pdu_top_eco,bench_round_cycles,105
+pdu_top,power_mw,175.972
+pdu_top,setup_slack_ns,-0.223881
+pdu_top,synth_cells,23952
+pdu_top,timed_endpoints,33567
+pdu_top,wire_length_um,4.08319e+06
+pdu_top_eco,bench_dense_round_cycles,97
+pdu_top_eco,bench_round_cycles,103
 pdu_top_eco,bench_slow_round_cycles,137
 pdu_top_eco,bench_split_round_cycles,100
-pdu_top_eco,cell_area_um2,473339
+pdu_top_eco,cell_area_um2,500523
 pdu_top_eco,core_area_um2,6.29135e+06
 pdu_top_eco,die_area_um2,6.44854e+06
-pdu_top_eco,excepted_endpoints,178
+pdu_top_eco,excepted_endpoints,176
 pdu_top_eco,exceptions,14
-pdu_top_eco,hold_slack_ns,0.055863
+pdu_top_eco,hold_slack_ns,0.100745
 pdu_top_eco,max_delays_ns,9
 pdu_top_eco,period_ns,9.09
-pdu_top_eco,power_mw,173.146
-pdu_top_eco,setup_slack_ns,0.190335
-pdu_top_eco,synth_cells,22485
-pdu_top_eco,timed_endpoints,33058
-pdu_top_eco,wire_length_um,3.62318e+06
+pdu_top_eco,power_mw,176.169
+pdu_top_eco,setup_slack_ns,-0.223881
+pdu_top_eco,synth_cells,23952
+pdu_top_eco,timed_endpoints,33575
+pdu_top_eco,wire_length_um,4.08319e+06
