@@ -296,7 +296,8 @@ These are figures of the flow and of flat timing, not of sign-off.
 Measured figures
 ================
 
-Both levels' figures come from run release-1.2 (commit eb945b3): the whole sign-off run of each level and ``make flat-timing budgets clock-report`` on the same build. The partition's layout is that of run top-rcx-5 (commit 8f1c718), unchanged since.
+Both levels' figures come from run release-1.2 (commit eb945b3), the last layout that passed sign-off: the whole sign-off run of each level and ``make flat-timing budgets clock-report`` on the same build. The partition's layout is that of run top-rcx-5 (commit 8f1c718), unchanged since.
+The top of the later commits, laid out again for the reorder's rate at the record bound, misses setup at ss by 0.224 ns on the east return's inputs (run top-rate-7, commit c30cf37), and its hand-off views were not built; on it the top's registers have a mean insertion delay of 5.18 ns at ss and the partitions' registers 5.16 to 5.21 ns.
 Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::

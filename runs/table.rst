@@ -177,6 +177,7 @@ top-rate-5       pdu_top     grt      -1.089      -36.29       +0.101       34,9
 top-rate-5       pdu_top     route    -1.115      -38.82       +0.091       35,891      0      n/a           trial
 top-rate-6       pdu_top     place    +0.172      0            +0.028       n/a         n/a    n/a           trial
 top-rate-6       pdu_top     cts      -0.015      -0.02        +0.100       n/a         n/a    n/a           trial
+top-rate-7       pdu_top     final    -0.225      -9.81        +0.101       38,570      0      500,523       c30cf37
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -204,3 +205,4 @@ Run release-1.1, recorded in ``runs/release-1.1.rst``, builds commit cbfefa8 fro
 Runs top-fixes-1 to top-fixes-3 are recorded in ``runs/top-fixes.rst``; up to its repair stage top-fixes-3 equals top-fixes-2 at every stage, and its final stage is that of commit c13963e with the figures read as from commit eb755bf; its area is sign-off's cell area.
 Run release-1.2, recorded in ``runs/release-1.2.rst``, builds commit eb945b3 from a clean clone with ``make signoff`` at 8 threads; its partition layouts equal those of release-1.1 and its top layout that of top-fixes-3, byte for byte, and its areas are sign-off's cell area; from that commit the final stage reads the constraints again after extraction, so the partition's final row reads +0.514 / +0.080 where release-1.1 read +0.455 / +0.104 on the same layout.
 Runs top-rate-1 to top-rate-6 are recorded in ``runs/top-rate.rst``; top-rate-1 and top-rate-6 stopped in global routing on congestion before a summary, and the routed repairs of top-rate-2 and top-rate-5 were stopped; top-rate-5 is the RTL of commit 2b9bddc with the return's beat registers loaded whenever free, and top-rate-6 that commit with the return's landing registers among the port registers.
+Run top-rate-7, recorded in ``runs/top-rate.rst``, is ``make signoff`` on a clean clone of commit c30cf37 at 8 threads; its top equals top-rate-4 at every stage and its area is sign-off's cell area.

@@ -2,7 +2,7 @@
 Reorder rate at the record bound, and its top
 ==============================================
 
-Runs top-rate-1 to top-rate-6 of the run table lay the top out again from the reorder's mended RTL, each at 8 threads from synthesis on the frozen outline, with the partition of release 1.2 unchanged.
+Runs top-rate-1 to top-rate-7 of the run table lay the top out again from the reorder's mended RTL, each at 8 threads from synthesis on the frozen outline, with the partition of release 1.2 unchanged.
 Setup slack is at the slow corner as the flow reads it unless a line names sign-off.
 
 The fault
@@ -90,9 +90,56 @@ What remained was ``e_cor_valid`` into the skid registers' enables (-0.11 ns), t
 A trial RTL in which the beat registers load whenever they are free, so that ``e_cor_valid`` reaches only the valid bits, placed differently (top-rate-5): its routed layout read -0.97 ns on ``e_cor_data`` into the landing rows and -1.12 ns on a reset release, the routed repair left a merge path at -2.633 ns, and the run was stopped.
 Top-rate-6 set the landing registers beside their pins, as ``flow/pdu_top/setup.tcl`` already notes failed on an earlier layout: the return's logic followed them into the strip below the bins.
 
+Sign-off
+========
+
+Run top-rate-7 builds commit c30cf37 (the RTL of 2b9bddc) from a clean clone with ``make signoff`` at 8 threads, with the build folder inside the clone.
+Its top equals top-rate-4 at every stage; a CI run on another clean clone, at 4 threads, gave the same final figures (46,954 cells, -0.225 ns).
+The partitions' layouts are those of release 1.2 byte for byte, and the ECO's top DEF is the frozen one byte for byte.
+Excerpts are in ``runs/excerpts/top-rate-7-*.txt``.
+
+=====================  ==============================================================================
+configuration          verdict
+=====================  ==============================================================================
+``pdu_quad``           SIGNOFF FAIL, 27 passed; record (workload 104 and dense 97 cycles, recorded 103
+                       and 95)
+``pdu_top``            SIGNOFF FAIL, 27 passed; slack, levels (the partition's FAIL), record
+``pdu_quad_eco``       SIGNOFF FAIL, 28 passed; record (workload 103, dense 97, recorded 105 and 95)
+``pdu_top_eco``        SIGNOFF FAIL, 27 passed; slack, levels, record; frozen open (the command's fault)
+=====================  ==============================================================================
+
+::
+
+    FAIL  slack        41 of 42 items passed, 157 s
+            fail setup/func/ss_100C_1v60: -0.22388 ns (at least 0), e_cor_data[38] to
+            u_reorder_logic.u_return.landing_beat[23]$_DFFE_PP_/D; 123 of 15154 endpoints miss, by 9.707 ns in all
+
+Every other check of the top passed, electrical and clocks among them.
+The new figures were then written to ``runs/signoff.csv`` from the four reports, and ``signoff/pending`` lists the missed setup at both tops, in the flow and in flat timing.
+
+=====================================  =======================  =======================  =======================
+figure                                 release 1.2, frozen      top-rate-7, frozen       top-rate-7, ECO
+=====================================  =======================  =======================  =======================
+top cells at synthesis                 22,485                   23,952                   23,952
+top cell area (sign-off)               473,339 um2              500,523 um2              500,523 um2
+top setup / hold, sign-off             +0.190 / +0.056 ns       -0.224 / +0.101 ns       -0.224 / +0.101 ns
+flat setup, func slow / hold, fast     +0.075 / +0.056 ns       -0.225 / +0.101 ns       -0.246 / +0.101 ns
+top registers' mean insertion, ss      4.752 ns                 5.175 ns                 5.175 ns
+partition registers' mean insertion    4.912 to 4.926 ns        5.157 to 5.206 ns        5.188 to 5.237 ns
+top power                              173.3 mW                 176.0 mW                 176.2 mW (hook rule on)
+SRAM paths at twice the typical        +1.047 / +0.214 ns       +1.238 / +0.010 ns       not run
+delay, from / into (estimate)
+mutants, top, all / control            93.3% / 95.0%            90.0% / 95.0%            90.0% / 95.0%
+round time at 109 records (largest)    113.6 / 111.7 cycles     109.77 / 109.03 cycles   109.77 / 109.03 cycles
+=====================================  =======================  =======================  =======================
+
+The SRAM figures of top-rate-7's layout come from the CI run's ``make sram-margin`` on the same layout.
+The partition budgets hold in all four placements, frozen and ECO, and scan shift, latency (9 cycles), the four-state check, the SRAM model's check, the early-return and ring-reset checks pass at both.
+``make eco-checks`` stopped at the ECO's failed flat timing before its budgets and clock report, which were then run by hand on the same build.
+
 Result
 ======
 
-The top's setup at sign-off is not met on the new RTL, on the east return's inputs alone, and ``signoff/pending`` lists it with the figures of the sign-off run; the record of that run is ``runs/top-rate-signoff.rst``.
+The top's setup at sign-off is not met on the new RTL, on the east return's inputs alone, at both tops.
 Release 1.2 (commit eb945b3) stays the last design that passed sign-off at every level.
-Not done: an ECO of the top's routed database that carries the release 1.2 layout to the new RTL, and a mend of the east return's clock skew across corners at the capture registers.
+Not done: an ECO of the top's routed database that carries the release 1.2 layout to the new RTL, a mend of the east return's clock skew across corners at its capture registers, a new test for the local stream's skid-valid mutant that survives the top's draw, and a sign-off run on the recorded figures.
