@@ -116,6 +116,8 @@ configuration          verdict
 
 Every other check of the top passed, electrical and clocks among them.
 The new figures were then written to ``runs/signoff.csv`` from the four reports, and ``signoff/pending`` lists the missed setup at both tops, in the flow and in flat timing.
+Run top-rate-8 ran the four configurations again on the same build, from the tree of commit e91a316 and in order, partitions first: ``pdu_quad`` SIGNOFF PASS (29 checks), ``pdu_quad_eco`` SIGNOFF PASS (30), ``pdu_top`` SIGNOFF OPEN (30 passed, slack open) and ``pdu_top_eco`` SIGNOFF OPEN (30 passed, slack and frozen open); excerpts are in ``runs/excerpts/top-rate-8-*.txt``.
+A CI run on a clean clone of the same commit passed all 35 steps, with flat timing open as listed.
 
 =====================================  =======================  =======================  =======================
 figure                                 release 1.2, frozen      top-rate-7, frozen       top-rate-7, ECO
@@ -142,4 +144,4 @@ Result
 
 The top's setup at sign-off is not met on the new RTL, on the east return's inputs alone, at both tops.
 Release 1.2 (commit eb945b3) stays the last design that passed sign-off at every level.
-Not done: an ECO of the top's routed database that carries the release 1.2 layout to the new RTL, a mend of the east return's clock skew across corners at its capture registers, a new test for the local stream's skid-valid mutant that survives the top's draw, and a sign-off run on the recorded figures.
+Not done: an ECO of the top's routed database that carries the release 1.2 layout to the new RTL, a mend of the east return's clock skew across corners at its capture registers, and a new test for the local stream's skid-valid mutant that survives the top's draw.

@@ -18,13 +18,14 @@ Release 1.2 (commit eb945b3, tag release-1.2 where tags are kept) is the last st
 The commits after release 1.2 mend the reorder, so that the top takes one round every 110 cycles with local and returned records up to the specification's bound, and lay the top out again (`runs/top-rate.rst`).
 From a clean checkout of commit c30cf37, `make signoff` (run top-rate-7) rebuilt both levels and the hook ECO to GDS and ran the four sign-off configurations and the project's own checks.
 The commits after c30cf37 change documents, `signoff/pending` and the recorded figures of `runs/signoff.csv` only.
+Each configuration was then run again on the same build from the tree of commit e91a316, with those figures and rows (run top-rate-8).
 
-| configuration | verdict in run top-rate-7 |
-|---|---|
-| `signoff/pdu_quad.toml`, the frozen partition | SIGNOFF FAIL, 27 passed, on the record alone: the top testbench's figures moved with the top's RTL (workload 103 to 104 cycles, dense 95 to 97), since recorded |
-| `signoff/pdu_top.toml`, the frozen top | SIGNOFF FAIL, 27 passed; failed slack (-0.224 ns, listed open since), levels (the partition's report said FAIL) and record (the new layout's figures, since recorded) |
-| `signoff/pdu_quad_eco.toml`, the partition after the hook ECO | SIGNOFF FAIL, 28 passed, on the record alone, as the frozen partition |
-| `signoff/pdu_top_eco.toml`, the top with the ECO's partitions | SIGNOFF FAIL, 27 passed; failed slack (-0.224 ns, listed open since), levels (the ECO partition's report said FAIL) and record (since recorded); frozen open, the command's fault (row `pdu_top_eco:frozen`) |
+| configuration | verdict in run top-rate-7 | verdict in run top-rate-8 |
+|---|---|---|
+| `signoff/pdu_quad.toml`, the frozen partition | SIGNOFF FAIL, 27 passed, on the record alone: the top testbench's figures moved with the top's RTL (workload 103 to 104 cycles, dense 95 to 97) | SIGNOFF PASS, 29 checks |
+| `signoff/pdu_top.toml`, the frozen top | SIGNOFF FAIL, 27 passed; failed slack (-0.224 ns), levels (the partition's report said FAIL) and record (the new layout's figures) | SIGNOFF OPEN, 30 passed, slack open (-0.224 ns, row `pdu_top:slack`) |
+| `signoff/pdu_quad_eco.toml`, the partition after the hook ECO | SIGNOFF FAIL, 28 passed, on the record alone, as the frozen partition | SIGNOFF PASS, 30 checks |
+| `signoff/pdu_top_eco.toml`, the top with the ECO's partitions | SIGNOFF FAIL, 27 passed; failed slack (-0.224 ns), levels (the ECO partition's report said FAIL) and record; frozen open, the command's fault (row `pdu_top_eco:frozen`) | SIGNOFF OPEN, 30 passed, slack open (row `pdu_top_eco:slack`) and frozen open (the command's fault, row `pdu_top_eco:frozen`) |
 
 The partitions' layouts are those of release 1.2 byte for byte, and every check of theirs but the record passed.
 The top's own figures, flat timing and the checks below come from run top-rate-7.
@@ -100,13 +101,12 @@ Figures below come from run top-rate-7; `runs/table.rst` gives the commit of eac
 
 The ECO is judged at its global route like any other run: there its new cells are still at their synthesized sizes and its wires estimated, and setup reads -1.551 ns with an overflow of 355 (the frozen partition's own global route read 609); the routed ECO meets timing after one repair round (`runs/eco-placed.rst`).
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the partitions' sign-off checks (their verdict waits on the recorded figures), flat hold and the shift mode across both levels, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), the ECO testbench's workload with the hook rule on and its held-shift case in both directions, the mends of the top's RTL in release 1.2 and the reorder's rate at the record bound with their checks, the derivation of an outline from 55% with its three attempts recorded (not closed, listed as open).
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the partitions' sign-off (SIGNOFF PASS in run top-rate-8), flat hold and the shift mode across both levels, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), the ECO testbench's workload with the hook rule on and its held-shift case in both directions, the mends of the top's RTL in release 1.2 and the reorder's rate at the record bound with their checks, the derivation of an outline from 55% with its three attempts recorded (not closed, listed as open).
 
 Open:
 
 - the top's setup at ss on the east return's inputs, -0.224 ns at sign-off on the frozen top and on the ECO top, -0.225 ns in the flow's final stage and in flat timing, -0.246 ns flat with the ECO's partitions (`signoff/pending`, rows `pdu_top:slack`, `pdu_top_eco:slack`, `flow_setup_pdu_top`, `flat_timing`); the design is not signed off;
 - `make eco-checks` stops at the ECO's failed flat timing, so its partition budgets and clock report were run by hand on the same build (`make eco ECO_TARGETS=clock-report`, `scripts/partition_budgets.py --flat build/eco/flat`);
-- the recorded figures of the new layouts, written to `runs/signoff.csv` after run top-rate-7, have not been confirmed by a sign-off run, and the frozen top's levels check reads the partition's verdict of that run;
 - the ECO top's frozen check, a fault of the command: the ECO's top layout is the frozen one, and the check stops with 'frozen.start is the final layout itself' (row `pdu_top_eco:frozen`, tried again on this layout with the same result);
 - `top_start_utilization` in `signoff/pending`, a project row that no sign-off check reads: the top starts at 22.8% of its placeable rows, against 55%; three outlines derived from 55% did not close, and the routed repair's run-away on the first of them (49.4%) was not mended (`runs/top-outline.rst`);
 - the SRAM write paths keep only +0.010 ns at twice the typical macro delay on the new layout (release 1.2: +0.214 ns); they pass, but the figure rests on the SRAMs' typical view and is an estimate;
