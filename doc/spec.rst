@@ -383,8 +383,10 @@ Otherwise the return's tag [47:44] selects the slot through the table, and its e
 A returned record whose data row is above 22 is not written, because its word address would fall in the other basis or another slot, and the job done of its beat still counts.
 Bit 11 of a half-1 mask is ignored, because data column 23 does not exist.
 Job done is the last return of a job, so a record of the job that comes after it is unmatched.
+Every return beat is taken into an input register beside the east pins, with no logic in front of it, and at the next edge into a landing register or one of two skid registers behind it.
+``e_cor_ready`` is registered, and goes low at an edge after which both skid registers are full, or the first is full and the input register has just taken a beat, so that the three registers behind the input register hold every beat in flight and a beat can still come every cycle.
 A return is judged against the jobs that were open when it was accepted, also while it waits in the return's input registers.
-A job opens one edge after its first beat is accepted, so the reorder marks a waiting beat when its job opens, except in the cycle after the beat came in, when the open belongs to a first beat accepted at the same edge as the return, and a marked beat is unmatched.
+A job opens one edge after its first beat is accepted, which is the edge at which a return accepted with that first beat leaves the input register, so the reorder marks a beat in the landing or skid registers when its job opens, and a marked beat is unmatched.
 
 Local records from the four partitions and returned records share one write port.
 An arbiter issues one beat a cycle, and each stream's beats in their order.

@@ -68,34 +68,58 @@ module pdu_reorder_return (
         dirty_bit = by_slot[slot];
     endfunction
 
-    // landing skid, with e_cor_ready from its own flop
+    // Every return beat is registered at the port with no logic in front, and moves to the
+    // landing register or one of two skid registers at the next edge. e_cor_ready counts the
+    // beat in the input register and the one that the port may still take, so that both fit.
+    logic        input_valid;
+    logic [32:0] input_beat;
     logic        landing_valid;
     logic [32:0] landing_beat;
     logic [22:0] landing_rows;
     logic [3:0]  landing_lanes;
     logic        skid_valid;
     logic [32:0] skid_beat;
-    logic [32:0] arriving_beat;
+    logic        spare_valid;
+    logic [32:0] spare_beat;
     logic [32:0] loading_beat;
     logic        landing_pop;
+    logic        landing_load;
     logic        accept;
     logic        landing_valid_next;
     logic        skid_valid_next;
+    logic        spare_valid_next;
 
     // only the fields that the reorder uses are kept
-    assign arriving_beat = {e_cor_data[47:34], e_cor_data[25:19], e_cor_data[11:0]};
     assign accept = e_cor_valid & e_cor_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= accept;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        input_beat <= {e_cor_data[47:34], e_cor_data[25:19], e_cor_data[11:0]};
+    end
+
+    // landing, skid and spare registers, oldest first
     assign landing_pop = landing_valid & (~head_valid | take);
-    assign loading_beat = skid_valid ? skid_beat : arriving_beat;
+    assign landing_load = ~landing_valid | landing_pop;
+    assign loading_beat = skid_valid ? skid_beat : input_beat;
 
     always_comb begin
         landing_valid_next = landing_valid;
         skid_valid_next = skid_valid;
-        if (!landing_valid || landing_pop) begin
-            landing_valid_next = skid_valid | accept;
-            skid_valid_next = 1'b0;
-        end else if (accept) begin
+        spare_valid_next = spare_valid;
+        if (landing_load) begin
+            landing_valid_next = skid_valid | input_valid;
+            skid_valid_next = spare_valid | (skid_valid & input_valid);
+            spare_valid_next = spare_valid & input_valid;
+        end else if (input_valid) begin
             skid_valid_next = 1'b1;
+            spare_valid_next = skid_valid;
         end
     end
 
@@ -103,64 +127,72 @@ module pdu_reorder_return (
         if (!rst_n) begin
             landing_valid <= 1'b0;
             skid_valid <= 1'b0;
+            spare_valid <= 1'b0;
             e_cor_ready <= 1'b0;
         end else begin
             landing_valid <= landing_valid_next;
             skid_valid <= skid_valid_next;
-            e_cor_ready <= ~skid_valid_next;
+            spare_valid <= spare_valid_next;
+            e_cor_ready <= ~spare_valid_next & ~(skid_valid_next & accept);
         end
     end
 
     // A job opened after a beat's acceptance must not match it. A job's open is told one edge after
-    // its first beat is accepted, so an open seen while a beat waits counts against it, except in the
-    // cycle after the beat came in from the port.
-    logic skid_fresh;
-    logic landing_fresh;
+    // its first beat is accepted, which is the edge at which the beat leaves the input register, so
+    // an open seen while a beat waits in the landing or skid registers counts against it.
     logic skid_late;
+    logic spare_late;
     logic landing_late;
     logic skid_opens;
+    logic spare_opens;
     logic landing_opens;
     logic skid_late_next;
+    logic spare_late_next;
     logic landing_late_next;
 
     assign skid_opens = job_open & (job_open_tag == skid_beat[32:29])
                       & (job_open_kind == (skid_beat[28] ? KIND_ESCALATED : {1'b0, skid_beat[27:25]}));
+    assign spare_opens = job_open & (job_open_tag == spare_beat[32:29])
+                       & (job_open_kind == (spare_beat[28] ? KIND_ESCALATED : {1'b0, spare_beat[27:25]}));
     assign landing_opens = job_open & (job_open_tag == landing_beat[32:29])
                          & (job_open_kind == (landing_beat[28] ? KIND_ESCALATED : {1'b0, landing_beat[27:25]}));
-    assign skid_late_next = skid_late | (skid_opens & ~skid_fresh);
-    assign landing_late_next = landing_late | (landing_opens & ~landing_fresh);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            skid_fresh <= 1'b0;
-            landing_fresh <= 1'b0;
-        end else begin
-            skid_fresh <= landing_valid & ~landing_pop & accept;
-            landing_fresh <= (~landing_valid | landing_pop) & ~skid_valid & accept;
-        end
-    end
+    assign skid_late_next = skid_late | skid_opens;
+    assign spare_late_next = spare_late | spare_opens;
+    assign landing_late_next = landing_late | landing_opens;
 
     always_ff @(posedge clk) begin
-        if ((!landing_valid || landing_pop) && (skid_valid || accept)) begin
+        if (landing_load && (skid_valid || input_valid)) begin
             landing_late <= skid_valid & skid_late_next;
         end else begin
             landing_late <= landing_late_next;
         end
-        if (landing_valid && !landing_pop && accept) begin
+        if (landing_load && spare_valid) begin
+            skid_late <= spare_late_next;
+        end else if ((landing_load && skid_valid) || (!landing_load && !skid_valid && input_valid)) begin
             skid_late <= 1'b0;
         end else begin
             skid_late <= skid_late_next;
         end
+        if (spare_valid_next && !(spare_valid && !landing_load)) begin
+            spare_late <= 1'b0;
+        end else begin
+            spare_late <= spare_late_next;
+        end
     end
 
     always_ff @(posedge clk) begin
-        if ((!landing_valid || landing_pop) && (skid_valid || accept)) begin
+        if (landing_load && (skid_valid || input_valid)) begin
             landing_beat <= loading_beat;
             landing_rows <= row_lines(loading_beat[17:13]);
             landing_lanes <= lane_lines(loading_beat[18], loading_beat[12]);
         end
-        if (landing_valid && !landing_pop && accept) begin
-            skid_beat <= arriving_beat;
+        if (landing_load && spare_valid) begin
+            skid_beat <= spare_beat;
+        end else if ((landing_load && skid_valid) || (!landing_load && !skid_valid && input_valid)) begin
+            skid_beat <= input_beat;
+        end
+        if (spare_valid_next && !(spare_valid && !landing_load)) begin
+            spare_beat <= input_beat;
         end
     end
 
