@@ -105,11 +105,12 @@ set scan_exclude {scan_in_stage* scan_out_stage*}
 # placement
 set place_density 0.62
 
-# The east outputs' registers, which placement would otherwise leave beside the dispatcher,
-# about 1.2 mm from their pins, are set beside the pins before global placement. The
-# returns' landing registers are not: held beside their pins in the south strip, they drew
-# the reorder's return logic after them and global routing failed in the read strip.
-set port_registers {e_job_valid e_job_data* e_cor_ready}
+# The east registers, which placement would otherwise leave beside the dispatcher and the
+# reorder's lookups, up to 1.2 mm from their pins, are set beside the pins before global
+# placement. The returns land in an input register with no logic in front, which draws
+# nothing after it; the landing registers behind it, held there on an earlier RTL, drew
+# the reorder's return logic into the south strip and global routing failed.
+set port_registers {e_job_valid e_job_data* e_cor_ready e_cor_valid e_cor_data*}
 set port_register_inset 2.0
 set port_register_depth 40.0
 
