@@ -26,7 +26,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sum
 # layout stages, each from the database of the one before
 layout_env = env DESIGN_NAME=$1 RESULTS_DIR=$(BUILD)/$1 REPORTS_DIR=$(BUILD)/$1/reports \
 	NUM_THREADS=$(NUM_THREADS) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) FLOW_SCAN_FREE=1 \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTOR="$(EXTRACTOR)"
+	LAYOUT_HOOKS=$(LAYOUT_HOOKS) EXTRACTOR="$(EXTRACTOR)" PYTHON_EXE=$(PYTHON_EXE)
 layout = $(call timed,$1,$2,$(layout_env) $(LAYOUT) -exit $3)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.sum
