@@ -92,7 +92,7 @@ $(BUILD)/%/5_3_repair.sum: $(BUILD)/%/5_2_route.odb $(FLOW_COMMON) flow/lib/rout
 		$$(wildcard flow/$$*/balance.tcl) $$(REPAIR_INPUTS_$$*) flow/lib/reports.tcl FORCE
 	$(checksum)
 $(BUILD)/%/6_final.sum: $(BUILD)/%/5_3_repair.odb $(FLOW_COMMON) flow/lib/finish.tcl $$(LAYOUT_HOOKS) \
-		flow/lib/reports.tcl FORCE
+		flow/lib/reports.tcl scripts/metal_holes.py FORCE
 	$(checksum)
 $(BUILD)/%/gds.sum: $(BUILD)/%/6_final.def scripts/gds_merge.py $$(GDS_LEFS_$$*) $$(GDS_CELLS_$$*) FORCE
 	$(checksum)

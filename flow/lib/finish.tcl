@@ -250,6 +250,69 @@ if {[info exists final_slew_margin]} {
 global_connect
 check_placement
 
+# The technology LEF gives the router a minimum hole area on met1 and met2 alone, and a
+# net that turns back on itself round a via pad can enclose a hole under the kit's rule
+# on met3 or met4 (m4.7: 0.175 um2 against 0.2 on the top of run top-return-1). Each such
+# hole is found in a DEF of the layout by scripts/metal_holes.py and filled with metal of
+# the net that encloses it, and a second search must find none.
+set min_hole_areas {met1 0.14 met2 0.14 met3 0.2 met4 0.2}
+
+proc metal_holes {name} {
+    global results reports tech_lef cell_lefs min_hole_areas
+    if {![info exists ::env(PYTHON_EXE)] || $::env(PYTHON_EXE) eq ""} {
+        error "finish: no Python (PYTHON_EXE) for the hole search"
+    }
+    set layout $results/6_final.$name.def
+    write_def $layout
+    set limits [join [lmap {layer area} $min_hole_areas {string cat $layer : $area}]]
+    set found $reports/6_final.$name.txt
+    set command [list $::env(PYTHON_EXE) scripts/metal_holes.py --def $layout --limits $limits --out $found]
+    foreach lef [concat [list $tech_lef] $cell_lefs] {
+        lappend command --lef $lef
+    }
+    if {[catch {exec {*}$command >& $reports/6_final.$name.log} message]} {
+        error "finish: the hole search failed ($message); see $reports/6_final.$name.log"
+    }
+    file delete $layout
+    set file [open $found]
+    set holes [split [string trim [read $file]] \n]
+    close $file
+    return [lsearch -all -inline -not -exact $holes {}]
+}
+
+set block [ord::get_db_block]
+set holes [metal_holes holes]
+foreach hole $holes {
+    lassign $hole layer_name net_name x_min y_min x_max y_max
+    set net [$block findNet $net_name]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$net eq "NULL" || $layer eq "NULL" || [$net getWire] eq "NULL"} {
+        error "finish: no routed net $net_name or layer $layer_name for the hole at $x_min $y_min"
+    }
+    set left [ord::microns_to_dbu $x_min]
+    set bottom [ord::microns_to_dbu $y_min]
+    set right [ord::microns_to_dbu $x_max]
+    set top [ord::microns_to_dbu $y_max]
+    set x [expr {($left + $right) / 2}]
+    set y [expr {($bottom + $top) / 2}]
+
+    # the patch is a wire of its own, appended to the net's wiring
+    set carrier [odb::dbNet_create $block hole_fill_carrier]
+    set wire [odb::dbWire_create $carrier]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath $layer ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect [expr {$left - $x}] [expr {$bottom - $y}] [expr {$right - $x}] [expr {$top - $y}]
+    $encoder end
+    [$net getWire] append $wire
+    odb::dbNet_destroy $carrier
+}
+puts "finish: [llength $holes] metal holes under the minimum area filled"
+if {[llength $holes] > 0 && [llength [metal_holes holes_left]] > 0} {
+    error "finish: metal holes under the minimum area are left after filling; see $reports/6_final.holes_left.txt"
+}
+
 # final checks on the routed wires
 set faults [wiring_faults]
 set antennas [check_antennas -report_file $reports/6_final.antenna.rpt]
