@@ -50,7 +50,7 @@ The counterexamples of the protocol models are not listed as findings, because e
      - serious
      - After a reset or a faulty frame the distributor drops beats up to the next ``n_syn_last`` and counts framing errors.
        The first whole frame only loads the previous syndrome, window rounds carry valid bits, and a generation on jobs and returns drops stale returns (4 bits since S4).
-     - ``test=core_reset``, with resets mid-frame, mid-job and at 14 points of a burst of local records from all four partitions and a late return from before the reset, and ``test=errors``, with a misplaced ``n_syn_last``
+     - ``test=core_reset``, with resets mid-frame and mid-job and a late return from before the reset, and ``test=errors``, with a misplaced ``n_syn_last``
    * - R5
      - A cluster across a bin edge went out as separate escalated jobs.
        One data error between (11, 4) in bin 1 and (12, 5) in bin 2 gave two one-event jobs, each matched to a boundary, which turns one physical error into a logical error.

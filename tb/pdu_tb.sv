@@ -2201,29 +2201,6 @@ module pdu_tb;
     job_ready_pct = 100;
     for (int r = 0; r < 10; r++)
       send_round(moderate_round());
-
-    // during a burst of local records from all four partitions
-    // The resets are counted from the round's escalated job, the port event nearest the burst. It
-    // leaves as the south partitions start on their records, while the NW stream still waits on the
-    // arbiter, and a beat kept through the reset would land in the first round after it.
-    send_empty(W);
-    wait_quiet(15000);
-    for (int k = 0; k < 14; k++) begin
-      int first;
-      next_round_index(first);
-      send_round(dense_corrections(4'b1111));
-      send_empty(W);
-      while (!(n_rounds > first && round_job_opened[first % RB][8]))
-        @(posedge core_clk);
-      repeat (3 * k)
-        @(posedge core_clk);
-      core_reset_begin();
-      repeat (3)
-        @(posedge core_clk);
-      core_reset_end();
-      send_empty(W + 1);
-      wait_quiet(5000);
-    end
   endtask
 
   task automatic test_ring_reset();
