@@ -49,19 +49,19 @@ pdu_top,synth_cells,23844
 pdu_top,timed_endpoints,33901
 pdu_top,wire_length_um,3.80143e+06
 pdu_top_eco,bench_dense_round_cycles,97
-pdu_top_eco,bench_round_cycles,103
-pdu_top_eco,bench_slow_round_cycles,137
-pdu_top_eco,bench_split_round_cycles,100
-pdu_top_eco,cell_area_um2,500523
+pdu_top_eco,bench_round_cycles,104
+pdu_top_eco,bench_slow_round_cycles,139
+pdu_top_eco,bench_split_round_cycles,101
+pdu_top_eco,cell_area_um2,486595
 pdu_top_eco,core_area_um2,6.29135e+06
 pdu_top_eco,die_area_um2,6.44854e+06
 pdu_top_eco,excepted_endpoints,176
 pdu_top_eco,exceptions,14
-pdu_top_eco,hold_slack_ns,0.100745
+pdu_top_eco,hold_slack_ns,0.04969
 pdu_top_eco,max_delays_ns,9
 pdu_top_eco,period_ns,9.09
-pdu_top_eco,power_mw,176.169
-pdu_top_eco,setup_slack_ns,-0.223881
-pdu_top_eco,synth_cells,23952
-pdu_top_eco,timed_endpoints,33575
-pdu_top_eco,wire_length_um,4.08319e+06
+pdu_top_eco,power_mw,175.537
+pdu_top_eco,setup_slack_ns,0.136265
+pdu_top_eco,synth_cells,23844
+pdu_top_eco,timed_endpoints,33909
+pdu_top_eco,wire_length_um,3.80143e+06
