@@ -687,7 +687,7 @@ Each output of ``pdu_top`` is driven by a flop, and each input lands in a flop n
 The least input and output delay is 0 ns on all ports.
 The east budget is the tightest, because ``e_job_ready`` comes combinationally from an arbiter across the die.
 Inside, ``e_job_ready`` only drives the hold-or-load select of the job output register, and no path joins it with SRAM read data, which arrives half a cycle late.
-``e_cor_ready`` and ``s_cor_valid`` come from flops with skid buffers behind them.
+``e_cor_ready`` and ``s_cor_valid`` come from flops with skid buffers behind them, and ``e_cor_valid`` and ``e_cor_data`` land in an input register beside the east pins with no logic in front of it.
 
 
 Clocks

@@ -178,6 +178,13 @@ top-rate-5       pdu_top     route    -1.115      -38.82       +0.091       35,8
 top-rate-6       pdu_top     place    +0.172      0            +0.028       n/a         n/a    n/a           trial
 top-rate-6       pdu_top     cts      -0.015      -0.02        +0.100       n/a         n/a    n/a           trial
 top-rate-7       pdu_top     final    -0.225      -9.81        +0.101       38,570      0      500,523       c30cf37
+top-return-1     pdu_top     place    +0.420      0            +0.026       n/a         n/a    n/a           2d8c528
+top-return-1     pdu_top     cts      +0.148      0            +0.100       n/a         n/a    n/a           2d8c528
+top-return-1     pdu_top     grt      -0.135      -1.77        +0.104       23,237      n/a    n/a           2d8c528
+top-return-1     pdu_top     route    -0.303      -4.87        +0.073       23,026      0      n/a           2d8c528
+top-return-1     pdu_top     repair   +0.136      0            +0.073       375         0      n/a           2d8c528
+top-return-1     pdu_top     final    +0.136      0            +0.051       375         0      486,595       2d8c528
+top-return-1b    pdu_top     final    +0.136      0            +0.051       375         0      n/a           543003f
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -206,3 +213,4 @@ Runs top-fixes-1 to top-fixes-3 are recorded in ``runs/top-fixes.rst``; up to it
 Run release-1.2, recorded in ``runs/release-1.2.rst``, builds commit eb945b3 from a clean clone with ``make signoff`` at 8 threads; its partition layouts equal those of release-1.1 and its top layout that of top-fixes-3, byte for byte, and its areas are sign-off's cell area; from that commit the final stage reads the constraints again after extraction, so the partition's final row reads +0.514 / +0.080 where release-1.1 read +0.455 / +0.104 on the same layout.
 Runs top-rate-1 to top-rate-6 are recorded in ``runs/top-rate.rst``; top-rate-1 and top-rate-6 stopped in global routing on congestion before a summary, and the routed repairs of top-rate-2 and top-rate-5 were stopped; top-rate-5 is the RTL of commit 2b9bddc with the return's beat registers loaded whenever free, and top-rate-6 that commit with the return's landing registers among the port registers.
 Run top-rate-7, recorded in ``runs/top-rate.rst``, is ``make signoff`` on a clean clone of commit c30cf37 at 8 threads; its top equals top-rate-4 at every stage and its area is sign-off's cell area.
+Runs top-return-1 and top-return-1b are recorded in ``runs/top-return.rst``; top-return-1b is the final stage of commit 543003f, with its hole fill, on a copy of top-return-1's build, and top-return-1's area is sign-off's cell area.

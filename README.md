@@ -116,11 +116,11 @@ Open:
 
 Mutants that survive, each a listed weakness of the tests:
 
-- in the top's draw, four:
+- in the top's draw, four, none of them given a new test in this change:
   - bin 2's writer placing the bytes of lanes 1 and 2 in the second byte of the next word, which needs three events of one bin in one cycle, while the merge gives a bin at most two (Bins and bin writers). The wrap run already carries two bin-2 events in lanes 0 and 2, 1 and 2, and 2 and 3 at every pointer offset, and a round of one NW and one bin-2 event a row added nothing (`runs/top-signoff-2.rst`, `runs/top-reorder.rst`).
   - NE's room term `~slot_valid[0]` stuck at 0, which the shared reset of window and emit buffer keeps from mattering (Row input and window). Three core resets while NE's emit halves were full left it alive.
   - bit 2 of the arbiter's pointer after a SW grant, which makes the arbiter fall back to the lowest waiting stream, while the order between streams is free (Reorder). 300 returned records against the local records of all four partitions left it alive.
-  - the skid-valid bit of the reorder's local stream 0 without its reset, which the first edge inside a reset clears anyway (Resets). The mutant keeps the bit's next-state logic, which loads 0 while the landing register is held empty, and the reorder's reset always spans edges, since it is released at the third edge after `core_rst_n` rises. The core_reset run now resets 14 times during a burst of local records from all four partitions, 12 of them with that skid full in a probed copy, and fails on a copy whose skid keeps its beat through the reset, but the mutant passes it.
+  - the skid-valid bit of the reorder's local stream 0 without its reset, which the first edge inside a reset clears anyway (Resets). The mutant keeps the bit's next-state logic, which loads 0 while the landing register is held empty, and the reorder's reset always spans clock edges, since it is released at the third edge after `core_rst_n` rises. A probe on a scratch copy built as the draw builds it found the skid full at 12 of 14 core resets placed in a burst of local records from all four partitions, and cleared at the first edge inside each; the same resets failed a copy whose skid keeps its beat through the reset. The case was not added, because the top testbench is locked.
 - in the partition's draw, frozen and ECO, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. By the top bench alone, which binds at a release, the frozen and the ECO partition score 90.0% / 85.0% (all / control); the partition's own bench catches the others. In the ECO's draw both cancel-stage mutants are caught by the top bench's hook cases.
 
 Other weaknesses, found by reading and probing the benches:
