@@ -204,7 +204,7 @@ These figures rest on the typical view and are estimates:
 * the 5 mW per macro in the IR-drop analysis.
 
 ``make sram-margin`` times both levels flat at the slow corner with the macro's delays and setup checks at twice the typical view, and fails if a path that starts or ends at an SRAM misses; CI runs it.
-On run release-1.2 (commit eb945b3), the worst such path from an SRAM's read port had +1.047 ns and the worst into an SRAM's pins +0.214 ns. On run top-rebuild (commit 8f1c718, the top of releases 1.0 and 1.1) they were +1.007 and +0.208 ns (+1.373 and +0.300 ns at the constraints' 1.1 times), and the check failed, as it should, at five times the typical view (-0.330 and -0.101 ns).
+On run top-return-2 (commit fe3321e), the worst such path from an SRAM's read port had +1.212 ns and the worst into an SRAM's pins +0.033 ns (release 1.2: +1.047 and +0.214 ns). On run top-rebuild (commit 8f1c718, the top of releases 1.0 and 1.1) they were +1.007 and +0.208 ns (+1.373 and +0.300 ns at the constraints' 1.1 times), and the check failed, as it should, at five times the typical view (-0.330 and -0.101 ns).
 
 The bin SRAMs also rely on behaviour that the macro's data sheet leaves open, a read of a word whose other bytes port 0 writes in the same cycle, as given in the Massicot-PDU specification, Known limitations.
 Simulation shows only the behavioural model, which returns those bytes as stored, so the behaviour of the macro itself must be confirmed before it is relied on.
@@ -288,7 +288,7 @@ It is placed in partition chain 1 between ``u_row_input.incoming_rules[1]`` and 
 The top's chains 1, 5, 9 and 13 grow from 713 to 714 flops at the top's ports, and every other chain keeps its length.
 
 The ECO's partition holds 11,373 cells placed after routing, against 9,709 frozen.
-In run release-1.2 (commit eb945b3), the ECO partition's final stage reads setup +0.113 ns and hold +0.110 ns (frozen +0.514 and +0.080 ns, as the final stage reads them from that commit on), and flat timing across both levels with the top of that release reads setup +0.054 ns and hold +0.056 ns (frozen +0.075 and +0.056 ns).
+In run top-return-2 (commit fe3321e), the ECO partition's final stage reads setup +0.113 ns and hold +0.110 ns (frozen +0.514 and +0.080 ns), and flat timing across both levels with the top of that commit reads setup +0.113 ns and hold +0.066 ns (frozen +0.136 and +0.061 ns).
 Every partition pin stays within its budget in all four placements.
 These are figures of the flow and of flat timing, not of sign-off.
 
@@ -296,8 +296,7 @@ These are figures of the flow and of flat timing, not of sign-off.
 Measured figures
 ================
 
-Both levels' figures come from run release-1.2 (commit eb945b3), the last layout that passed sign-off: the whole sign-off run of each level and ``make flat-timing budgets clock-report`` on the same build. The partition's layout is that of run top-rcx-5 (commit 8f1c718), unchanged since.
-The top of the later commits, laid out again for the reorder's rate at the record bound, misses setup at ss by 0.224 ns on the east return's inputs (run top-rate-7, commit c30cf37), and its hand-off views were not built; on it the top's registers have a mean insertion delay of 5.18 ns at ss and the partitions' registers 5.16 to 5.21 ns.
+Both levels' figures come from run top-return-2 (commit fe3321e): the whole sign-off run of each level and ``make flat-timing budgets clock-report`` on the same build. The partition's layout is that of run top-rcx-5 (commit 8f1c718), unchanged since.
 Setup slack is given at the slow corner and hold slack at the fast corner.
 
 .. list-table::
@@ -311,7 +310,7 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 8,632 after synthesis, 9,709 placed after routing
    * - cells at the top
      - about 20,000 (estimate)
-     - 22,485 after synthesis, 44,322 after routing as the flow counts them (buffers and tie cells included, taps and fillers not)
+     - 23,844 after synthesis, 45,976 after routing as the flow counts them (buffers and tie cells included, taps and fillers not)
    * - outline area
      - at most 7 mm2, about 6.3 mm2 estimated
      - 6.45 mm2 (2745.74 x 2348.56 um)
@@ -320,19 +319,19 @@ Setup slack is given at the slow corner and hold slack at the fast corner.
      - 2.08 ns (ss), 0.76 ns (ff)
    * - ``core_clk`` insertion delay at the registers, flat
      -
-     - top 4.75 ns (ss) and 1.75 ns (ff), partitions 4.91 to 4.93 ns (ss) and 1.82 to 1.83 ns (ff), means over the registers; spread over all registers 0.83 ns (ss) and 0.29 ns (ff); the routed repair's useful skew makes part of the spread
+     - top 4.76 ns (ss) and 1.76 ns (ff), partitions 4.80 to 4.81 ns (ss) and 1.77 to 1.78 ns (ff), means over the registers; spread over all registers 0.87 ns (ss) and 0.28 ns (ff); the routed repair's useful skew makes part of the spread
    * - ``ring_clk`` insertion delay
      -
-     - 0.76 ns (ss), 0.29 ns (ff)
+     - 0.72 ns (ss), 0.28 ns (ff)
    * - port-register skew per interface
      - the sign-off limit
      - both levels pass their clocks check for port registers
    * - setup and hold slack, both modes
      - 0 ns or more
-     - partition setup 0.521 ns, hold 0.078 ns; top setup 0.190 ns (recovery met), hold 0.056 ns (sign-off, all corners and modes); flat across both levels setup 0.075 ns, hold 0.056 ns
+     - partition setup 0.521 ns, hold 0.078 ns; top setup 0.136 ns (recovery met), hold 0.050 ns (sign-off, all corners and modes); flat across both levels setup 0.136 ns, hold 0.061 ns
    * - static IR drop, partition and top
      - 1.0% and 2.0%
-     - both pass sign-off's IR check (partition 3.88 mW, top 173.3 mW; the SRAMs' power is an estimate from their typical view)
+     - both pass sign-off's IR check (partition 3.88 mW, top 175.6 mW; the SRAMs' power is an estimate from their typical view)
    * - scan chain lengths
      -
-     - partition chains 0 to 3 hold 710, 711, 710 and 711 flops, and two more each at the top's ports with the two stage registers; with the ECO, partition chain 1 holds 712 (714 at the top's ports); top core chains 1498 and 1499, ring chain 141
+     - partition chains 0 to 3 hold 710, 711, 710 and 711 flops, and two more each at the top's ports with the two stage registers; with the ECO, partition chain 1 holds 712 (714 at the top's ports); top core chains 1550 each, ring chain 141

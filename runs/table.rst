@@ -185,6 +185,7 @@ top-return-1     pdu_top     route    -0.303      -4.87        +0.073       23,0
 top-return-1     pdu_top     repair   +0.136      0            +0.073       375         0      n/a           2d8c528
 top-return-1     pdu_top     final    +0.136      0            +0.051       375         0      486,595       2d8c528
 top-return-1b    pdu_top     final    +0.136      0            +0.051       375         0      n/a           543003f
+top-return-2     pdu_top     final    +0.136      0            +0.051       375         0      486,595       fe3321e
 ===============  ==========  =======  ==========  ===========  ===========  ==========  =====  ============  =========
 
 Runs from top-place-fix on are at 8 threads except top-reset (4 threads); the partition rows of that commit come from the same build as the top's.
@@ -214,3 +215,4 @@ Run release-1.2, recorded in ``runs/release-1.2.rst``, builds commit eb945b3 fro
 Runs top-rate-1 to top-rate-6 are recorded in ``runs/top-rate.rst``; top-rate-1 and top-rate-6 stopped in global routing on congestion before a summary, and the routed repairs of top-rate-2 and top-rate-5 were stopped; top-rate-5 is the RTL of commit 2b9bddc with the return's beat registers loaded whenever free, and top-rate-6 that commit with the return's landing registers among the port registers.
 Run top-rate-7, recorded in ``runs/top-rate.rst``, is ``make signoff`` on a clean clone of commit c30cf37 at 8 threads; its top equals top-rate-4 at every stage and its area is sign-off's cell area.
 Runs top-return-1 and top-return-1b are recorded in ``runs/top-return.rst``; top-return-1b is the final stage of commit 543003f, with its hole fill, on a copy of top-return-1's build, and top-return-1's area is sign-off's cell area.
+Run top-return-2, recorded in ``runs/top-return.rst``, is ``make signoff`` on a clean clone of commit fe3321e at 8 threads; its top equals top-return-1b at every stage and its area is sign-off's cell area.

@@ -145,3 +145,4 @@ Result
 The top's setup at sign-off is not met on the new RTL, on the east return's inputs alone, at both tops.
 Release 1.2 (commit eb945b3) stays the last design that passed sign-off at every level.
 Not done: an ECO of the top's routed database that carries the release 1.2 layout to the new RTL, a mend of the east return's clock skew across corners at its capture registers, and a new test for the local stream's skid-valid mutant that survives the top's draw.
+The east return's inputs were closed afterwards by an input register at the pins (``runs/top-return.rst``).

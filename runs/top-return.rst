@@ -83,3 +83,46 @@ The ECO's top
 The ECO's top is the frozen top with the ECO's partitions, as before.
 On top-return-1 the ECO's partition signed off (SIGNOFF PASS, 30 checks), and the ECO's top read +0.136 ns setup and +0.050 ns hold at sign-off, with its DRC failing on the same hole; its frozen check stopped once more with 'frozen.start is the final layout itself', which stays listed as the command's fault.
 That run also failed its lock check, on a change to the locked top testbench that was taken back before the next run.
+
+Sign-off
+========
+
+Run top-return-2 builds commit fe3321e from a clean clone with ``make signoff`` at 8 threads, with the build folder inside the clone.
+Its partitions equal those of release 1.2 byte for byte, its top equals top-return-1b at every stage, and the ECO's top DEF is the frozen one byte for byte.
+Run top-return-3 runs each configuration again with ``--release`` on the same build, from the project's working tree at commit ce3050a with only documents changed beside it, so that the lock check compares the locked files.
+Excerpts are in ``runs/excerpts/top-return-2-*.txt`` and ``runs/excerpts/top-return-3-*.txt``.
+
+=====================  ==========================================  ==========================================
+configuration          top-return-2                                top-return-3 (``--release``)
+=====================  ==========================================  ==========================================
+``pdu_quad``           SIGNOFF PASS, 28 checks (lock n/a)          SIGNOFF PASS, 29 checks
+``pdu_top``            SIGNOFF PASS, 30 checks (lock n/a)          SIGNOFF PASS, 31 checks
+``pdu_quad_eco``       SIGNOFF PASS, 29 checks (lock n/a)          SIGNOFF PASS, 30 checks
+``pdu_top_eco``        SIGNOFF OPEN, 30 passed, frozen open        SIGNOFF FAIL, 31 passed, frozen
+=====================  ==========================================  ==========================================
+
+Under ``--release`` no item may be open, so the ECO top's listed frozen check fails it there.
+The ECO's top is open on its frozen check alone, which stops with 'frozen.start is the final layout itself' on a top layout that is the frozen one byte for byte, as on every earlier layout.
+``make eco-checks`` ran to its end this time, since the ECO's flat timing passes: the byte comparison of the two top DEFs, ``scripts/check_frozen_layout.py`` on both levels (319 pins and 14 macros of the top unchanged), the changed-cell list (1,665 cells added, none removed, resized or moved), equivalence of the ECO partition, and scan, latency, four-state, round-time, early-return and ring-reset checks on the ECO's sources all passed.
+
+=====================================  =======================  =======================  =======================
+figure                                 top-rate-7, frozen       top-return-2, frozen     top-return-2, ECO
+=====================================  =======================  =======================  =======================
+top cells at synthesis                 23,952                   23,844                   23,844
+top cell area (sign-off)               500,523 um2              486,595 um2              486,595 um2
+top setup / hold, sign-off             -0.224 / +0.101 ns       +0.136 / +0.050 ns       +0.136 / +0.050 ns
+flat setup, func slow / hold, fast     -0.225 / +0.101 ns       +0.136 / +0.061 ns       +0.113 / +0.066 ns
+top registers' mean insertion, ss      5.175 ns                 4.755 ns                 4.755 ns
+partition registers' mean insertion    5.157 to 5.206 ns        4.798 to 4.811 ns        4.829 to 4.842 ns
+top power                              176.0 mW                 175.6 mW                 175.5 mW (hook rule on)
+SRAM paths at twice the typical        +1.238 / +0.010 ns       +1.212 / +0.033 ns       the same top
+delay, from / into (estimate)
+mutants, top, all / control            90.0% / 95.0%            90.0% / 95.0%            90.0% / 95.0%
+mutants, partition by the top bench    90.0% / 85.0%            86.7% / 85.0%            90.0% / 85.0%
+workload round time                    104 cycles               104 cycles               104 cycles
+=====================================  =======================  =======================  =======================
+
+The SRAM figures come from ``make sram-margin`` on top-return-2's build after the run; ``make signoff`` does not run it.
+The partition budgets hold in all four placements, frozen and ECO, and scan shift (23 chains), latency (9 cycles), the four-state check, the SRAM model's check, and the round-time (109.77 / 109.03 cycles), early-return and ring-reset checks pass at both.
+In the partition's new draw the top bench misses the correction emitter's more-than-one test stuck true, which the partition's own bench catches; the figure binding at a release, 86.7%, stays above its limit of 85%.
+``make handoff`` then built the hand-off views of both levels, frozen and ECO, on the same build: GDS, LEF, Liberty per corner, netlist, SPEF and SDC, the partition budgets and flat timing, whose figures equal those above.

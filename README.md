@@ -8,53 +8,49 @@ A register ring on the west port, on its own 20 MHz clock, sets the cancel rules
 
 ![Routed top: the 2 x 2 partition block with its four bin SRAMs beside it, and two rows of three SRAMs below](doc/figures/pdu_top_layout.png)
 
-The picture is the routed top of run top-rate-7 (commit c30cf37), drawn by `scripts/layout_picture.tcl`; the ECO has the same top layout.
+The picture is the routed top of run top-return-2 (commit fe3321e), drawn by `scripts/layout_picture.tcl`; the ECO has the same top layout.
 
 ## Status
 
-The current design is not signed off: the top misses setup at the slow corner by 0.224 ns, on the east return's input paths alone.
-Release 1.2 (commit eb945b3, tag release-1.2 where tags are kept) is the last state that passed sign-off at every frozen level (`runs/release-1.2.rst`); releases 1.0 (commit bb13823) and 1.1 (commit cbfefa8) also still build from their commits.
+The frozen design is signed off at commit fe3321e.
+In run top-return-2, `make signoff` on a clean clone of that commit rebuilt both levels and the hook ECO to GDS, ran the sign-off command on the four configurations and ran the project's own checks.
 
-The commits after release 1.2 mend the reorder, so that the top takes one round every 110 cycles with local and returned records up to the specification's bound, and lay the top out again (`runs/top-rate.rst`).
-From a clean checkout of commit c30cf37, `make signoff` (run top-rate-7) rebuilt both levels and the hook ECO to GDS and ran the four sign-off configurations and the project's own checks.
-The commits after c30cf37 change documents, `signoff/pending` and the recorded figures of `runs/signoff.csv` only.
-Each configuration was then run again on the same build from the tree of commit e91a316, with those figures and rows (run top-rate-8).
+Each configuration was then run again with `--release` on the same build, from the project's working tree at commit ce3050a with only documents changed beside it, so that the lock check could compare the locked files (run top-return-3).
 
-| configuration | verdict in run top-rate-7 | verdict in run top-rate-8 |
+| configuration | run top-return-2 (`make signoff`) | run top-return-3 (`--release`) |
 |---|---|---|
-| `signoff/pdu_quad.toml`, the frozen partition | SIGNOFF FAIL, 27 passed, on the record alone: the top testbench's figures moved with the top's RTL (workload 103 to 104 cycles, dense 95 to 97) | SIGNOFF PASS, 29 checks |
-| `signoff/pdu_top.toml`, the frozen top | SIGNOFF FAIL, 27 passed; failed slack (-0.224 ns), levels (the partition's report said FAIL) and record (the new layout's figures) | SIGNOFF OPEN, 30 passed, slack open (-0.224 ns, row `pdu_top:slack`) |
-| `signoff/pdu_quad_eco.toml`, the partition after the hook ECO | SIGNOFF FAIL, 28 passed, on the record alone, as the frozen partition | SIGNOFF PASS, 30 checks |
-| `signoff/pdu_top_eco.toml`, the top with the ECO's partitions | SIGNOFF FAIL, 27 passed; failed slack (-0.224 ns), levels (the ECO partition's report said FAIL) and record; frozen open, the command's fault (row `pdu_top_eco:frozen`) | SIGNOFF OPEN, 30 passed, slack open (row `pdu_top_eco:slack`) and frozen open (the command's fault, row `pdu_top_eco:frozen`) |
+| `signoff/pdu_quad.toml`, the frozen partition | SIGNOFF PASS, 28 checks (lock n/a) | SIGNOFF PASS, 29 checks |
+| `signoff/pdu_top.toml`, the frozen top | SIGNOFF PASS, 30 checks (lock n/a) | SIGNOFF PASS, 31 checks |
+| `signoff/pdu_quad_eco.toml`, the partition after the hook ECO | SIGNOFF PASS, 29 checks (lock n/a) | SIGNOFF PASS, 30 checks |
+| `signoff/pdu_top_eco.toml`, the top with the ECO's partitions | SIGNOFF OPEN, 30 passed, frozen open (the command's fault, row `pdu_top_eco:frozen`) | SIGNOFF FAIL, 31 passed, frozen failed: under `--release` no item may be open |
 
-The partitions' layouts are those of release 1.2 byte for byte, and every check of theirs but the record passed.
-The top's own figures, flat timing and the checks below come from run top-rate-7.
+The ECO's top is open on its frozen check alone, which is a fault of the command (row `pdu_top_eco:frozen`): the ECO's top layout is the frozen one, byte for byte, and the check stops with 'frozen.start is the final layout itself'. The ECO is therefore not signed off by the command. `make eco-checks` stands in for that check with a byte comparison of the two top DEFs and `scripts/check_frozen_layout.py` (pins and the placement of all 14 macros), and every other check of the ECO's top passed.
+Release 1.2 (commit eb945b3, tag release-1.2 where tags are kept) was the last signed-off state before these commits (`runs/release-1.2.rst`); releases 1.0 (commit bb13823) and 1.1 (commit cbfefa8) also still build from their commits.
 
-The reorder mend, each part with the check that shows it:
+The commits after release 1.2 mend the reorder, so that the top takes one round every 110 cycles with local and returned records up to the specification's bound (`runs/top-rate.rst`), and close the relaid top's timing (`runs/top-return.rst`).
 
-- records to dirty words always take the reorder's read port, where the release took an edge after three held edges and lost an issue cycle whenever every waiting record went to a dirty word;
-- a release ends at the edge of its last read, its round-end record follows the last word down the read pipeline, and the next slot's view is ready to take over at that edge, where the read port idled about five edges between two releases;
-- the bound for the sustained rate is 109 local and returned records a round, because each record needs an edge of the write port and one of the read port and 110 would need every edge of both (Massicot-PDU specification, Budgets, Throughput);
-- `tests/rate_check.py` now draws the events anew every round, measures at the north port on seeds 1 to 8 of records spread over all 92 reorder words and confined to 8, and fails above 110 cycles: 113.6 / 111.7 cycles on the RTL of release 1.2, 109.77 / 109.03 now; the protocol models hold the new release (`make model`).
+- Records to dirty words always take the reorder's read port, where the release took an edge after three held edges and lost an issue cycle whenever every waiting record went to a dirty word.
+- A release ends at the edge of its last read, its round-end record follows the last word down the read pipeline, and the next slot's view is ready to take over at that edge, where the read port idled about five edges between two releases.
+- The bound for the sustained rate is 109 local and returned records a round, because each record needs an edge of the write port and one of the read port and 110 would need every edge of both (Massicot-PDU specification, Budgets, Throughput).
+- `tests/rate_check.py` draws the events anew every round, measures at the north port on seeds 1 to 8 of records spread over all 92 reorder words and confined to 8, and fails above 110 cycles: 113.6 / 111.7 cycles on the RTL of release 1.2, 109.77 / 109.03 now. The protocol models hold the new release (`make model`).
+- Every return beat lands in an input register beside the east pins, with no logic in front of it, and moves to a landing register or one of two skid registers behind it at the next edge (Massicot-PDU specification, Reorder). The relaid top had missed setup at ss by 0.224 ns on the east return's inputs alone, which ran through the skid select into enable flops with 0.85 ns of setup and carried hold delay; it now meets +0.136 ns at sign-off.
+- The final stage fills metal holes under the kit's minimum hole area, since the router has that rule for met1 and met2 alone and left one on met4 (m4.7) on the first layout with the input register.
 
 The top was laid out again by new runs on the frozen outline, since synthesis restructures far beyond the reorder; no ECO of the top's routed database was written.
-Two RTL steps moved the reorder's release logic behind registers after its first layouts missed by 1.75 ns inside it, and left the east return's inputs (`e_cor_data`, `e_cor_valid` into the return's landing and skid registers) as the only paths under 0.
-Their capture clocks come 0.27 to 0.52 ns before the mean arrival from which the port delays count at ss and up to 0.29 ns after it at ff, so the hold delay on these paths costs about three times as much at ss.
-A final-stage step that took hold buffers off them and made delay cells faster reached -0.111 ns on a copy of the database and was not kept, and setting the landing registers beside their pins stopped global routing (`runs/top-rate.rst`).
-The partition is unchanged.
+The partition is unchanged since release 1.2.
 No level draws metal fill; fill and the density check are left to chip integration.
 
-| figure | release 1.2, frozen | now, frozen (run top-rate-7) | now, ECO |
+| figure | release 1.2, frozen | now, frozen (run top-return-2) | now, ECO |
 |---|---|---|---|
 | top die, aspect | 2745.74 x 2348.56 um (6.449 mm2), 1.17 | the same | the same |
-| top starting / placed utilization | 22.1% / 34.7% | 22.8% / 36.5% | the same |
-| top cells at synthesis / after routing | 22,485 / 44,322 | 23,952 / 46,954 | the same |
+| top starting / placed utilization | 22.1% / 34.7% | 23.0% / 36.6% | the same |
+| top cells at synthesis / after routing | 22,485 / 44,322 | 23,844 / 45,976 | the same |
 | partition setup / hold | +0.521 / +0.078 ns | +0.521 / +0.078 ns | +0.114 / +0.083 ns |
-| top setup / hold | +0.190 / +0.056 ns | -0.224 / +0.101 ns | -0.224 / +0.101 ns |
-| flat setup / hold | +0.075 / +0.056 ns | -0.225 / +0.101 ns | -0.246 / +0.101 ns |
-| clock insertion at ss, top / partition registers (mean) | 4.752 / 4.912 to 4.926 ns | 5.175 / 5.157 to 5.206 ns | 5.175 / 5.188 to 5.237 ns |
-| power, partition / top | 3.88 / 173.3 mW | 3.87 / 176.0 mW | 3.91 / 176.2 mW (hook rule on) |
-| workload round time | 103 cycles | 104 cycles | 103 cycles (hook rule on) |
+| top setup / hold | +0.190 / +0.056 ns | +0.136 / +0.050 ns | +0.136 / +0.050 ns |
+| flat setup / hold | +0.075 / +0.056 ns | +0.136 / +0.061 ns | +0.113 / +0.066 ns |
+| clock insertion at ss, top / partition registers (mean) | 4.752 / 4.912 to 4.926 ns | 4.755 / 4.798 to 4.811 ns | 4.755 / 4.829 to 4.842 ns |
+| power, partition / top | 3.88 / 173.3 mW | 3.88 / 175.6 mW | 3.90 / 175.5 mW (hook rule on) |
+| workload round time | 103 cycles | 104 cycles | 104 cycles (hook rule on) |
 
 The hook ECO adds the diagonal space-time pair to the partition's cancel rule (Massicot-PDU specification, Cancel rule), enabled by CONTROL bit 2, which is off at reset.
 It is a scripted stage on the frozen partition's routed database (`flow/pdu_quad/eco.tcl`, `scripts/eco_patch.py`): the patched RTL is synthesized, its changed cones are brought into the database, and the new cells are placed among the locked frozen cells and routed incrementally.
@@ -71,48 +67,45 @@ The ECO's top is the frozen top, byte for byte, with the ECO partition in its fo
 | fill cells replaced | 2,081 removed, 1,060 added |
 | top instances with the new partition (`u_quad_nw`, `u_quad_ne`, `u_quad_sw`, `u_quad_se`) | 4 |
 
-Figures below come from run top-rate-7; `runs/table.rst` gives the commit of each run, excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
+Figures below come from run top-return-2; `runs/table.rst` gives the commit of each run, excerpts of the sign-off reports are in `runs/excerpts/`, recorded figures in `runs/signoff.csv`.
 
 | target (specification) | limit | frozen | ECO |
 |---|---|---|---|
-| sustained round time at 200 residual events | 110 cycles | 104 cycles | 103 cycles (hook rule on) |
+| sustained round time at 200 residual events | 110 cycles | 104 cycles | 104 cycles (hook rule on) |
 | the same with 109 returned records a round, spread over all reorder words / in 8 words, largest of 8 seeds (`tests/rate_check.py`) | 110 cycles | 109.77 / 109.03 cycles | the same, on the ECO's sources |
 | isolated residual event to its bin SRAM | 11 cycles | 9 cycles | 9 cycles |
 | partition setup / hold, all corners, both modes | >= 0 ns | +0.521 / +0.078 ns | +0.114 / +0.083 ns |
-| partition static IR drop (share 1.0%), power | pass | pass, 3.87 mW | pass, 3.91 mW (hook rule on) |
+| partition static IR drop (share 1.0%), power | pass | pass, 3.88 mW | pass, 3.90 mW (hook rule on) |
 | partition DRC, LVS, router violations, antenna | 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| top setup / hold, all corners, both modes | >= 0 ns | not met: -0.224 ns setup (func, ss, 123 endpoints on the east return's inputs) / +0.101 ns hold | -0.224 / +0.101 ns |
-| top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | pass, 176.0 mW (SRAM power estimated) | pass, 176.2 mW (hook rule on) |
-| flat setup across both levels, func, slow / hold, fast | >= 0 ns | not met: -0.225 ns / +0.101 ns | -0.246 / +0.101 ns |
-| partition port budgets in all four placements | within budget | every timed pin within | every timed pin within (run by hand on the same build, see Open) |
-| mutants, all / control (each level's own bench, binding at a release) | 85% / 70% | partition 90.0% / 85.0%, top 90.0% / 95.0% | partition 90.0% / 85.0%, top 90.0% / 95.0% |
+| top setup / hold, all corners, both modes | >= 0 ns | +0.136 / +0.050 ns | +0.136 / +0.050 ns |
+| top static IR drop (share 2.0%), DRC, LVS, antenna, routing | pass | pass, 175.6 mW (SRAM power estimated) | pass, 175.5 mW (hook rule on) |
+| flat setup across both levels, func, slow / hold, fast | >= 0 ns | +0.136 / +0.061 ns | +0.113 / +0.066 ns |
+| partition port budgets in all four placements | within budget | every timed pin within | every timed pin within |
+| mutants, all / control (each level's own bench, binding at a release) | 85% / 70% | partition 86.7% / 85.0%, top 90.0% / 95.0% | partition 90.0% / 85.0%, top 90.0% / 95.0% |
 | scan shift through every chain | all chains | 23 of 23 | 23 of 23 (partition chain 1 one flop longer) |
-| placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | partition +0.765 ns; top not met: -1.541 ns at placement, +0.023 ns after the clock tree | the ECO's own global route, see below |
-| SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.238 / +0.010 ns (run top-rate-7's layout, CI dry run) | the same top |
+| placed setup at ss, partition / top | within 5% of the period (-0.45 ns) | partition +0.765 ns, top +0.420 ns | the ECO's own global route, see below |
+| SRAM paths at twice the typical macro delay, from / into the SRAMs (estimate) | >= 0 ns | +1.212 / +0.033 ns (`make sram-margin` on run top-return-2's build) | the same top |
 | partition cells at synthesis, W = 5 | 17,500 (limit; corrected estimate about 8,700, first estimate about 21,000) | 8,632 | 9,554 |
-| design cells (four partitions and the top, without SRAMs) | about 57,000, corrected estimate (first estimate about 104,000) | 58,480 (4 x 8,632 + 23,952) | 62,168 (4 x 9,554 + 23,952) |
-| top cells (synthesis, without SRAMs and partitions) | 40,000 (limit; estimate about 20,000) | 23,952 | 23,952 |
+| design cells (four partitions and the top, without SRAMs) | about 57,000, corrected estimate (first estimate about 104,000) | 58,372 (4 x 8,632 + 23,844) | 62,060 (4 x 9,554 + 23,844) |
+| top cells (synthesis, without SRAMs and partitions) | 40,000 (limit; estimate about 20,000) | 23,844 | 23,844 |
 | die area, partition / top | 218,220 / 6,448,540 um2 (goal) | 218,219 / 6,448,535 um2 | the same |
 | die area | at most 7 mm2 | 6.45 mm2 (2745.74 x 2348.56 um) | the same |
 | partition outline, aspect | 1:1 to 1.4:1 | 466.44 x 467.84 um | the same |
 | channels between partitions | at most 25 um | 20.24 um | the same |
 | partition utilization after routing, taps included | sign-off limits | 67.4% | 72.0% |
-| top utilization at the start | 55% | not met: 22.8% of the placeable rows at the floorplan, 36.5% after placement (floorplan check, limit 70%). Three outlines derived from 55% (49.4%, 55.0%, 54.9%) did not close (`runs/top-outline.rst`); the frozen outline is the best one that closed. Listed in `signoff/pending` | the same |
+| top utilization at the start | 55% | not met: 23.0% of the placeable rows at the floorplan, 36.6% after placement (floorplan check, limit 70%). Three outlines derived from 55% (49.4%, 55.0%, 54.9%) did not close (`runs/top-outline.rst`); the frozen outline is the best one that closed. Listed in `signoff/pending` | the same |
 
 The ECO is judged at its global route like any other run: there its new cells are still at their synthesized sizes and its wires estimated, and setup reads -1.551 ns with an overflow of 355 (the frozen partition's own global route read 609); the routed ECO meets timing after one repair round (`runs/eco-placed.rst`).
 
-Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the partitions' sign-off (SIGNOFF PASS in run top-rate-8), flat hold and the shift mode across both levels, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), the ECO testbench's workload with the hook rule on and its held-shift case in both directions, the mends of the top's RTL in release 1.2 and the reorder's rate at the record bound with their checks, the derivation of an outline from 55% with its three attempts recorded (not closed, listed as open).
+Closed: the specification and interface documents, the protocol models (`make model`), the reference model and the partition's comparison with it at W = 2, 4 and 5 with the hook rule on and off, the RTL of both levels and the hook patch, the testbench with its twelve runs, the reset and test-mode bench with three, and the partition's own bench, each with the hook cases after the ECO, the mutation and coverage checks at both levels, frozen and ECO, the latency bound, the four-state check, the SRAM model's check of a read in the cycle of a masked write (the macro itself stays a known limitation), the scan shift check of every chain, equivalence of every final netlist with its RTL, the floorplan check at both levels, the sign-off of the frozen partition, the frozen top and the ECO's partition (SIGNOFF PASS in runs top-return-2 and top-return-3), the ECO's top apart from the command's frozen check, flat setup and hold in both modes across both levels, frozen and ECO, the SRAM paths at twice the typical macro delay, the partition budgets in all four placements, the review of the hook change (Massicot-PDU design review, H1 to H6), the ECO testbench's workload with the hook rule on and its held-shift case in both directions, the mends of the top's RTL in release 1.2 and the reorder's rate at the record bound with their checks, the placed setup targets of both levels, the hand-off views of both levels, frozen and ECO (`make handoff` on run top-return-2's build), the derivation of an outline from 55% with its three attempts recorded (not closed, listed as open).
 
 Open:
 
-- the top's setup at ss on the east return's inputs, -0.224 ns at sign-off on the frozen top and on the ECO top, -0.225 ns in the flow's final stage and in flat timing, -0.246 ns flat with the ECO's partitions (`signoff/pending`, rows `pdu_top:slack`, `pdu_top_eco:slack`, `flow_setup_pdu_top`, `flat_timing`); the design is not signed off;
-- `make eco-checks` stops at the ECO's failed flat timing, so its partition budgets and clock report were run by hand on the same build (`make eco ECO_TARGETS=clock-report`, `scripts/partition_budgets.py --flat build/eco/flat`);
-- the ECO top's frozen check, a fault of the command: the ECO's top layout is the frozen one, and the check stops with 'frozen.start is the final layout itself' (row `pdu_top_eco:frozen`, tried again on this layout with the same result);
-- `top_start_utilization` in `signoff/pending`, a project row that no sign-off check reads: the top starts at 22.8% of its placeable rows, against 55%; three outlines derived from 55% did not close, and the routed repair's run-away on the first of them (49.4%) was not mended (`runs/top-outline.rst`);
-- the SRAM write paths keep only +0.010 ns at twice the typical macro delay on the new layout (release 1.2: +0.214 ns); they pass, but the figure rests on the SRAMs' typical view and is an estimate;
-- the top's placed setup misses its target of -0.45 ns: the new layout reads -1.541 ns at placement, on one `nand2_1` that drives 0.15 pF with a 2.4 ns edge in the tracker's crossing logic, which the clock-tree stage's repair takes to +0.023 ns; the cause of the undersized driver at placement was not looked into;
-- `make handoff` was not run on the current layouts; the hand-off views of release 1.2 were built from its own;
+- the ECO top's frozen check, a fault of the command: the ECO's top layout is the frozen one, and the check stops with 'frozen.start is the final layout itself' (row `pdu_top_eco:frozen`, tried again with command version 1.6d on this layout with the same result); `make eco-checks` stands in with a byte comparison and `scripts/check_frozen_layout.py top`;
+- `top_start_utilization` in `signoff/pending`, a project row that no sign-off check reads: the top starts at 23.0% of its placeable rows, against 55%; three outlines derived from 55% did not close, and the routed repair's run-away on the first of them (49.4%) was not mended (`runs/top-outline.rst`);
+- the SRAM write paths keep only +0.033 ns at twice the typical macro delay (release 1.2: +0.214 ns); they pass, but the figure rests on the SRAMs' typical view and is an estimate;
 - the hook rule assumes a syndrome schedule that integration must confirm before enabling it (Massicot-PDU specification, Known limitations);
+- the router has no minimum hole area for met3 and met4, and the final stage fills such holes after routing (one on the current top); a hole that the fill cannot close stops the stage.
 
 Mutants that survive, each a listed weakness of the tests:
 
@@ -121,7 +114,7 @@ Mutants that survive, each a listed weakness of the tests:
   - NE's room term `~slot_valid[0]` stuck at 0, which the shared reset of window and emit buffer keeps from mattering (Row input and window). Three core resets while NE's emit halves were full left it alive.
   - bit 2 of the arbiter's pointer after a SW grant, which makes the arbiter fall back to the lowest waiting stream, while the order between streams is free (Reorder). 300 returned records against the local records of all four partitions left it alive.
   - the skid-valid bit of the reorder's local stream 0 without its reset, which the first edge inside a reset clears anyway (Resets). The mutant keeps the bit's next-state logic, which loads 0 while the landing register is held empty, and the reorder's reset always spans clock edges, since it is released at the third edge after `core_rst_n` rises. A probe on a scratch copy built as the draw builds it found the skid full at 12 of 14 core resets placed in a burst of local records from all four partitions, and cleared at the first edge inside each; the same resets failed a copy whose skid keeps its beat through the reset. The case was not added, because the top testbench is locked.
-- in the partition's draw, frozen and ECO, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. By the top bench alone, which binds at a release, the frozen and the ECO partition score 90.0% / 85.0% (all / control); the partition's own bench catches the others. In the ECO's draw both cancel-stage mutants are caught by the top bench's hook cases.
+- in the partition's draw, frozen and ECO, one: the window's oldest live bits never reset, which the first edge inside a reset clears anyway. By the top bench alone, which binds at a release, the frozen partition scores 86.7% / 85.0% (all / control) and the ECO partition 90.0% / 85.0%; the partition's own bench catches the others. In the frozen draw the top bench misses one more mutant than in release 1.2's, the correction emitter's more-than-one test stuck true, which sends an extra beat without a record and shows only in the partition bench's beat check. In the ECO's draw both cancel-stage mutants are caught by the top bench's hook cases.
 
 Other weaknesses, found by reading and probing the benches:
 
@@ -137,14 +130,14 @@ Other weaknesses, found by reading and probing the benches:
 - the testbench's package states W = 5 apart from the RTL's window-depth package; they agree, and a change of W must change both;
 - the top bench passes in a four-state simulation only from known start values: the generation register has no reset (Massicot-PDU specification, Resets), so every job carries an unknown generation, every return reads as stale, and the rounds are never released. The four-state check covers the control outputs after reset over ten frames, which end before the first release.
 
-The top's starting utilization is 22.8%, not 55%, because the die is set by the SRAMs, partitions and channels, and the strips' routing bands hold rows too. The floorplan document derives an outline from 55% and gives the placed utilization that repair is allowed (Massicot-PDU floorplan, Placed utilization and Outline from 55%); `runs/top-outline.rst` records the three outlines that were built from it, where the area that placement adds goes, and why none closed.
+The top's starting utilization is 23.0%, not 55%, because the die is set by the SRAMs, partitions and channels, and the strips' routing bands hold rows too. The floorplan document derives an outline from 55% and gives the placed utilization that repair is allowed (Massicot-PDU floorplan, Placed utilization and Outline from 55%); `runs/top-outline.rst` records the three outlines that were built from it, where the area that placement adds goes, and why none closed.
 `runs/top-strips.rst` records the floorplan change, the routed repair stage and the router's own repair in the final stage, with the trials that were not kept; `runs/top-placed-timing.rst` the RTL changes that brought placed timing within the target.
 The planned size was corrected by the partition's first synthesis: the window costs only about 180 flops and 170 gates a round, so no W comes near the first estimate, and the partition is planned at about 8,700 cells at W = 5 and the design at about 57,000 (Massicot-PDU specification, Sizing parameter W).
 The locked limits plan 17,500 cells for the partition, twice its first synthesis, and 40,000 for the top, and give each level a goal on die area at the outline fixed at RTL freeze; the ECO's configurations have the same limits.
 
 RTL freeze was declared at commit 1879bf7; the outline is fixed in the floorplan scripts from it (partition core 457.24 x 456.96 um at 59.8% starting utilization, top die 2745.74 x 2348.56 um).
 Later RTL changes, each with its reason from a timing or budget report: the core reset's release registers (42f9139), the distributor's delayed readies (14e8163), the reorder's one-hot lookup and parallel release scan (3fb9c4e, 0717995), the reorder's release from its own copy of the dirty bits (801cef8), and the top's scan stage registers (afa99a6).
-Release 1.2 mends three faults of the top (b9d96c1, e7c97de), which the frozen design and the ECO share, so the top was laid out again; the reorder's rate at the record bound (406ad1e, bce7c11, b4f71e1, 2b9bddc) laid it out again after that. The partition's RTL has not changed in either. The hook change stands in `eco/hook_rtl.patch`, with the bench, model and check changes in the other patches of `eco/`.
+Release 1.2 mends three faults of the top (b9d96c1, e7c97de), which the frozen design and the ECO share, so the top was laid out again; the reorder's rate at the record bound (406ad1e, bce7c11, b4f71e1, 2b9bddc) and the east return's input register (a3c8dad) laid it out again after that. The partition's RTL has not changed in either. The hook change stands in `eco/hook_rtl.patch`, with the bench, model and check changes in the other patches of `eco/`.
 
 ## Building and testing
 
