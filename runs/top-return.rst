@@ -43,7 +43,7 @@ Results
 =====================================  ========================  ========================
 figure                                 top-rate-4 (2b9bddc)      top-return-1 (2d8c528)
 =====================================  ========================  ========================
-top cells at synthesis                 23,952                    23,858
+top cells at synthesis (sign-off)      23,952                    23,844
 placement setup / hold                 -1.541 / +0.028 ns        +0.420 / +0.026 ns
 clock tree setup / hold                +0.023 / +0.100 ns        +0.148 / +0.100 ns
 global route setup, overflow           -0.355 ns, 30,100         -0.135 ns, 23,237
