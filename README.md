@@ -148,6 +148,7 @@ The test command, which CI runs, is
 It runs the reference model's self-test, the partition against the model, the latency and four-state checks, the SRAM model's check, the top's round time with returned records, early returns and ring reset at CONTROL's capture (the first two also on the ECO's sources), `signoff run` on both levels for the testbench and mutants, both levels' flow at full size through detailed routing and the routed repair, the top's final stage, the early sign-off check and the floorplan check on each placed layout, the scan shift check, equivalence, and the flow gate.
 Beside the top's flow it builds the ECO's partition through its routed stage and runs on it the early sign-off check, equivalence with the patched RTL, the frozen-layout check and the scan shift check, and `signoff run` on both ECO configurations for the testbench and mutants.
 It ends with a count of passed and failed steps.
+On a clean clone of commit 3a3b4ea it took about 18 minutes with the machine's 15 cores and left about 17 GB under `build/`, so it needs at least that much free disk; a full disk stops the layout steps.
 
 Other targets:
 
