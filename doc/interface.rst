@@ -714,7 +714,7 @@ The answer to a flit is offered on ``w_rout`` within 8 ring cycles of the flit's
 
 A ring reset sets the ring registers to their reset values, and a core reset sets the core registers.
 The counters wrap at 2^16.
-A counter or STATUS flag counts a transfer within three core cycles of it, and a stale or unmatched return within three core cycles of its acceptance, later only while return beats accepted before it still wait in the reorder.
+A counter or STATUS flag counts a transfer within three core cycles of it, and a stale or unmatched return within four core cycles of its acceptance, later only while return beats accepted before it still wait in the reorder.
 EVENTS_MERGED counts a round's events before the first beat of its first job is offered.
 Any other register address reads 0 and a write to it is answered and changes nothing, also during a core reset.
 A write to a read-only register is answered with the data written and changes nothing, except that a core register answers with command 00 while the core is in reset.
